@@ -1,0 +1,580 @@
+DENC interface
+==============
+
+DENC is the changed-signal delta encoder of one link port. Every emulation
+cycle the emulator presents a snapshot of 4,096 words of 64 bits on the
+capture port, 32 words a clock. DENC sends each word that differs from its
+value in the previous snapshot, with its 12-bit index, to the link PCS in
+frames of eight slots. In the other direction it writes the words of received
+frames into a 4,096-word mirror and, after each end-of-cycle marker, streams
+the whole mirror back to the emulator. This note gives everything that can be
+seen at the ports of the top level ``denc`` and of the slice partition
+``denc_slice``, and the registers behind them. A testbench can be written
+from it alone.
+
+All ports are synchronous to the rising edge of ``clk`` except the TAP ports
+(``tck``) and the two resets. A *transfer* on a valid/ready interface happens
+on a rising edge of ``clk`` where both valid and ready are 1.
+
+Top-level ports
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``clk``
+     - in
+     - 1
+     - Core clock, 888.8 ps (1.125 GHz)
+   * - ``rst_n``
+     - in
+     - 1
+     - Link reset, active low, asynchronous assertion
+   * - ``cap_valid``
+     - in
+     - 1
+     - A capture beat is offered
+   * - ``cap_first``
+     - in
+     - 1
+     - The beat is beat 0 of a snapshot
+   * - ``cap_last``
+     - in
+     - 1
+     - The beat is the last beat of a snapshot
+   * - ``cap_data``
+     - in
+     - 2048
+     - 32 words of the beat
+   * - ``cap_ready``
+     - out
+     - 1
+     - DENC takes a beat on this edge if ``cap_valid`` is 1
+   * - ``tx_valid``
+     - out
+     - 1
+     - A frame is offered to the PCS
+   * - ``tx_kind``
+     - out
+     - 2
+     - Frame kind
+   * - ``tx_mask``
+     - out
+     - 8
+     - Valid slots of a data frame
+   * - ``tx_data``
+     - out
+     - 608
+     - Eight slots
+   * - ``tx_ready``
+     - in
+     - 1
+     - The PCS takes the frame
+   * - ``rx_valid``
+     - in
+     - 1
+     - A frame arrives from the PCS (no ready: credit flow control)
+   * - ``rx_kind``
+     - in
+     - 2
+     - Frame kind
+   * - ``rx_mask``
+     - in
+     - 8
+     - Valid slots
+   * - ``rx_data``
+     - in
+     - 608
+     - Eight slots
+   * - ``rx_credit``
+     - out
+     - 1
+     - One receive credit returned to the far end, each clock it is 1
+   * - ``rx_link_up``
+     - in
+     - 1
+     - The PCS reports both link ends out of reset
+   * - ``readout_valid``
+     - out
+     - 1
+     - A read-out beat is offered
+   * - ``readout_last``
+     - out
+     - 1
+     - The beat is beat 511 of the read-out
+   * - ``readout_data``
+     - out
+     - 512
+     - Eight mirror words
+   * - ``readout_ready``
+     - in
+     - 1
+     - The emulator takes the beat
+   * - ``tck``, ``tms``, ``tdi``
+     - in
+     - 1
+     - IEEE 1149.1 test clock (50 MHz, asynchronous to ``clk``), mode and data
+   * - ``trst_n``
+     - in
+     - 1
+     - TAP reset, active low, asynchronous
+   * - ``tdo``
+     - out
+     - 1
+     - TAP data out, changes on the falling edge of ``tck``
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1
+     - Scan shift enable and test mode; both 0 in operation
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 176
+     - Scan chains (128 through the slices, 48 of the top)
+
+Word numbering
+--------------
+
+Word index ``i`` is 12 bits, ``i = {beat[6:0], slice[1:0], lane[2:0]}``.
+Beat ``b`` of a snapshot carries words ``32b`` to ``32b+31``, and
+``cap_data[64*j +: 64]`` is word ``32b + j``. Slice ``s`` owns words whose
+bits ``[4:3]`` equal ``s``, which are ``cap_data[512*s +: 512]``.
+
+Frames
+------
+
+A frame has a kind, an 8-bit mask and eight 76-bit slots. Slot ``j`` is
+``data[76*j +: 76] = {index[11:0], word[63:0]}``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``kind``
+     - Name
+     - Transmit
+     - Receive
+   * - 0
+     - data
+     - Changed words; the mask is ``2**n - 1`` for ``n`` of 1 to 8 slots, slots in ascending index
+     - Each slot whose mask bit is 1 writes its word to the mirror at its index
+   * - 1
+     - marker
+     - End of a snapshot; mask 0, data 0
+     - End of a cycle; mask and data are ignored
+   * - 2
+     - configuration
+     - Never sent
+     - Each slot whose mask bit is 1 is a register write (address in the index field)
+   * - 3
+     - reserved
+     - Never sent
+     - Dropped, its credit returned, counted in ``rx_reserved_kind``
+
+Capture
+-------
+
+Normal operation
+~~~~~~~~~~~~~~~~
+
+A snapshot is the beats from a beat with ``cap_first`` to the next beat with
+``cap_last``, both included; one beat may carry both. The beat with
+``cap_first`` is beat 0 and every later transferred beat of the snapshot is
+the next beat number. A complete snapshot has 128 beats. For each beat the
+encoder compares every word with the word of the same index stored at the
+previous snapshot, and the word is *changed* when
+``((new ^ old) & compare_mask) != 0``. Every beat that belongs to a snapshot
+stores its new words, whether changed or not.
+
+``cap_ready`` comes from a register. It is 0:
+
+- while ``rst_n`` is 0 (at once, with no clock edge needed), and in the clocks
+  after the release until the block is out of reset;
+- in the clock after every transfer of a beat with ``cap_last``, so a snapshot
+  always ends with one idle clock (the emulator sees ``cap_ready`` low and holds
+  its next beat);
+- while a slice has no room for the frames that beats already taken can
+  still produce (transmit back-pressure);
+- from a BIST start until the next ``rst_n``.
+
+With ``tx_ready`` held at 1, a snapshot takes 129 clocks, so at most 128
+beats are accepted in any 129 clocks.
+
+Words sent on transmit
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each changed word is sent once, as one slot ``{i, new}`` of a data frame on
+``tx``. A *keyframe* snapshot sends every one of its words, changed or not.
+The snapshot is a keyframe when it is the first snapshot after ``rst_n`` and
+when a ``KEYFRAME`` or ``COMPARE_MASK`` register write is pending at its
+beat 0.
+
+Each slice packs its own changed words into frames in ascending index, eight
+slots a frame, carrying a partial group into the next beat. At the end of a
+snapshot a slice sends its partial group as a frame with fewer than eight
+slots. Frames of different slices interleave on ``tx`` in an order that is
+free. After the last frame of a snapshot from all four slices, DENC sends one
+marker frame (kind 1). Every snapshot ends with exactly one marker, also when
+no word changed. No frame of the next snapshot is sent before that marker.
+
+The set of slots between two markers is exactly the set of changed words of
+the snapshot. A frame never carries words of two snapshots.
+
+``tx_valid`` never falls while a frame is offered and ``tx_ready`` is 0, and
+``tx_kind``, ``tx_mask`` and ``tx_data`` then hold still. ``tx_ready`` may
+toggle in any pattern.
+
+Latency and throughput
+~~~~~~~~~~~~~~~~~~~~~~
+
+Latency is counted in clocks, from the edge at which the beat that completes a
+group transfers on the capture port to the edge at which that frame transfers
+on ``tx``, with ``tx_ready`` held at 1 and one slice active. DENC gives 9
+clocks, and the limit is 11.
+
+With ``tx_ready`` at 1 and exactly two words of each slice changing on every
+beat, over four or more back-to-back snapshots, DENC accepts at least 97
+beats for every 100 clocks (the ideal is 128 in 129). With one slice changing
+all eight of its words on every beat and the other three idle, the same holds.
+
+Framing faults
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+     - Counter
+   * - Beat transferred outside a snapshot (after ``rst_n`` before the first ``cap_first``, or after a ``cap_last``)
+     - Dropped: not compared, not stored, not sent
+     - ``stray_beats``
+   * - ``cap_last`` on beat 0 to 126 (early)
+     - The snapshot ends there: flush, marker. Words of the beats not reached keep their stored values
+     - ``early_last``
+   * - 129th beat of a snapshot and later, no ``cap_last`` (late)
+     - Those beats are dropped. A ``cap_last`` on a dropped beat still ends the snapshot
+     - ``late_beats``, once per dropped beat
+   * - ``cap_first`` inside an open snapshot (missing ``cap_last``)
+     - The beat is beat 0 of a new snapshot. No marker is sent for the open one, and its partial group carries on into the new snapshot's frames
+     - ``missing_last``
+
+A keyframe request is consumed by the snapshot that starts next, whatever its
+length.
+
+Receive
+-------
+
+Credits
+~~~~~~~
+
+The receive buffer holds 8 frames. DENC owes the far end one credit for every
+free buffer entry. After ``rst_n`` it owes 8. It returns an owed credit by
+driving ``rx_credit`` to 1 for one clock, at most one credit a clock, and
+only while ``rx_link_up`` is 1 and the block is out of reset and not in BIST.
+Each frame that leaves the buffer adds one owed credit. The far end may send
+one frame for every credit it has received.
+
+``rst_n`` is a link reset: the chip asserts it together with the far end's
+reset, so both ends restart from zero credits and both send a keyframe
+snapshot first. ``rx_link_up`` rises once both ends are out of reset, so no
+credit is sent while the far transmitter is still in reset.
+
+A frame that arrives while the buffer is full is dropped and counted in
+``rx_overflow``. Frames that arrive while the block is in reset are ignored.
+
+Inside the block a frame taken at the ``rx`` pins on edge ``e`` returns its
+credit on ``rx_credit`` no earlier than the clock after edge ``e+3``, when
+the scatter is free. Eight credits sustain one frame a clock when the loop
+outside the block (``rx_credit`` high to the frame that it releases at
+``rx_valid``) is at most 4 clocks.
+
+Mirror banks and scatter
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The mirror has eight banks of 512 words. Word ``i`` lives in bank
+``k = i[2:0] ^ {i[7] ^ i[3], i[6], i[5]}`` at bank address ``i[11:3]``. Frames
+leave the buffer in arrival order. The slots of the frame at the head of the
+buffer enter per-bank write queues of 4 slots in slot order: a slot enters
+when every earlier slot of its frame has entered, and its queue has room. Any
+number of slots of one frame may enter in one clock. Each bank writes one
+slot a clock. Writes to the same index therefore reach the mirror in arrival
+order, and within a frame a later slot wins.
+
+A data frame with mask 0 leaves at once and is counted in
+``rx_empty_frames``. A configuration frame performs its writes, in slot
+order, when it reaches the head, and leaves.
+
+Marker and read-out
+~~~~~~~~~~~~~~~~~~~
+
+A marker at the head of the buffer waits until every bank queue is empty and
+every write has reached its memory, then leaves and starts a read-out. The
+read-out sends 512 beats on the read-out port. Beat ``m`` carries
+``readout_data[64*k +: 64]`` = word ``8m + k`` for ``k`` of 0 to 7, and
+``readout_last`` is 1 on beat 511 only. While a read-out runs, the scatter is
+held: frames that arrive wait in the buffer, so no word of the next cycle is
+written before the read-out has passed it. A read-out shows every word as
+written by all frames received before its marker.
+
+``readout_valid`` and ``readout_data`` follow the same hold rule as
+``tx_valid``. ``readout_ready`` may toggle in any pattern, and with
+``readout_ready`` at 1 a read-out takes 512 consecutive clocks once started.
+
+A mirror word that no frame has written since the last BIST or power-up reads
+an undefined value.
+
+Configuration registers
+~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Reset value
+     - Write effect
+   * - ``0x000``
+     - ``COMPARE_MASK``
+     - all ones
+     - New compare mask, applied from the next snapshot's beat 0; that snapshot is a keyframe
+   * - ``0x001``
+     - ``KEYFRAME``
+     - (none)
+     - Any data: the next snapshot is a keyframe
+
+Writes to other addresses are ignored. A write that lands on the edge at
+which a beat with ``cap_first`` transfers applies from the snapshot after it.
+The registers are not readable.
+
+Status counters
+~~~~~~~~~~~~~~~
+
+Eight 8-bit counters, cleared by ``rst_n``, saturate at 255 and are read
+through the TAP register ``LINK_STATUS``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Counter
+     - Counts
+   * - 7:0
+     - ``stray_beats``
+     - Capture beats outside a snapshot
+   * - 15:8
+     - ``early_last``
+     - Snapshots ended by ``cap_last`` before beat 127
+   * - 23:16
+     - ``late_beats``
+     - Beats dropped after beat 127
+   * - 31:24
+     - ``missing_last``
+     - ``cap_first`` beats inside an open snapshot
+   * - 39:32
+     - ``rx_empty_frames``
+     - Received data frames with mask 0
+   * - 47:40
+     - ``rx_reserved_kind``
+     - Received frames of kind 3
+   * - 55:48
+     - ``rx_overflow``
+     - Received frames dropped on a full buffer
+   * - 63:56
+     - ``markers_sent``
+     - Markers transferred on ``tx``
+
+Test access port
+----------------
+
+The TAP follows IEEE 1149.1 with a 4-bit instruction register. Registers
+shift least significant bit first, ``tdi`` is sampled on the rising edge of
+``tck`` and ``tdo`` changes on the falling edge. Capture-IR loads ``0001``.
+Test-Logic-Reset (``trst_n`` low, or five ``tck`` with ``tms`` at 1) selects
+``IDCODE``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - IR
+     - Instruction
+     - Length
+     - Capture-DR loads
+     - Update-DR
+   * - ``0001``
+     - ``IDCODE``
+     - 32
+     - ``0x1DE5C001``
+     - none
+   * - ``0100``
+     - ``MBIST_CONTROL``
+     - 1
+     - the current ``start`` bit
+     - writes ``start``
+   * - ``0101``
+     - ``MBIST_STATUS``
+     - 62
+     - the status fields below
+     - none
+   * - ``0110``
+     - ``LINK_STATUS``
+     - 65
+     - bit 0 ready, bits 64:1 the counters
+     - none
+   * - any other
+     - ``BYPASS``
+     - 1
+     - 0
+     - none
+
+Memory BIST
+~~~~~~~~~~~
+
+Writing ``start`` = 1 clears ``MBIST_STATUS`` and starts March C-
+(``w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; r0``) on all 48 memories
+at once, at the ``clk`` rate: one engine in each slice runs its eight lane
+memories, and one at the top runs the sixteen mirror memories. Every engine
+finishes within 3,000 ``clk`` cycles of the start. Each engine's result is
+then loaded into ``MBIST_STATUS``, which is kept through ``rst_n`` and
+cleared by ``trst_n`` or the next start. The result reports the first
+failing read in time; where several memories fail on that read, the one with
+the lowest number.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - ``12s+0``
+     - slice ``s`` done
+   * - ``12s+1``
+     - slice ``s`` fail
+   * - ``12s+4 : 12s+2``
+     - slice ``s`` failing lane
+   * - ``12s+11 : 12s+5``
+     - slice ``s`` failing address (0 to 127)
+   * - 48
+     - mirror done
+   * - 49
+     - mirror fail
+   * - 53:50
+     - failing mirror memory, ``2k + h`` for bank ``k`` and half ``h``
+   * - 61:54
+     - failing address in that memory (0 to 255)
+
+Fields other than done read 0 when fail is 0. Mirror memory ``2k + h`` holds
+the bank addresses whose bit 8 is ``h``, at their bits 7:0.
+
+From the clock after the synchronized start, capture, scatter, read-out and
+credits stop, until the next ``rst_n``: ``cap_ready``, ``readout_valid`` and
+``rx_credit`` are 0, an unfinished read-out is abandoned, and the content of
+every memory is undefined. Frames already inside the transmit path may still
+be offered on ``tx``, and their content is undefined. ``rst_n`` must follow a
+BIST run before traffic resumes. Writing ``start`` = 0 returns the engines to
+idle. If ``start`` is still 1 when ``rst_n`` is released, the engines run
+again.
+
+Link status read
+~~~~~~~~~~~~~~~~
+
+Selecting ``LINK_STATUS`` freezes a copy of the counters. Bit 0 reads 1 once
+the copy is frozen, which takes at most 4 ``tck`` cycles after Update-IR; the
+counters keep counting behind it.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum low time
+     - Clears
+     - Keeps
+   * - ``rst_n``
+     - 16 ``clk`` cycles
+     - Everything clocked by ``clk``: capture, compare state, frames in flight, receive buffer and queues, owed credits (set to 8), counters, configuration registers (to their reset values), BIST engines
+     - The TAP, its instruction, ``MBIST_CONTROL`` and ``MBIST_STATUS``; mirror and lane memory contents
+   * - ``trst_n``
+     - 2 ``tck`` cycles
+     - The TAP and its registers; a BIST run in progress is stopped within 4 ``clk`` cycles
+     - Everything clocked by ``clk``
+   * - both together
+     - the longer of the two
+     - all of the above
+     -
+
+``clk`` must run during ``rst_n``; ``tck`` need not run during ``trst_n``.
+While ``rst_n`` is 0 and for up to 4 clocks after its release, no port takes
+a transfer: ``cap_ready``, ``tx_valid``, ``readout_valid`` and ``rx_credit``
+are 0, and ``rx_valid`` is ignored. Each reset may be asserted at any time,
+also in the middle of a transfer between ``clk`` and ``tck``. A ``rst_n`` in
+mid-traffic loses every frame in flight and every cycle not yet read out.
+
+Test mode
+---------
+
+With ``test_mode`` at 1 the reset synchronizer is bypassed and ``rst_n``
+drives the flops' reset directly. ``scan_en`` at 1 shifts every chain by one
+bit a ``clk`` edge and enables every clock gate. Chains are listed in the
+scan hand-off files. Outside production test both inputs are 0.
+
+Slice ports
+-----------
+
+The slice is seen only through the top, but its ports are fixed for
+integration and for the flat timing of the hierarchy.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``clk``, ``rst_n``
+     - in
+     - 1
+     - Core clock; reset already synchronized at the top
+   * - ``slice_id``
+     - in
+     - 2
+     - Slice number, tied at the top; gives index bits 4:3
+   * - ``cap_valid``, ``cap_first``, ``cap_last``, ``cap_data``
+     - in
+     - 1, 1, 1, 512
+     - The top-level capture inputs, this slice's quarter of the data
+   * - ``cap_accept``
+     - in
+     - 1
+     - The top's ``cap_ready`` register; a beat transfers when ``cap_valid`` and ``cap_accept`` are 1
+   * - ``cap_ready``
+     - out
+     - 1
+     - Registered: this slice has room for a beat two clocks later
+   * - ``group_valid``, ``group_last``, ``group_mask``, ``group_data``
+     - out
+     - 1, 1, 8, 608
+     - A frame of this slice; ``group_last`` marks its last frame of a snapshot. A frame with mask 0 has ``group_last`` and means that nothing was left
+   * - ``group_ready``
+     - in
+     - 1
+     - Registered at the top: the frame transfers when ``group_valid`` and ``group_ready`` are 1
+   * - ``cfg_compare_mask``, ``cfg_keyframe``
+     - in
+     - 64, 1
+     - Sampled on the edge at which a beat with ``cap_first`` transfers
+   * - ``bist_start``
+     - in
+     - 1
+     - Synchronized BIST start, a level
+   * - ``bist_done``, ``bist_fail``, ``bist_fail_lane``, ``bist_fail_address``
+     - out
+     - 1, 1, 3, 7
+     - Engine result, held while ``bist_start`` is 1
+   * - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - in, in, in, out
+     - 1, 1, 32, 32
+     - Scan
