@@ -258,7 +258,7 @@ Framing faults
      - Those beats are dropped. A ``cap_last`` on a dropped beat still ends the snapshot
      - ``late_beats``, once per dropped beat
    * - ``cap_first`` inside an open snapshot (missing ``cap_last``)
-     - The beat is beat 0 of a new snapshot. No marker is sent for the open one, and its partial group carries on into the new snapshot's frames
+     - The beat is beat 0 of a new snapshot, and all of its words are sent as changed, because its stored words were read at the wrong address. No marker is sent for the open one, and its partial group carries on into the new snapshot's frames
      - ``missing_last``
 
 A keyframe request is consumed by the snapshot that starts next, whatever its
