@@ -199,8 +199,8 @@ stores its new words, whether changed or not.
   still produce (transmit back-pressure);
 - from a BIST start until the next ``rst_n``.
 
-With ``tx_ready`` held at 1, a snapshot takes 129 clocks, so at most 128
-beats are accepted in any 129 clocks.
+With ``tx_ready`` held at 1, a complete snapshot takes 129 clocks: 128 beats
+and the idle clock after ``cap_last``.
 
 Words sent on transmit
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -220,7 +220,8 @@ marker frame (kind 1). Every snapshot ends with exactly one marker, also when
 no word changed. No frame of the next snapshot is sent before that marker.
 
 The set of slots between two markers is exactly the set of changed words of
-the snapshot. A frame never carries words of two snapshots.
+the snapshot that the second marker ends. A frame never carries words of two
+snapshots, except after a missing ``cap_last`` (see Framing faults).
 
 ``tx_valid`` never falls while a frame is offered and ``tx_ready`` is 0, and
 ``tx_kind``, ``tx_mask`` and ``tx_data`` then hold still. ``tx_ready`` may
@@ -231,8 +232,8 @@ Latency and throughput
 
 Latency is counted in clocks, from the edge at which the beat that completes a
 group transfers on the capture port to the edge at which that frame transfers
-on ``tx``, with ``tx_ready`` held at 1 and one slice active. DENC gives 9
-clocks, and the limit is 11.
+on ``tx``, with ``tx_ready`` held at 1 and one slice active. The limit is
+11 clocks, and the design gives 9.
 
 With ``tx_ready`` at 1 and exactly two words of each slice changing on every
 beat, over four or more back-to-back snapshots, DENC accepts at least 97
@@ -258,7 +259,7 @@ Framing faults
      - Those beats are dropped. A ``cap_last`` on a dropped beat still ends the snapshot
      - ``late_beats``, once per dropped beat
    * - ``cap_first`` inside an open snapshot (missing ``cap_last``)
-     - The beat is beat 0 of a new snapshot, and all of its words are sent as changed, because its stored words were read at the wrong address. No marker is sent for the open one, and its partial group carries on into the new snapshot's frames
+     - The beat is beat 0 of a new snapshot, and all of its words are sent as changed, because its stored words were read at the wrong address. No marker is sent for the open one: its partial group carries on into the new snapshot's first frame, whose indices then restart from the new beat 0, and the slots of both snapshots lie between the same two markers
      - ``missing_last``
 
 A keyframe request is consumed by the snapshot that starts next, whatever its
@@ -389,7 +390,9 @@ through the TAP register ``LINK_STATUS``.
 Test access port
 ----------------
 
-The TAP follows IEEE 1149.1 with a 4-bit instruction register. Registers
+The TAP follows the IEEE 1149.1 state machine with a 4-bit instruction
+register. The block has no pads, so it has no boundary-scan register and no
+EXTEST or SAMPLE/PRELOAD; those belong to the chip's own TAP. Registers
 shift least significant bit first, ``tdi`` is sampled on the rising edge of
 ``tck`` and ``tdo`` changes on the falling edge. Capture-IR loads ``0001``.
 Test-Logic-Reset (``trst_n`` low, or five ``tck`` with ``tms`` at 1) selects
@@ -432,7 +435,7 @@ Test-Logic-Reset (``trst_n`` low, or five ``tck`` with ``tms`` at 1) selects
 Memory BIST
 ~~~~~~~~~~~
 
-Writing ``start`` = 1 clears ``MBIST_STATUS`` and starts March C-
+Writing ``start`` = 1 while it is 0 clears ``MBIST_STATUS`` and starts March C-
 (``w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; r0``) on all 48 memories
 at once, at the ``clk`` rate: one engine in each slice runs its eight lane
 memories, and one at the top runs the sixteen mirror memories. Every engine
@@ -472,8 +475,8 @@ credits stop, until the next ``rst_n``: ``cap_ready``, ``readout_valid`` and
 ``rx_credit`` are 0, an unfinished read-out is abandoned, and the content of
 every memory is undefined. Frames already inside the transmit path may still
 be offered on ``tx``, and their content is undefined. ``rst_n`` must follow a
-BIST run before traffic resumes. Writing ``start`` = 0 returns the engines to
-idle. If ``start`` is still 1 when ``rst_n`` is released, the engines run
+BIST run before traffic resumes. Writing ``start`` = 1 while it is already 1 changes
+nothing. Writing ``start`` = 0 returns the engines to idle. If ``start`` is still 1 when ``rst_n`` is released, the engines run
 again.
 
 Link status read

@@ -1,0 +1,181 @@
+Design review
+=============
+
+The plan was reviewed twice before the RTL units were written, each time by
+working concrete cases through it. Each row below is one fault, shown by its
+failing case, with its severity, the change made or the reason for none, and
+the run or check that covers it. Rows 1 to 24 come from the first review,
+rows 25 to 29 from the second, and rows 30 to 32 from cases that the
+specification adds. Bench runs are named by run, and the Murphi models (the
+message model and the scatter cycle model) are described in doc/protocol.rst.
+A row is closed when its run passes, and runs/ keeps the results.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 32 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - 1
+     - Slice 0 holds a residual of 1 and all eight lanes change on beat 127. S5 sends a full group and still owes the flush (word 4071), while beat 0 of the next snapshot completes another group a clock later. S5 has one output, so a frame is lost or the flush mixes with the next cycle ahead of the marker.
+     - high
+     - No beat is taken in the clock after ``cap_last``. The flush frame uses that slot and the residual clears.
+     - ``residuals`` (back-to-back snapshots ending with residuals 0, 1, 7 and 8 + 7, every word changing)
+   * - 2
+     - Every slice ends every snapshot with a mask-0 frame. In the throughput pattern a snapshot needs 128 + 4 + 1 = 133 grants (96.2% against 97). In the latency case the idle slices' empty frames win the round robin ahead of the active slice's last group, which then takes 11 clocks before any wire stage.
+     - high
+     - A mask-0 ``group_last`` frame is sent only when a slice has nothing else to mark, and the top retires it at its input buffer without a grant. The latency is nine registers.
+     - ``throughput``, ``latency``
+   * - 3
+     - With compare-mask bit 0 cleared, word 5 changes in bit 0 only. It is not sent but is stored locally, and after the mask is restored it compares equal, so the far mirror keeps the old bit until a keyframe.
+     - medium
+     - Every configuration write makes the next snapshot a keyframe.
+     - ``config`` (clear and restore a mask bit, check the far mirror)
+   * - 4
+     - March C- ends with a read-0 pass, so all mirror macros hold zeros while the far transmitter keeps sending only changes.
+     - medium
+     - A BIST start stops capture, scatter and credits until ``rst_n``. ``rst_n`` is a link reset, so both ends restart with a keyframe. ``MBIST_STATUS`` survives ``rst_n``.
+     - ``bist`` (start in mid-traffic, then ``rst_n`` and a full cycle)
+   * - 5
+     - A slice has no way to form index bits 4:3.
+     - low
+     - ``slice_id[1:0]``, tied at the top.
+     - ``allchange`` (every index of every slice)
+   * - 6
+     - A marker that leaves once the bank queues are empty can pass a write still held at a macro input, and the read-out misses that word.
+     - low
+     - The marker also waits until no write is held at a macro input.
+     - ``rx_conflicts`` (marker right behind a conflicting frame), scatter cycle model
+   * - 7
+     - Scan pins on M4 at the outer edge sit over the lane macro stack.
+     - low
+     - Scan pins use M6 only.
+     - CI floorplan check (pin edges and layers)
+   * - 8
+     - Eight credits cover a round trip of only 8 clocks, and nothing stated it.
+     - low
+     - doc/plan.rst derives the loop and doc/interface.rst states it (at most 4 clocks outside the block).
+     - ``flow`` (outside loop of 4 clocks at one frame a clock)
+   * - 9
+     - With bank = lane, two lanes changing on every beat put four slots of each frame in one bank, and the scatter drains two slots a clock.
+     - low
+     - The bank is rotated by beat and slice bits, and the read-out undoes it. The usual patterns then scatter one frame a clock.
+     - ``rx_conflicts``
+   * - 10
+     - With ``tx_ready`` entering only a flop, the output register cannot reload in the clock its frame is taken, so ``tx_valid`` drops every other clock. The throughput run would print 49.6, and a read-out would deliver four words a clock.
+     - high
+     - ``tx_ready`` and ``readout_ready`` drive the load enables of the output stages directly, with 506 ps and 461 ps for that inside the block.
+     - ``throughput``, ``flow`` (read-out with ``readout_ready`` at 1 and toggling)
+   * - 11
+     - The flush collides with the next snapshot, shown from a residual of 5 and three changes on beat 127. This is the fault of row 1.
+     - high
+     - As row 1. The FIFO count keeps an entry for the flush.
+     - ``residuals``
+   * - 12
+     - Our ``rst_n`` alone, with 5 credits held at the far end and 3 frames buffered here, returns 8 more, and the far end holds 13 credits against 8 entries. The far end's reset alone restarts it at zero credits while this block returns credits only as frames leave, and the link deadlocks.
+     - high
+     - ``rst_n`` is a link reset asserted together with the far end's, so both sides restart from zero credits and a keyframe (doc/integration.rst).
+     - message model (joint reset, and a one-ended reset as the failing case), ``resets`` (``rst_n`` in mid-traffic)
+   * - 13
+     - ``rst_n`` is released at capture beat 61. The emulator resumes at 61 while the slices count it as beat 0, so 67 beats are numbered wrongly.
+     - high
+     - First fixed by dropping beats up to the first ``cap_last``, which row 29 replaces with ``cap_first``. A ``cap_last`` on another beat is counted and realigns the count.
+     - ``resets`` (release at every beat position class), ``framing`` (early and late ``cap_last``)
+   * - 14
+     - With ``scan_en`` held at 1 the timer sees no edge through any clock gate and repairs no shift hold behind it. SDFHx has no reset pin and DFFASRHQNx1 no scan input, so asynchronous-reset flops cannot be scanned, and a synchronous reset alone lets ``cap_ready`` take a beat on the first edge of reset.
+     - medium
+     - The flow's SDC leaves ``scan_en`` and ``test_mode`` free. Every scanned flop has a synchronous reset, the reset synchronizer holds the only non-scan ``clk`` flops, and the ready and valid outputs fall at once while ``rst_n`` is asserted.
+     - shift-mode hold at FF in sign-off, ``resets`` (first edge of reset)
+   * - 15
+     - A reserved-kind frame or a mask-0 data frame has no rule, so its credit can be lost.
+     - low
+     - Both leave at once, return their credit and are counted.
+     - ``flow``
+   * - 16
+     - A slice that takes a beat on its own ``cap_ready`` can take one that another slice refuses.
+     - low
+     - Each slice qualifies a beat with the top's registered ``cap_ready`` (``cap_accept``).
+     - ``fullrate`` (one busy slice, three idle)
+   * - 17
+     - Stitching in placement order alone puts a lockup latch at nearly every hop.
+     - low
+     - Chains are ordered by clock-gate branch first and then by placement.
+     - scan shift simulation through every chain, CI scan check
+   * - 18
+     - A chain that ends on a synchronizer's first stage shifts out a value captured from another clock domain.
+     - low
+     - No chain ends on a synchronizer's first stage.
+     - CI scan check
+   * - 19
+     - The north channel arm is 12 x 59 um. Its 1,240 transmit and receive registers would fill 66% of its flop sites while at least 984 wires cross its south mouth of 770 tracks (128%). The south arm would hold 515 read-out registers and pins in 12 um of die edge.
+     - high
+     - The I/O registers lie in rows along the outer sides of the notches, under their pins. The arms carry only wires and repeaters.
+     - top global route without overflow, congestion map in the run record
+   * - 20
+     - Empty frames cost the throughput limit, which allows at most 2.96 lost clocks a snapshot. This is the fault of row 2.
+     - high
+     - As row 2.
+     - ``throughput``
+   * - 21
+     - The flop and cell counts left out registers that the plan places: about 3,500 in S1 to S5, a FIFO sized by beats in flight, and hold buffers for 640 memory inputs. The slice reaches about 62% at W = 140 um, and the top's named registers come to about 12,100 flops and 5,900 hold buffers.
+     - medium
+     - The budgets in doc/plan.rst count every register, the memories are clocked early instead of buffered, and W is sized from the first synthesis.
+     - first synthesis cell count, placed utilization over the L
+   * - 22
+     - A 300 um die at 50 um pitch has 36 bump sites, 18 a rail with VDD and VSS alternating, but the IR model gave each rail its own 50 um array. Each bump carries 13.5 mA, not 6.75, and the drop doubles.
+     - medium
+     - The bumps alternate on one 50 um array. Logic power is an estimate (80 mW) until the first power run, and the straps are sized for the current a bump.
+     - sign-off IR with those sources, scan-shift IR run
+   * - 23
+     - A W that is not a multiple of the track pitches puts pins off track under MX and MY.
+     - low
+     - W and the notch are multiples of 8.64 um.
+     - CI floorplan check
+   * - 24
+     - The latency count left out the FIFO's own register.
+     - low
+     - Counted. The latency is nine registers against 11.
+     - ``latency``
+   * - 25
+     - Shift sign-off held ``scan_en`` at 1, so the clock gates passed no edge and shift hold behind them went unchecked.
+     - high
+     - ``scan_en`` is left free in the shift mode's SDC (doc/constraints.rst), so the gates pass the clock.
+     - shift-mode hold at FF in sign-off
+   * - 26
+     - A five-frame group FIFO serves each entry once per ready loop, so one slice changing all eight words on every beat runs at about 5/8 of a frame a clock at best.
+     - high
+     - The FIFO is 10 frames (derived in doc/plan.rst).
+     - ``fullrate`` (one slice, eight words a beat)
+   * - 27
+     - The slice cannot refuse the beat after ``cap_last``, so a flush frame and a full frame of that beat can reach S5 together.
+     - high
+     - The top's ``cap_ready`` register is 0 in the clock after every ``cap_last`` transfer, computed from the ``cap_valid`` and ``cap_last`` pins.
+     - bench assertion that no beat transfers in that clock, ``residuals``
+   * - 28
+     - The far end leaves reset later than this block. The 8 initial credits go out while its receiver is still in reset and are lost, and the link stalls.
+     - high
+     - A new input ``rx_link_up`` from the PCS gates every credit.
+     - ``link`` (both release orders)
+   * - 29
+     - ``rst_n`` is released before beat 0. Beats are dropped up to the first ``cap_last``, so the whole first snapshot is lost with no marker, and the far end's cycles no longer match ours.
+     - high
+     - A new input ``cap_first`` marks beat 0. After ``rst_n``, beats are dropped only until the first ``cap_first``.
+     - ``framing``, ``resets``
+   * - 30
+     - A ``cap_first`` inside an open snapshot (missing ``cap_last``) finds the lane memories read at the predicted address, not at 0, so beat 0 would be compared with the wrong words.
+     - medium
+     - Every word of that beat is sent as changed, and ``missing_last`` counts the case.
+     - ``framing``
+   * - 31
+     - A BIST run leaves every lane and mirror macro undefined, so a capture after it compares against unknown words and a read-out returns them.
+     - medium
+     - From the synchronized start, ``cap_ready``, ``readout_valid`` and ``rx_credit`` stay 0 until ``rst_n``, which restarts both ends with a keyframe.
+     - ``bist``
+   * - 32
+     - A keyframe snapshot cut short by an early ``cap_last`` consumes the request. The words of the beats not reached stay stale at the far end until the next keyframe, because later changes are found against this block's stored words.
+     - medium
+     - No fix in the block. The request is consumed whatever the snapshot length, as doc/interface.rst states, ``early_last`` counts the case and a ``KEYFRAME`` write repairs it (doc/integration.rst).
+     - ``framing`` (early ``cap_last`` on a keyframe, then a ``KEYFRAME`` write)

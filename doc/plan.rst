@@ -1,0 +1,642 @@
+DENC plan
+=========
+
+DENC is built as two levels. Four copies of the slice partition ``denc_slice``
+each compare 1,024 words of the snapshot against their previous values and
+pack the changed ones into frames. The top ``denc`` sends those frames to the
+link PCS, scatters received frames into the mirror and streams the mirror back
+to the emulator. What is seen at the ports is specified in doc/interface.rst.
+This note gives the internal structure, the sizes derived from it, the clock
+and test plans and the reasons for the floorplan. Figures that no run has
+measured yet are marked as estimates, and the first synthesis replaces them.
+
+Levels and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Instances
+     - Routing
+     - Sign-off configuration
+   * - slice partition
+     - ``denc_slice``
+     - ``u_slice0`` to ``u_slice3``
+     - M1 to M6
+     - ``signoff/denc_slice.toml``
+   * - top
+     - ``denc``
+     -
+     - signals M2 to M7, power M8 and M9
+     - ``signoff/denc.toml``
+
+We build ``LANES = 8``: eight compare lanes a slice, one 128x64 macro a lane
+and 128 beats a snapshot. The slice is hardened once and placed four times.
+
+Both levels are timed in five modes. The flow's own SDC leaves ``scan_en`` and
+``test_mode`` free, because OpenSTA sees no edge through a clock gate whose SE
+is held at 1 and the flow would then repair nothing behind it. The sign-off
+modes set them by case analysis (doc/constraints.rst), except ``scan_en`` in
+shift, which stays free for the same reason.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``clk`` period
+     - Held in sign-off
+   * - ``func``
+     - 888.8 ps
+     - ``test_mode`` 0, ``scan_en`` 0
+   * - ``shift``
+     - 5.0 ns
+     - ``test_mode`` 1, ``scan_en`` left free so the clock gates pass the clock
+   * - ``capture``
+     - 888.8 ps
+     - ``test_mode`` 1, ``scan_en`` 0
+   * - ``mbist``
+     - 888.8 ps
+     - ``test_mode`` 0, ``scan_en`` 0, memory inputs from the BIST engines
+   * - ``tap``
+     - 888.8 ps
+     - ``test_mode`` 0, ``scan_en`` 0, TAP data registers selected
+
+``tck`` runs at 20 ns in every mode.
+
+Word numbering and mirror banks
+-------------------------------
+
+A word index is ``i = {beat[6:0], slice[1:0], lane[2:0]}``. Lane ``l`` of
+slice ``s`` holds its 128 words in its own macro at address ``beat``, so the
+capture bus needs no reordering. ``slice_id`` is tied at the top and gives
+index bits 4:3 inside the slice.
+
+The mirror has eight banks of 512 words, each built from two 256x64 macros.
+Bank address ``a = i[11:3]`` selects macro ``2k + a[8]`` of bank ``k`` and
+address ``a[7:0]`` in it. The bank itself is the lane rotated by beat and
+slice bits::
+
+    k = i[2:0] ^ bank_rotation(a)
+    bank_rotation(a) = {a[4] ^ a[0], a[3], a[2]} = {beat[2] ^ slice[0], beat[1], beat[0]}
+
+Without the rotation (``k = lane``) a lane that changes on every beat sends all
+its slots to one bank. With it, one lane visits all eight banks over eight
+beats, and slice bit 0 in the top bit sends slices 0 and 2 to the other bank
+half from slices 1 and 3 on the same beats. Read-out beat ``m`` reads bank
+address ``m`` in every bank, and read-out lane ``k`` takes bank
+``k ^ bank_rotation(m)`` to undo the rotation.
+
+The scatter rate for the usual patterns follows from the rotation and the
+scatter rule of doc/interface.rst (4-slot queues, one write a bank a clock).
+The rates below were worked through clock by clock for a whole snapshot with
+frames in round-robin slice order. They are calculations, and the
+``rx_conflicts`` run measures them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Changed words on every beat, in every slice
+     - Slots of one frame per bank
+     - Scatter rate
+   * - two fixed lanes, lane bit 2 differs
+     - one in each of 8 banks
+     - one frame a clock
+   * - two fixed lanes, lane bit 2 equal
+     - two in each of 4 banks, and the next slice's frame uses the other 4
+     - one frame a clock
+   * - one fixed lane
+     - one in each of 8 banks
+     - one frame a clock
+   * - lane ``k ^ bank_rotation(a)``, all slots to bank ``k``
+     - eight in one bank
+     - one slot a clock (a frame every 8 clocks)
+   * - two fixed lanes, no rotation
+     - four in each of 2 banks
+     - a frame every 4 clocks
+
+The two-lane case with equal bit 2 relies on the queues. With 2-slot queues it
+falls to about 0.8 frame a clock, and with 4 slots it holds one frame a clock
+even when two frames for the same bank half arrive back to back. The one-bank
+case is the floor. The buffer then fills, credits stop and the far transmitter
+waits, so nothing is lost.
+
+Slice pipeline
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Registers
+     - Work
+   * - S1
+     - capture registers at the pins: ``cap_valid``, ``cap_first``, ``cap_last``, ``cap_accept``, 512 data bits
+     - A beat transfers when ``cap_valid`` and ``cap_accept`` are 1. The lane macros read the predicted beat number on the same edge.
+   * - S2
+     - words, eight change flags
+     - XOR with the old word, AND with the compare mask, OR-reduce. The S1 word is written back at its own beat address.
+   * - S3
+     - prefix sums, residual
+     - ``residual_next = (residual + popcount) mod 8``, with a carry for a full group
+   * - S4
+     - slot crossbar
+     - Places each changed word on its slot after the held ones.
+   * - S5
+     - carry merge
+     - Up to 7 held slots plus 8 new ones, one full frame out a clock.
+   * - FIFO
+     - 10 frames, the head drives ``group_*``
+     - valid/ready to the top
+
+The memory read address is a register holding the predicted next beat number.
+It is 0 after reset, after ``cap_last`` and after an early or late end, and
+otherwise the count plus one. This keeps the ``cap_first`` pin out of the
+memory address path. When ``cap_first`` arrives inside an open snapshot the
+read was made at the wrong address, so every word of that beat is forced
+changed.
+
+The old word arrives 240 ps after the memory clock edge (218 ps clock-to-output
+in the macro's typical view plus the 10% derate for a typical-only view). A
+lane reads the next beat's address on the edge at which it writes the current
+one, so a read and a write never meet on one address during a snapshot. The
+idle clock after ``cap_last`` covers the one case where they would (the
+prediction returns to 0 while beat 0 of a one-beat snapshot is written).
+Only beats that belong to a snapshot are written back.
+
+S3 is the only one-clock recurrence of the slice. The popcount comes from the
+S2 flags and does not depend on the residual, so the loop itself is a 3-bit
+add with a carry out.
+
+``cfg_compare_mask`` and ``cfg_keyframe`` are sampled on the edge at which a
+``cap_first`` beat transfers. In a keyframe every word of the snapshot is
+flagged. The top resets its keyframe register to 1, so the first snapshot
+after ``rst_n`` is a keyframe.
+
+End of a snapshot. The top's ``cap_ready`` register is 0 in the clock after
+every ``cap_last`` transfer, so no beat follows the last one. The last beat,
+taken at edge ``L``, reaches S5 at ``L+4`` with at most one full frame, and
+the compactor loads the flush frame into S5 at ``L+5``, in the slot of the
+missing beat. S5 never has two frames for one clock. ``group_last`` goes on
+the flush frame, or on the last full frame when nothing remains. A mask-0
+``group_last`` frame is sent only when the slice has no frame left to mark.
+
+Transmit path
+-------------
+
+The top registers ``cap_ready`` as the AND of the four slice ``cap_ready``
+outputs and sends that register to every slice as ``cap_accept``, so the
+slices advance in lockstep. The same register is forced 0 in the clock after
+a ``cap_last`` transfer, computed from the ``cap_valid`` and ``cap_last`` pins
+and the register itself. These two pins are the one place where a capture
+input is used before a register (416 ps budget, see Floorplan).
+
+Each slice has a two-entry input buffer at the top (a register and a skid),
+with ``group_ready`` from a register. A mask-0 ``group_last`` frame is retired
+there in the clock it arrives and takes no grant. The arbiter round-robins
+over slices whose head holds a data frame and loads the arbiter register. A
+slice that has delivered its ``group_last`` frame is held until all four
+have, then one marker frame is sent and all four are released. The output
+stage is a register and a skid, and ``tx_ready`` drives its load enables
+directly (506 ps budget).
+
+The latency from the transfer of the beat that completes a group to the
+transfer of its frame is nine registers against the limit of 11:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Loaded at edge
+   * - S1
+     - ``e`` (the beat transfers)
+   * - S2, S3, S4, S5
+     - ``e+1`` to ``e+4``
+   * - FIFO head
+     - ``e+5``
+   * - top input buffer
+     - ``e+6``
+   * - arbiter register
+     - ``e+7``
+   * - output stage
+     - ``e+8``
+   * - transfer on ``tx``
+     - ``e+9``
+
+Two clocks remain for pipeline stages on long wires if layout needs them. The
+``latency`` run measures the figure.
+
+Receive path
+------------
+
+Received frames are registered at the ``rx`` pins and written into an 8-frame
+buffer whose entries are clock-gated. The slots of the head frame enter the
+bank queues (4 slots each) in slot order, several in one clock when they can,
+and the frame leaves with its last slot. Each bank writes one slot a clock
+into its macro input register (address, data, write enable and one enable for
+each of its two macros). A data frame with mask 0 or a frame of kind 3 leaves
+at once and returns its credit. A configuration frame writes ``COMPARE_MASK``
+or ``KEYFRAME`` in slot order at the head and leaves.
+
+A marker waits until every queue is empty and no write is held in a macro
+input register, then leaves and starts the read-out. The scatter is held until
+the read-out completes. The read-out reads address ``m`` in all banks, undoes
+the rotation and fills a 4-beat output FIFO whose head drives ``readout_*``,
+with ``readout_ready`` on its load enables. Reads are issued from the
+registered FIFO occupancy. A read-out takes 512 clocks, so a cycle on the
+receive side takes at least 512 clocks plus the scatter of its frames.
+
+The credit counter resets to 8 owed credits. It sends one ``rx_credit`` pulse
+a clock while credits are owed, the registered ``rx_link_up`` is 1, the block
+is out of reset and no BIST has started since ``rst_n``. Each frame that leaves the
+buffer adds one. The eight status counters sit at the top in the ``clk``
+domain. The top registers ``cap_valid``, ``cap_first``, ``cap_last`` and
+``cap_ready`` and follows the snapshot framing itself to count capture faults.
+
+Sizes and margins
+-----------------
+
+Group FIFO
+~~~~~~~~~~
+
+The depth comes from the ready loop, which runs from a frame leaving the FIFO
+to the frame of a newly accepted beat entering it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Event
+   * - ``p``
+     - a frame leaves the FIFO head and frees an entry
+   * - ``p+1``
+     - the slice's ``cap_ready`` register can rise
+   * - ``p+2``
+     - the top's ``cap_ready`` register (``cap_accept``) can rise
+   * - ``p+3``
+     - a beat transfers into S1
+   * - ``p+4`` to ``p+7``
+     - S2 to S5
+   * - ``p+8``
+     - its frame is written into the FIFO
+   * - ``p+9``
+     - the earliest edge at which that frame can leave
+
+An entry therefore carries at most one frame every 9 clocks. ``tx_ready`` can
+fall at any time, so the slice never counts on a frame leaving before it has
+left. Its ``cap_ready`` is 1 only while::
+
+    occupancy + frames in S1 to S5 (5) + beats in the ready loop (2) + the beat it admits (1) + the flush (1) <= 10
+
+counting one frame at most for each pipeline slot. With one busy slice
+changing all eight words on every beat, the FIFO holds exactly the head frame
+in every clock, because a frame enters and one leaves at each edge. The sum is
+then 1 + 5 + 2 + 1 + 1 = 10, so ``cap_ready`` stays 1 and the slice takes a
+beat every clock. A nine-frame FIFO would have to drop ``cap_ready`` here. The
+flush term keeps an entry for the flush frame even when the FIFO is backed up
+and the missing beat after ``cap_last`` had no entry of its own. The
+``fullrate`` run measures the one-slice case.
+
+Receive buffer and credits
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Event
+   * - ``e``
+     - a frame is taken at the ``rx`` pin registers
+   * - ``e+1``
+     - it is written into the receive buffer
+   * - ``e+2``
+     - its slots enter the bank queues and it leaves the buffer (scatter free)
+   * - ``e+3``
+     - ``rx_credit`` is 1 for its credit in the following clock
+   * - ``e+3+k``
+     - the frame that this credit releases is at ``rx_valid``, after an outside loop of ``k`` clocks
+   * - ``e+4+k``
+     - that frame is taken at the pins
+
+A credit comes round every ``4 + k`` clocks. Eight credits sustain one frame a
+clock while ``4 + k <= 8``, that is for an outside loop of at most 4 clocks,
+and give ``8 / (4 + k)`` frames a clock beyond that. The buffer has one entry
+for each credit, so a far end that keeps to its credits never overflows it.
+
+Read-out FIFO
+~~~~~~~~~~~~~
+
+A beat leaving the read-out FIFO at edge ``p`` shows in the registered
+occupancy, a read is issued into the macro input registers at ``p+1``, the
+macros read at ``p+2`` and the unrotated beat is written at ``p+3``. It can
+leave at ``p+4``, so four entries give one beat a clock.
+
+Reset lengths
+~~~~~~~~~~~~~
+
+``rst_n`` enters ``denc_reset_sync`` once at the top. Its output falls at once
+and releases two edges after ``rst_n`` rises. The top and each slice may
+register it once more for fan-out. The ready and valid outputs are forced to 0
+directly by the synchronized reset. Everything else has a synchronous reset,
+so it needs edges:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - ``clk`` edges
+   * - asynchronous assertion can miss the setup of the first fan-out register
+     - 1
+   * - top fan-out register
+     - 1
+   * - slice fan-out register
+     - 1
+   * - synchronous reset of every flop, including held memory writes and both sides of every valid/ready handshake
+     - 1
+   * - total needed
+     - 4
+
+The top can leave reset one clock before the slices, and its ``cap_ready``
+register (the AND of the slice readies) keeps the capture port closed until
+both are out. The minimum of 16 ``clk`` cycles keeps four times the needed
+count, so an added fan-out stage does not change it. The release takes two
+synchronizer and two fan-out edges, which gives the 4 clocks after release in
+doc/interface.rst.
+
+A register behind a clock gate that needs a reset must have the reset in its
+gate enable, because a synchronous reset acts only on an edge. We keep resets
+off gated data registers where the valid bits alone are enough.
+
+``trst_n`` clears the TAP flops at once. Its one effect in the ``clk`` domain
+is the start bit falling, which reaches the engines through two synchronizer
+stages and stops them within 4 ``clk`` cycles (3.6 ns). Two ``tck`` cycles
+(40 ns) cover that with a wide margin and do not need ``tck`` to run.
+
+Memory hold
+~~~~~~~~~~~
+
+The macros' Liberty views ask for 50 ps of hold on every input and exist only
+for the typical corner. A slice has 640 such inputs (8 macros with 80 each:
+read enable, 7 read address, write enable, 7 write address and 64 data, with
+the write mask tied). The top has 1,184 (16 macros with 74 each: enable, write
+enable, 8 address and 64 data).
+
+We clock the memories early. The clock tree script gives the macro clock pins
+their own branch, tapped nearer the root than the flop leaves. The RTL
+registers every memory input right before its wrapper, with only the wrapper's
+BIST mux in between, so the register-to-macro path has most of a cycle to
+spare and can give up the skew. An SDFHx1 clock-to-Q at FF is about 30 ps
+(kit Liberty, light load), so with 8 ps of hold uncertainty the memory edge
+must lead by about 28 ps before the mux and wire help. We aim for 40 ps at FF,
+which grows to about 80 ps at SS (estimate). The read data leaves the macro
+early by the same skew, which adds it to the S2 compare and to the read-out
+path, the two paths that start 240 ps after the memory edge.
+
+The fallback is hold buffers on the memory inputs, about five buffers an input
+at FF (estimate): about 3,200 cells in a slice and 5,900 at the top. We take it
+only if the early branch cannot hold the skew at every macro, which shift and
+functional hold at FF in sign-off will show.
+
+Budgets
+~~~~~~~
+
+All figures are estimates until the first synthesis replaces them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slice
+     - Flops
+   * - S1 to S5 (word stages, 7 held slots and the S5 frame)
+     - about 3,500
+   * - group FIFO, 10 x 618 (608 data, 8 mask, last, valid)
+     - 6,180
+   * - BIST engine, control, memory address and enable registers
+     - about 350
+   * - total
+     - about 10,000
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top
+     - Flops
+   * - input buffers, 4 x 2 x 618
+     - 4,944
+   * - arbiter register and output stage (register and skid), 3 x 620
+     - 1,860
+   * - ``rx`` pin registers
+     - 619
+   * - receive buffer, 8 x 618
+     - 4,944
+   * - bank queues, 8 x 4 x 73 (64 data, 9 bank address)
+     - 2,336
+   * - macro input registers, 8 banks x 75
+     - 600
+   * - read-out FIFO, 4 x 512
+     - 2,048
+   * - TAP, status counters and copy, BIST engine, configuration, credits
+     - about 450
+   * - total
+     - about 17,800
+
+We expect about 28,000 cells in a slice and 33,000 at the top, before any hold
+buffers. The slice's cell area is then about 5,500 um2 (SDFHx1 is 0.365 um2),
+which with the 2,247 um2 of lane macros needs about 14,900 um2 of L at 52%.
+That is more than the 14,100 um2 of the first outline (W = 146.88 um, notch
+86.4 um), so W will probably grow by one 8.64 um step. doc/floorplan.rst sizes
+the outline from the measured count.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Source
+     - Reaches
+   * - ``clk``
+     - 888.8 ps, and 5.0 ns in shift on the same tree
+     - west pin
+     - every register but the TAP, all 48 macros (early branch)
+   * - ``tck``
+     - 20 ns, asynchronous to ``clk``
+     - west pin
+     - TAP controller and its registers, top only
+
+The top's tree enters each slice at its ``clk`` pin at the concave corner,
+near the die centre. It is built with the slice's own insertion delay from the
+slice's Liberty view, so the registers on both sides of the boundary see the
+edge together, and flat timing across the hierarchy checks the result.
+
+Clock gates are instantiated only through ``denc_clock_gate`` (ICGx2), with SE
+on ``scan_en``. They gate wide registers that load rarely, such as the group
+FIFO and receive buffer entries. Gating therefore acts in capture, and every
+gate passes the clock in shift.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Crossing
+     - Direction
+     - Scheme
+   * - ``rst_n``
+     - pin to ``clk``
+     - ``denc_reset_sync``: asserts at once, releases after two edges, bypassed when ``test_mode`` is 1
+   * - MBIST start
+     - ``tck`` to ``clk``
+     - ``denc_sync`` on the start level
+   * - engine done and result
+     - ``clk`` to ``tck``
+     - ``denc_sync`` on each engine's done. The status fields load from the held results when the synchronized done rises.
+   * - ``LINK_STATUS`` hold
+     - ``tck`` to ``clk``
+     - The IR decode passes ``denc_sync``. While hold is 1 the copy register keeps its value.
+   * - ``LINK_STATUS`` ready
+     - ``clk`` to ``tck``
+     - Hold returns through ``denc_sync`` as bit 0, and Capture-DR loads the copy and this bit.
+   * - ``trst_n``
+     - pin
+     - asynchronous clear of the TAP flops only
+
+The multi-bit results and the copy register are held still while the other
+domain samples them, so only the qualifying bits pass through synchronizers.
+
+Test structures
+---------------
+
+Scan covers every ``clk`` flop with muxed-D scan flops (SDFHx*). These have no
+reset pin, so every scanned flop has a synchronous reset. The two flops of
+``denc_reset_sync`` are the only ``clk`` flops outside the chains. The TAP and
+its ``tck`` registers also stay out, because the TAP runs the test and the TAP
+simulation covers it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Chains
+     - Flops a chain
+     - Capacity at 400
+   * - slice
+     - 32
+     - about 313 (estimate)
+     - 12,800
+   * - top's own
+     - 48
+     - about 370 (estimate)
+     - 19,200
+
+The top has 176 scan ports: ``scan_in[32*s +: 32]`` and
+``scan_out[32*s +: 32]`` serve slice ``s``, and bits 175:128 the top's own
+chains. Chains are stitched by our own odb script after placement. They are
+ordered by clock-gate branch first and then by placement, hold at most 400
+flops and are balanced within 2% at each level. A lockup latch (DLLx1) sits at
+every change of branch and at the end of every slice chain, where it leaves
+the slice. No chain ends on a synchronizer's first stage. Until stitching the
+RTL ties the slice ``scan_out`` and the top's bits 175:128 to 0. The top's
+estimate uses about 92% of its capacity. If the first synthesis exceeds it,
+the top needs more chains and the scan port count changes.
+
+MBIST is written in RTL. One March C- engine in each slice runs its eight lane
+macros in parallel, and one at the top runs the sixteen mirror macros, all at
+the ``clk`` rate through the wrappers' BIST inputs. March C- takes 10
+operations a word, so a lane engine needs 1,280 clocks and the mirror engine
+2,560 on its single port, within the 3,000 cycles of doc/interface.rst. The
+TAP (IEEE 1149.1, 4-bit IR) carries ``IDCODE``, ``BYPASS``,
+``MBIST_CONTROL``, ``MBIST_STATUS`` and ``LINK_STATUS``. Its ``tdo`` comes from
+a falling-edge flop.
+
+The macros and special cells sit behind wrappers: ``denc_sram_1r1w_128x64``
+(fakeregfile_128x64 with the BIST mux), ``denc_sram_sp_256x64`` (fakeram_256x64
+with the BIST mux), ``denc_clock_gate``, ``denc_sync`` and
+``denc_reset_sync``. Our own models of both macros are in ``models/``.
+
+Floorplan
+---------
+
+The slice outline is an L: a square of side W with a square notch of a third
+of its area cut from the inner corner. W and the notch are multiples of
+8.64 um (two rows and the M2, M4 and M6 pitches), so that rows, tracks and pins
+line up in all four orientations. doc/floorplan.rst gives the measured W and
+the pin coordinates. In the R0 frame (``u_slice3``, notch at the south-west)
+the data flow sets the shape:
+
+- The capture bus enters on the two inner edges: lanes 0 to 3 on the notch top
+  edge and lanes 4 to 7 on the inner horizontal edge.
+- The lane macros line the outer edges, lanes 0 to 3 along the north edge of
+  the upper arm and lanes 4 to 7 along the east edge of the right column, with
+  their pins toward the lane logic. Each word runs from its pin to S1, to the
+  macro and to the compare without crossing another lane.
+- The eight lanes meet at the concave corner. The crossbar and carry merge lie
+  in the band along both notch edges, and the group FIFO sits at the notch
+  side edge beside the ``group_*`` pins, facing the top's input buffers.
+- ``clk`` and ``rst_n`` enter at the concave corner, near the die centre.
+  Scan pins are on the outer vertical edge on M6 only, because the macro stack
+  blocks M4 there.
+- The notch stays empty of rows, taps, grid and obstruction, so the top can
+  place its mirror macros in it.
+
+The top die is about 310 x 310 um. Each slice is turned so that its notch
+faces the die centre:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Quadrant
+     - Orientation
+   * - ``u_slice0``
+     - south-west
+     - R180
+   * - ``u_slice1``
+     - south-east
+     - MX
+   * - ``u_slice2``
+     - north-west
+     - MY
+   * - ``u_slice3``
+     - north-east
+     - R0
+
+The channels between slices are 12 um wide. The four notches and the channel
+cross form a central square that holds the 16 mirror macros, four in each
+notch with their pins toward the centre, and the top's logic. The scatter sits
+at the centre, where it reaches all sixteen macros over similar distances.
+The receive buffer and the transmit arbiter lie toward the north, and the
+read-out toward the south. The transmit and receive I/O registers are placed
+in rows along the north sides of the two northern notches, under their pins,
+and the read-out registers along the south sides of the southern notches. The
+channel arms carry only wires and repeaters.
+
+Over a slice the top routes only on M7, which is vertical. Capture wires for a
+northern slice therefore run over the southern slice below it. Lanes 4 to 7
+cross the horizontal channel, and lanes 0 to 3 cross the central square (about
+250 um, with repeaters there). That is the longest input path, with
+888.8 - 445 - 27 = 416 ps for the pin, the wire and the slice's S1 register.
+With M7 at 15.6 tracks a micron, the first outline gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - M7 over a slice
+     - Tracks
+     - Wires
+     - Load
+   * - capture column of a southern slice (60.5 um)
+     - 945
+     - 512 (lanes 4 to 7 of that slice and of the one above)
+     - 54%
+   * - notch column of a southern slice (86.4 um)
+     - 1,350
+     - 512 (lanes 0 to 3 of both), 4 capture controls, 258 read-out
+     - 57%
+   * - notch column of a northern slice (86.4 um)
+     - 1,350
+     - 620 (transmit) or 621 (receive)
+     - 46%
+
+doc/floorplan.rst repeats this at the measured W.

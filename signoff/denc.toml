@@ -1,0 +1,25 @@
+include = ["signoff/denc.limits.toml", "signoff/denc.timing.toml"]
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/denc/synth.v"
+odb = "build/denc/final.odb"
+gds = "build/denc/final.gds"
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "denc_slice"
+lef = "build/denc_slice/views/denc_slice.lef"
+gds = "build/denc_slice/final.gds"
+lib = { slow = "build/denc_slice/views/denc_slice_ss.lib", fast = "build/denc_slice/views/denc_slice_ff.lib", typical = "build/denc_slice/views/denc_slice_tt.lib" }
+
+[power]
+workload = "test=allchange"
