@@ -1,0 +1,86 @@
+// Two-entry transmit output stage whose load enables come straight from tx_ready.
+module denc_tx_output
+  import denc_pkg::*;
+(
+  input  logic                  clk,
+  input  logic                  rst_n,
+  input  logic                  scan_en,
+
+  // FROM THE ARBITER REGISTER
+  input  logic                  frame_valid,
+  input  logic [1:0]            frame_kind,
+  input  logic [SLOTS-1:0]      frame_mask,
+  input  logic [FRAME_BITS-1:0] frame_data,
+  output logic                  frame_taken,
+
+  // TO THE PCS
+  output logic                  out_valid,
+  output logic [1:0]            out_kind,
+  output logic [SLOTS-1:0]      out_mask,
+  output logic [FRAME_BITS-1:0] out_data,
+  input  logic                  tx_ready,
+  output logic                  marker_sent
+);
+
+  logic                  out_load;
+  logic                  skid_valid;
+  logic [1:0]            skid_kind;
+  logic [SLOTS-1:0]      skid_mask;
+  logic [FRAME_BITS-1:0] skid_data;
+  logic                  skid_clk;
+  logic                  out_clk;
+
+  // The arbiter sees only the registered skid state, never tx_ready.
+  assign frame_taken = frame_valid & !skid_valid;
+  assign out_load = !out_valid | tx_ready;
+
+  // OCCUPANCY
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      out_valid <= 1'b0;
+      skid_valid <= 1'b0;
+      marker_sent <= 1'b0;
+    end else begin
+      if (out_load) begin
+        out_valid <= skid_valid | frame_taken;
+      end
+      skid_valid <= !out_load & (skid_valid | frame_taken);
+      marker_sent <= out_valid & tx_ready & (out_kind == KIND_MARKER);
+    end
+  end
+
+  // SKID ENTRY
+  denc_clock_gate u_skid_gate (
+    .clk       (clk),
+    .enable    (frame_taken),
+    .scan_en   (scan_en),
+    .gated_clk (skid_clk)
+  );
+
+  always_ff @(posedge skid_clk) begin
+    skid_kind <= frame_kind;
+    skid_mask <= frame_mask;
+    skid_data <= frame_data;
+  end
+
+  // OUTPUT REGISTER
+  denc_clock_gate u_out_gate (
+    .clk       (clk),
+    .enable    (out_load),
+    .scan_en   (scan_en),
+    .gated_clk (out_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
+    if (skid_valid) begin
+      out_kind <= skid_kind;
+      out_mask <= skid_mask;
+      out_data <= skid_data;
+    end else begin
+      out_kind <= frame_kind;
+      out_mask <= frame_mask;
+      out_data <= frame_data;
+    end
+  end
+
+endmodule
