@@ -1,0 +1,230 @@
+Timing constraints
+==================
+
+Both levels are timed in picoseconds and femtofarads, the units of the
+ASAP7 Liberty. Each level has one SDC for the flow (``sdc/LEVEL/flow.sdc``)
+and one for each sign-off mode, which sources the flow's file and adds the
+mode's case analysis. ``signoff/LEVEL.timing.toml`` lists the modes, the
+budgets of the ports that the locked limits leave open, the port driver and
+load, and the top's clock-domain crossings.
+
+Clocks
+------
+
+``clk`` runs at 888.8 ps (1.125 GHz) and, in scan shift, at 5.0 ns on the
+same tree. ``tck`` exists at the top only, at 20 ns, and is asynchronous to
+``clk``. Both clocks carry 27 ps of setup and 8 ps of hold uncertainty.
+
+Clocks are ideal until ``::clock_tree_built`` is set to 1. From then on they
+are propagated, and each port budget counts from the register nearest the
+mean clock arrival (``at_mean_arrival`` from the sign-off package). The
+flow's SDC is therefore sourced again after clock tree synthesis.
+
+Modes
+-----
+
+================ ======== ==============================================
+SDC              clk      held by case analysis
+================ ======== ==============================================
+``flow.sdc``     888.8 ps nothing
+``func.sdc``     888.8 ps ``test_mode`` 0, ``scan_en`` 0
+``shift.sdc``    5.0 ns   ``test_mode`` 1
+``capture.sdc``  888.8 ps ``test_mode`` 1, ``scan_en`` 0
+``mbist.sdc``    888.8 ps ``test_mode`` 0, ``scan_en`` 0, BIST mode
+                          registers at 1
+``tap.sdc``      888.8 ps ``test_mode`` 0, ``scan_en`` 0
+================ ======== ==============================================
+
+Shift mode leaves ``scan_en`` free, where the plan's mode table holds it at
+1. An ICG whose SE is held at 1 passes no clock edge in OpenSTA, so every
+register behind a clock gate would be left untimed in shift, and shift hold
+on a tree built for 1.125 GHz is the risk that this mode has to cover. With
+``scan_en`` free, the scan paths and the functional paths are both timed at
+5.0 ns, which includes every path of real shift.
+
+The TAP is read in operation, so the tap mode holds what func holds. It
+holds no instruction, which times every TAP data register as selected.
+
+In mbist mode the wrappers' ``bist_mode`` selects are held at 1 on the
+register that drives them. The SDC finds that register from the macros
+(``fakeregfile_128x64`` in the slice, ``fakeram_256x64`` at the top) as the
+only register in the fan-in of every macro input that a register drives.
+It relies on three things:
+
+- each engine drives ``bist_mode`` straight from one register, as
+  ``denc_slice_bist`` and ``denc_mirror_bist`` do;
+- every memory input is registered right before its wrapper, so the
+  wrapper's mux is the only logic in between;
+- the register's output pin is ``QN`` (held at 0) or ``Q`` (held at 1), as
+  on the kit's flops.
+
+The query needs neither register names nor ``SYNTH_HIERARCHICAL``. It traces
+through constants, so the file can be sourced again, and it stops with an
+error when a macro shows any other number of shared registers.
+
+Top-level port budgets
+----------------------
+
+The locked limits give the link and emulator ports. We keep the same
+figures in shift mode. The other budgets are ours.
+
+================================================ ====== =============
+ports                                            dir    max delay
+================================================ ====== =============
+``cap_valid``, ``cap_first``, ``cap_last``,      in     445 ps
+``cap_data``
+``cap_ready``                                    out    445 ps
+``tx_ready``                                     in     355 ps
+``tx_valid``, ``tx_kind``, ``tx_mask``,          out    355 ps
+``tx_data``
+``rx_valid``, ``rx_kind``, ``rx_mask``,          in     355 ps
+``rx_data``, ``rx_link_up``
+``rx_credit``                                    out    355 ps
+``readout_ready``                                in     400 ps
+``readout_valid``, ``readout_last``,             out    400 ps
+``readout_data``
+``tms``, ``tdi``                                 in     50% of tck
+``tdo``                                          out    25% of tck
+``scan_en``, ``test_mode``, ``scan_in``          in     25% of clk
+``scan_out``                                     out    25% of clk
+================================================ ====== =============
+
+Every minimum delay is 0. ``rst_n`` and ``trst_n`` have no budget (see
+below).
+
+- The tester drives ``tms`` and ``tdi`` from the falling edge of ``tck``,
+  so they arrive half a period before the rising edge that samples them.
+- ``tdo`` leaves on the falling edge and is sampled on the next rising edge.
+  The tester gets half of that half period, which leaves 5 ns inside.
+- The tester gets a quarter of the clock period on each scan pin, 1.25 ns
+  in shift. The at-speed modes keep the same share (222 ps), because the
+  scan pins carry no at-speed data but must still be constrained.
+
+Slice port budgets
+------------------
+
+A slice port path is shared with the top, and the two parts add up to the
+period less the setup uncertainty, 888.8 - 27 = 861.8 ps. The port delay is
+the top's part.
+
+================================= ====== ======== ======== =============
+ports                             dir    delay    slice    top's part
+================================= ====== ======== ======== =============
+``cap_valid``, ``cap_first``,     in     685 ps   176.8 ps 445 outside,
+``cap_last``, ``cap_data``                                 240 wire
+``cap_accept``                    in     533 ps   328.8 ps register,
+                                                           fan-out
+``rst_n``, ``bist_start``,        in     533 ps   328.8 ps register
+``slice_id``                                               across the die
+``cfg_compare_mask``,             in     444 ps   417.8 ps register
+``cfg_keyframe``
+``group_ready``                   in     300 ps   561.8 ps register
+                                                           beside the pins
+``cap_ready``                     out    533 ps   328.8 ps wire, AND,
+                                                           register
+``bist_done``, ``bist_fail``,     out    533 ps   328.8 ps wire to the
+``bist_fail_lane``,                                        TAP
+``bist_fail_address``
+``group_*``                       out    444 ps   417.8 ps input buffer
+``scan_en``, ``test_mode``        in     50%               25% outside,
+                                                           25% tree
+``scan_in``                       in     30%               25% outside,
+                                                           5% wire
+``scan_out``                      out    30%               25% outside,
+                                                           5% wire
+================================= ====== ======== ======== =============
+
+- Capture inputs go from the south pins to the slice pins without a
+  register. Lanes 0 to 3 of a northern slice cross the central square,
+  about 250 um with repeaters. We estimate 0.8 ps/um for a repeated M7
+  wire at the slow corner and 40 ps for the port buffer, which gives the
+  top 240 ps. The slice keeps 176.8 ps for its input buffer, the wire to
+  the S1 register, its setup (about 40 ps) and that register's offset from
+  the mean arrival (30 ps allowed). Both figures are estimates until the
+  first top placement.
+- ``cap_accept`` is the top's ``cap_ready`` register, which drives the four
+  slices and the ``cap_ready`` pin from the centre. The slice registers it
+  at S1.
+- ``rst_n`` comes from the top's reset synchronizer and ``bist_start`` from
+  the start synchronizer, both near the west edge, so the top needs most
+  of the period to reach the far slices. The slice registers ``rst_n`` at
+  its pin. ``slice_id`` is a tie and is timed as a register output, so the
+  index bits that it feeds need no exception.
+- Configuration registers sit with the receive logic near the centre.
+- ``group_ready`` comes from the top's input buffer beside the slice pins.
+  Inside the slice it pops the group FIFO, which reloads the 618-bit head
+  register, so the slice gets most of the period.
+- ``cap_ready`` travels to the centre, where the top ANDs the four slices
+  and registers the result.
+- ``group_*`` leave the FIFO head register and enter the top's input
+  buffer, whose skid mux and mask-0 retire logic need about 300 ps.
+- ``bist_*`` cross into ``tck`` at the TAP, so the top's part is bounded by
+  the crossing bound below rather than by the period.
+- ``scan_en`` and ``test_mode`` fan out across the die at the top before
+  they reach a slice, so the top keeps a quarter of the period for that
+  tree. The scan pins sit on the slice edge that lies on the die edge, so
+  5% covers the top's wire. A lockup latch at a slice exit launches
+  ``scan_out`` on the falling edge, and in shift it still has 1.0 ns.
+
+Crossings and asynchronous inputs
+---------------------------------
+
+Only the top has them. The slice's inputs are all synchronous to ``clk``.
+
+Every path between ``clk`` and ``tck``, and every path from ``rst_n`` and
+``trst_n``, is bounded by ``set_max_delay -ignore_clock_latency`` at 888.8
+ps, one ``clk`` period, with ``set_false_path -hold``. There is no blanket
+false path and no clock group.
+
+- A level into a ``denc_sync`` that arrives within one ``clk`` period keeps
+  the synchronizer's latency within one cycle of its two stages. The
+  specification relies on that for the LINK_STATUS ready bit (4 ``tck``
+  cycles) and for a ``trst_n`` stopping BIST (4 ``clk`` cycles).
+- Held data (engine results, the counters copy) settles within the same
+  888.8 ps, far inside the ``tck`` period that its synchronized flag takes.
+- ``rst_n`` reaches the clear pins of ``denc_reset_sync`` and, in test mode,
+  every flop's reset through the bypass. The valid outputs that reset
+  forces low (``cap_ready``, ``tx_valid``, ``rx_credit``, ``readout_valid``)
+  lose their output delay from the bound, which leaves 443.8 ps to
+  ``cap_ready``. OpenSTA does not time through a clear pin, so in the other
+  modes only the recovery check at the synchronizer bounds ``rst_n``.
+
+The ``[[crossing]]`` entries name the top's nets between its units.
+
+================== ============== ===================================
+crossing           scheme         from
+================== ============== ===================================
+BIST start, hold   synchroniser   ``tap_bist_start``, ``link_select``
+engine done, ready synchroniser   ``slice_bist_done``,
+                                  ``mirror_bist_done``,
+                                  ``u_test_bridge.link_hold``
+engine results     qualified      ``slice_bist_fail*``,
+                                  ``mirror_bist_fail*``
+counters copy      qualified      ``link_status``
+reset              reset          ``rst_n`` in func, mbist and tap
+reset, bypassed    other          ``rst_n`` in shift and capture
+TAP reset          other          ``trst_n``, released with ``tms``
+                                  high
+================== ============== ===================================
+
+Drivers, loads and derates
+--------------------------
+
+- Every input, the clocks included, is driven by ``BUFx4_ASAP7_75t_L``, a
+  mid-size buffer such as the chip's own logic would use.
+- Every output carries 10 fF, about 50 um of M4 to M7 wire and a few gate
+  inputs.
+- Cells and nets are derated by 5% early and late. The two macros have only
+  a typical view, so ``fakeregfile_128x64`` and ``fakeram_256x64`` take 10%.
+- The SDC sets no maximum transition or fanout. The Liberty limits apply,
+  and sign-off measures clock slew itself.
+
+Flow use
+--------
+
+``flow.sdc`` holds no case analysis, so ``scan_en`` and ``test_mode`` stay
+free and the flow repairs shift hold behind the clock gates. It sources
+nothing but the sign-off package, because ORFS copies it into its own
+results folder before reading it. Its ``set clk_period`` line gives ORFS
+the period for ABC. It serves one corner or several (``CORNERS = slow
+fast``).

@@ -1,0 +1,7 @@
+set shift_period 5000
+source sdc/denc/flow.sdc
+
+# SCAN SHIFT
+# scan_en stays free, because a clock gate whose SE is held at 1 passes no
+# edge in OpenSTA and the chains behind it would go untimed.
+set_case_analysis 1 [get_ports test_mode]

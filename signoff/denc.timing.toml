@@ -1,0 +1,102 @@
+[timing]
+max_delay_ns = 0.8888
+
+[[mode]]
+name = "func"
+sdc = ["sdc/denc/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["sdc/denc/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["sdc/denc/capture.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["sdc/denc/mbist.sdc"]
+
+[[mode]]
+name = "tap"
+sdc = ["sdc/denc/tap.sdc"]
+
+# PORT BUDGETS
+# Scan shift keeps the at-speed budgets of the link and emulator ports.
+[[timing.port]]
+name = ["tx_*", "rx_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.355]
+output_ns = [0.0, 0.355]
+
+[[timing.port]]
+name = ["cap_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.445]
+output_ns = [0.0, 0.445]
+
+[[timing.port]]
+name = ["readout_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.400]
+output_ns = [0.0, 0.400]
+
+[[timing.port]]
+name = ["tms", "tdi"]
+input_pct = [0.0, 50.0]
+
+[[timing.port]]
+name = ["tdo"]
+output_pct = [0.0, 25.0]
+
+[[timing.port]]
+name = ["scan_en", "test_mode", "scan_in"]
+input_pct = [0.0, 25.0]
+
+[[timing.port]]
+name = ["scan_out"]
+output_pct = [0.0, 25.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10.0
+
+# CROSSINGS
+# Names are the top's own nets between its units, which synthesis keeps.
+[[crossing]]
+scheme = "synchroniser"
+from = ["tap_bist_start", "link_select"]
+reason = "TAP registers that hold a level for many clk cycles, each into its own denc_sync in clk (u_start_sync, u_hold_sync)"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["slice_bist_done", "mirror_bist_done", "u_test_bridge.link_hold"]
+reason = "engine done levels and the clk side of the link hold, each into its own denc_sync in tck (u_done_sync, u_ready_sync)"
+
+[[crossing]]
+scheme = "qualified"
+from = ["slice_bist_fail", "slice_bist_fail_lane", "slice_bist_fail_address", "mirror_bist_fail", "mirror_bist_fail_memory", "mirror_bist_fail_address"]
+reason = "an engine holds its result while done is high, and MBIST_STATUS loads it only once the synchronized done is seen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["link_status"]
+reason = "the counters copy stops once the synchronized hold is seen, and the ready bit that returns through u_ready_sync marks it as stable"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func", "mbist", "tap"]
+reason = "denc_reset_sync asserts the reset at once and releases it on the second clk edge"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift", "capture"]
+reason = "test_mode bypasses denc_reset_sync so that the tester drives the reset of every flop, and the tester changes rst_n only between capture pulses"
+
+[[crossing]]
+scheme = "other"
+from = ["trst_n"]
+reason = "the IEEE 1149.1 asynchronous TAP reset, released while tms is high, so that the controller stays in Test-Logic-Reset until the tester moves it"
