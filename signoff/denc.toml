@@ -22,4 +22,6 @@ gds = "build/denc_slice/final.gds"
 lib = { slow = "build/denc_slice/views/denc_slice_ss.lib", fast = "build/denc_slice/views/denc_slice_ff.lib", typical = "build/denc_slice/views/denc_slice_tt.lib" }
 
 [power]
-workload = "test=allchange"
+workload = "test=allchange,seed=3"
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"

@@ -10,5 +10,12 @@ gds = "build/denc_slice/final.gds"
 name = "fakeregfile_128x64"
 model = ["models/fakeregfile_128x64.sv"]
 
+# The slice is tested where it stands, so its bench also needs the mirror's model.
+[[macro]]
+name = "fakeram_256x64"
+model = ["models/fakeram_256x64.sv"]
+
 [power]
-workload = "test=allchange"
+workload = "test=allchange,seed=3"
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"
