@@ -233,7 +233,9 @@ Latency and throughput
 Latency is counted in clocks, from the edge at which the beat that completes a
 group transfers on the capture port to the edge at which that frame transfers
 on ``tx``, with ``tx_ready`` held at 1 and one slice active. The limit is
-11 clocks, and the design gives 9.
+11 clocks, and the design gives 10. The last partial frame of a snapshot
+leaves in the idle clock after ``cap_last``, so counted from the ``cap_last``
+beat it gives 11.
 
 With ``tx_ready`` at 1 and exactly two words of each slice changing on every
 beat, over four or more back-to-back snapshots, DENC accepts at least 97
@@ -299,9 +301,10 @@ The mirror has eight banks of 512 words. Word ``i`` lives in bank
 ``k = i[2:0] ^ {i[7] ^ i[3], i[6], i[5]}`` at bank address ``i[11:3]``. Frames
 leave the buffer in arrival order. The slots of the frame at the head of the
 buffer enter per-bank write queues of 4 slots in slot order: a slot enters
-when every earlier slot of its frame has entered, and its queue has room. Any
-number of slots of one frame may enter in one clock. Each bank writes one
-slot a clock. Writes to the same index therefore reach the mirror in arrival
+when every earlier slot of its frame has entered or enters in the same clock,
+and its queue has room. A queue takes at most two slots of a frame in one
+clock, the first two of that bank still waiting. Each bank writes one slot a
+clock. Writes to the same index therefore reach the mirror in arrival
 order, and within a frame a later slot wins.
 
 A data frame with mask 0 leaves at once and is counted in
@@ -482,9 +485,10 @@ again.
 Link status read
 ~~~~~~~~~~~~~~~~
 
-Selecting ``LINK_STATUS`` freezes a copy of the counters. Bit 0 reads 1 once
-the copy is frozen, which takes at most 4 ``tck`` cycles after Update-IR; the
-counters keep counting behind it.
+Each Update-IR that selects ``LINK_STATUS`` freezes a new copy of the
+counters, also when it was already selected. Bit 0 reads 1 once the copy is
+frozen, which takes at most 4 ``tck`` cycles after Update-IR; the counters
+keep counting behind it.
 
 Resets
 ------
@@ -548,15 +552,15 @@ integration and for the flat timing of the hierarchy.
    * - ``cap_valid``, ``cap_first``, ``cap_last``, ``cap_data``
      - in
      - 1, 1, 1, 512
-     - The top-level capture inputs, this slice's quarter of the data
+     - The top-level capture inputs registered once at the top (S0), this slice's quarter of the data
    * - ``cap_accept``
      - in
      - 1
-     - The top's ``cap_ready`` register; a beat transfers when ``cap_valid`` and ``cap_accept`` are 1
+     - The top's ``cap_ready`` register, registered in S0 with the beat; a beat transfers when ``cap_valid`` and ``cap_accept`` are 1
    * - ``cap_ready``
      - out
      - 1
-     - Registered: this slice has room for a beat two clocks later
+     - Registered: this slice has room for a beat three clocks later
    * - ``group_valid``, ``group_last``, ``group_mask``, ``group_data``
      - out
      - 1, 1, 8, 608
@@ -568,7 +572,7 @@ integration and for the flat timing of the hierarchy.
    * - ``cfg_compare_mask``, ``cfg_keyframe``
      - in
      - 64, 1
-     - Sampled on the edge at which a beat with ``cap_first`` transfers
+     - Sampled on the edge at which a beat with ``cap_first`` transfers; the top drives them one clock behind its configuration registers
    * - ``bist_start``
      - in
      - 1

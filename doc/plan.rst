@@ -89,7 +89,8 @@ address ``m`` in every bank, and read-out lane ``k`` takes bank
 ``k ^ bank_rotation(m)`` to undo the rotation.
 
 The scatter rate for the usual patterns follows from the rotation and the
-scatter rule of doc/interface.rst (4-slot queues, one write a bank a clock).
+scatter rule of doc/interface.rst (4-slot queues that take at most two slots
+of a frame a clock, one write a bank a clock).
 The rates below were worked through clock by clock for a whole snapshot with
 frames in round-robin slice order. They are calculations, and the
 ``rx_conflicts`` run measures them.
@@ -122,6 +123,12 @@ even when two frames for the same bank half arrive back to back. The one-bank
 case is the floor. The buffer then fills, credits stop and the far transmitter
 waits, so nothing is lost.
 
+A queue takes only the first two waiting slots of its bank in a clock, so that
+its input is two 8:1 selects instead of a crossbar from 8 slots to 4 entries.
+The first three patterns never put more than two slots of a frame in one bank,
+and in the last two the single write a bank a clock limits first, so no rate
+in the table changes.
+
 Slice pipeline
 --------------
 
@@ -132,7 +139,7 @@ Slice pipeline
      - Registers
      - Work
    * - S1
-     - capture registers at the pins: ``cap_valid``, ``cap_first``, ``cap_last``, ``cap_accept``, 512 data bits
+     - capture registers at the slice pins, loaded from the top's S0: ``cap_valid``, ``cap_first``, ``cap_last``, ``cap_accept``, 512 data bits
      - A beat transfers when ``cap_valid`` and ``cap_accept`` are 1. The lane macros read the predicted beat number on the same edge.
    * - S2
      - words, eight change flags
@@ -147,7 +154,7 @@ Slice pipeline
      - carry merge
      - Up to 7 held slots plus 8 new ones, one full frame out a clock.
    * - FIFO
-     - 10 frames, the head drives ``group_*``
+     - 11 frames, the head drives ``group_*``
      - valid/ready to the top
 
 The memory read address is a register holding the predicted next beat number.
@@ -170,27 +177,42 @@ S2 flags and does not depend on the residual, so the loop itself is a 3-bit
 add with a carry out.
 
 ``cfg_compare_mask`` and ``cfg_keyframe`` are sampled on the edge at which a
-``cap_first`` beat transfers. In a keyframe every word of the snapshot is
-flagged. The top resets its keyframe register to 1, so the first snapshot
+``cap_first`` beat transfers into S1. In a keyframe every word of the snapshot
+is flagged. The top resets its keyframe register to 1, so the first snapshot
 after ``rst_n`` is a keyframe.
 
 End of a snapshot. The top's ``cap_ready`` register is 0 in the clock after
 every ``cap_last`` transfer, so no beat follows the last one. The last beat,
-taken at edge ``L``, reaches S5 at ``L+4`` with at most one full frame, and
-the compactor loads the flush frame into S5 at ``L+5``, in the slot of the
-missing beat. S5 never has two frames for one clock. ``group_last`` goes on
-the flush frame, or on the last full frame when nothing remains. A mask-0
-``group_last`` frame is sent only when the slice has no frame left to mark.
+taken into S1 at edge ``L``, reaches S5 at ``L+4`` with at most one full
+frame, and the compactor loads the flush frame into S5 at ``L+5``, in the slot
+of the missing beat. S5 never has two frames for one clock. ``group_last``
+goes on the flush frame, or on the last full frame when nothing remains. A
+mask-0 ``group_last`` frame is sent only when the slice has no frame left to
+mark.
 
 Transmit path
 -------------
 
+Every capture input goes straight into the top's S0 registers at the south
+pins: ``cap_valid``, ``cap_first``, ``cap_last`` and the 2,048 data bits. The
+slices take their capture ports from S0, so the wires to the northern slices
+start at a register and have a whole clock. Driven from the pins, they do not
+fit in the 416 ps that the capture budget leaves (see Floorplan).
+
 The top registers ``cap_ready`` as the AND of the four slice ``cap_ready``
-outputs and sends that register to every slice as ``cap_accept``, so the
-slices advance in lockstep. The same register is forced 0 in the clock after
-a ``cap_last`` transfer, computed from the ``cap_valid`` and ``cap_last`` pins
-and the register itself. These two pins are the one place where a capture
-input is used before a register (416 ps budget, see Floorplan).
+outputs, so the slices advance in lockstep, and S0 passes that register to
+every slice as ``cap_accept`` together with the beat. The same register is
+forced 0 in the clock after a ``cap_last`` transfer, computed from the
+``cap_valid`` and ``cap_last`` pins and the register itself. The keyframe
+clear uses ``cap_valid`` and ``cap_first`` in the same way. These are the only
+uses of a capture pin before a register, and both registers are placed beside
+the pins.
+
+The slices see a beat one clock after the pins, so they also sample
+``cfg_compare_mask`` and ``cfg_keyframe`` one clock later. The top drives both
+from copies that follow its configuration registers by one clock. A write that
+lands on the edge at which a ``cap_first`` beat transfers at the pins therefore
+still applies from the snapshot after it.
 
 Each slice has a two-entry input buffer at the top (a register and a skid),
 with ``group_ready`` from a register. A mask-0 ``group_last`` frame is retired
@@ -202,38 +224,42 @@ stage is a register and a skid, and ``tx_ready`` drives its load enables
 directly (506 ps budget).
 
 The latency from the transfer of the beat that completes a group to the
-transfer of its frame is nine registers against the limit of 11:
+transfer of its frame is ten registers against the limit of 11:
 
 .. list-table::
    :header-rows: 1
 
    * - Register
      - Loaded at edge
+   * - S0
+     - ``e`` (the beat transfers at the pins)
    * - S1
-     - ``e`` (the beat transfers)
+     - ``e+1``
    * - S2, S3, S4, S5
-     - ``e+1`` to ``e+4``
+     - ``e+2`` to ``e+5``
    * - FIFO head
-     - ``e+5``
-   * - top input buffer
      - ``e+6``
-   * - arbiter register
+   * - top input buffer
      - ``e+7``
-   * - output stage
+   * - arbiter register
      - ``e+8``
-   * - transfer on ``tx``
+   * - output stage
      - ``e+9``
+   * - transfer on ``tx``
+     - ``e+10``
 
-Two clocks remain for pipeline stages on long wires if layout needs them. The
-``latency`` run measures the figure.
+The last partial frame of a snapshot is sent in the idle clock after
+``cap_last``, so counted from that beat it takes 11 clocks. One clock remains
+for a pipeline stage on a long wire for full frames, and none for that frame.
+The ``latency`` run measures both.
 
 Receive path
 ------------
 
 Received frames are registered at the ``rx`` pins and written into an 8-frame
 buffer whose entries are clock-gated. The slots of the head frame enter the
-bank queues (4 slots each) in slot order, several in one clock when they can,
-and the frame leaves with its last slot. Each bank writes one slot a clock
+bank queues (4 slots each) in slot order, up to two a bank in one clock, and
+the frame leaves with its last slot. Each bank writes one slot a clock
 into its macro input register (address, data, write enable and one enable for
 each of its two macros). A data frame with mask 0 or a frame of kind 3 leaves
 at once and returns its credit. A configuration frame writes ``COMPARE_MASK``
@@ -241,18 +267,22 @@ or ``KEYFRAME`` in slot order at the head and leaves.
 
 A marker waits until every queue is empty and no write is held in a macro
 input register, then leaves and starts the read-out. The scatter is held until
-the read-out completes. The read-out reads address ``m`` in all banks, undoes
-the rotation and fills a 4-beat output FIFO whose head drives ``readout_*``,
-with ``readout_ready`` on its load enables. Reads are issued from the
-registered FIFO occupancy. A read-out takes 512 clocks, so a cycle on the
-receive side takes at least 512 clocks plus the scatter of its frames.
+the read-out completes. The read-out reads address ``m`` in all banks. Each
+macro keeps its output until its next read, so the macro outputs hold the beat
+as a pipeline stage and need no register of ours. The beat is unrotated on its
+way into a two-entry output stage (a register and a skid) that drives
+``readout_*``. The unrotation takes the half of each bank by ``m[8]`` and then
+passes three stages of conditional swaps, of neighbours one, two and four lanes
+apart, controlled by the three bits of ``bank_rotation(m)``. A read-out takes
+512 clocks, so a cycle on the receive side takes at least 512 clocks plus the
+scatter of its frames.
 
 The credit counter resets to 8 owed credits. It sends one ``rx_credit`` pulse
 a clock while credits are owed, the registered ``rx_link_up`` is 1, the block
 is out of reset and no BIST has started since ``rst_n``. Each frame that leaves the
 buffer adds one. The eight status counters sit at the top in the ``clk``
-domain. The top registers ``cap_valid``, ``cap_first``, ``cap_last`` and
-``cap_ready`` and follows the snapshot framing itself to count capture faults.
+domain. The top follows the snapshot framing itself from its S0 registers to
+count capture faults.
 
 Sizes and margins
 -----------------
@@ -273,30 +303,38 @@ to the frame of a newly accepted beat entering it:
    * - ``p+1``
      - the slice's ``cap_ready`` register can rise
    * - ``p+2``
-     - the top's ``cap_ready`` register (``cap_accept``) can rise
+     - the top's ``cap_ready`` register can rise
    * - ``p+3``
-     - a beat transfers into S1
-   * - ``p+4`` to ``p+7``
+     - a beat transfers at the pins into S0
+   * - ``p+4``
+     - it enters S1 with ``cap_accept``
+   * - ``p+5`` to ``p+8``
      - S2 to S5
-   * - ``p+8``
-     - its frame is written into the FIFO
    * - ``p+9``
+     - its frame is written into the FIFO
+   * - ``p+10``
      - the earliest edge at which that frame can leave
 
-An entry therefore carries at most one frame every 9 clocks. ``tx_ready`` can
+An entry therefore carries at most one frame every 10 clocks. ``tx_ready`` can
 fall at any time, so the slice never counts on a frame leaving before it has
 left. Its ``cap_ready`` is 1 only while::
 
-    occupancy + frames in S1 to S5 (5) + beats in the ready loop (2) + the beat it admits (1) + the flush (1) <= 10
+    frames held after this edge + frames in S1 to S4 (4) + slots in the ready loop (3) + the beat it admits (1) + the flush (1) <= 11
 
-counting one frame at most for each pipeline slot. With one busy slice
-changing all eight words on every beat, the FIFO holds exactly the head frame
-in every clock, because a frame enters and one leaves at each edge. The sum is
-then 1 + 5 + 2 + 1 + 1 = 10, so ``cap_ready`` stays 1 and the slice takes a
-beat every clock. A nine-frame FIFO would have to drop ``cap_ready`` here. The
-flush term keeps an entry for the flush frame even when the FIFO is backed up
-and the missing beat after ``cap_last`` had no entry of its own. The
-``fullrate`` run measures the one-slice case.
+counting one frame at most for each slot. The frames held after the edge are
+those in the FIFO, less one that leaves on the edge, plus the one that S5
+writes on it. The slots of the ready loop are S0, the top's pins and the next
+beat.
+
+With one busy slice changing all eight words on every beat, a frame enters
+and one leaves at each edge, so one frame is held and the sum is
+1 + 4 + 3 + 1 + 1 = 10. The eleventh entry covers the clock in which the
+marker is sent and the busy slice's head does not leave. With ten entries the
+sum reaches 11 there once a snapshot, ``cap_ready`` falls and the loop loses
+two more clocks, and the ``fullrate`` run gives 97.7 beats for every 100
+clocks instead of 99.2. The flush term keeps an entry for the flush frame even
+when the FIFO is backed up and the missing beat after ``cap_last`` had no
+entry of its own.
 
 Receive buffer and credits
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -324,13 +362,23 @@ clock while ``4 + k <= 8``, that is for an outside loop of at most 4 clocks,
 and give ``8 / (4 + k)`` frames a clock beyond that. The buffer has one entry
 for each credit, so a far end that keeps to its credits never overflows it.
 
-Read-out FIFO
-~~~~~~~~~~~~~
+Read-out stages
+~~~~~~~~~~~~~~~
 
-A beat leaving the read-out FIFO at edge ``p`` shows in the registered
-occupancy, a read is issued into the macro input registers at ``p+1``, the
-macros read at ``p+2`` and the unrotated beat is written at ``p+3``. It can
-leave at ``p+4``, so four entries give one beat a clock.
+At one beat a clock three beats are in flight: a read in the macro input
+registers, the beat held at the macro outputs and the beat in the output
+register. A read overwrites the held beat one clock after it is issued, so it
+is issued only when the held beat is sure to move on by then. The block counts
+the beats issued and not yet taken at the port, and issues a read while that
+count is below 3, or is 3 and the output register is taken on the same edge.
+The held beat moves on whenever the skid is empty, into the output register or,
+when that is full and not taken, into the skid.
+
+The second case is why ``readout_ready`` drives the read enables at the macro
+input registers as well as the load enables of the output stage. Without it
+the two entries would give two beats in three clocks. The path runs from the
+south pins to the macro input registers near the centre of the die and must
+fit in the 461 ps that the port budget leaves.
 
 Reset lengths
 ~~~~~~~~~~~~~
@@ -410,18 +458,20 @@ All figures are estimates until the first synthesis replaces them.
      - Flops
    * - S1 to S5 (word stages, 7 held slots and the S5 frame)
      - about 3,500
-   * - group FIFO, 10 x 618 (608 data, 8 mask, last, valid)
-     - 6,180
+   * - group FIFO, 11 x 618 (608 data, 8 mask, last, valid)
+     - 6,798
    * - BIST engine, control, memory address and enable registers
      - about 350
    * - total
-     - about 10,000
+     - about 10,650
 
 .. list-table::
    :header-rows: 1
 
    * - Top
      - Flops
+   * - S0 capture registers (2,048 data, valid, ready, first, last)
+     - 2,052
    * - input buffers, 4 x 2 x 618
      - 4,944
    * - arbiter register and output stage (register and skid), 3 x 620
@@ -434,12 +484,12 @@ All figures are estimates until the first synthesis replaces them.
      - 2,336
    * - macro input registers, 8 banks x 75
      - 600
-   * - read-out FIFO, 4 x 512
-     - 2,048
-   * - TAP, status counters and copy, BIST engine, configuration, credits
-     - about 450
+   * - read-out output stage (register and skid), 2 x 513
+     - 1,026
+   * - TAP, status counters and copy, BIST engine, configuration and its copy, credits
+     - about 520
    * - total
-     - about 17,800
+     - about 18,900
 
 We expect about 28,000 cells in a slice and 33,000 at the top, before any hold
 buffers. The slice's cell area is then about 5,500 um2 (SDFHx1 is 0.365 um2),
@@ -609,15 +659,16 @@ at the centre, where it reaches all sixteen macros over similar distances.
 The receive buffer and the transmit arbiter lie toward the north, and the
 read-out toward the south. The transmit and receive I/O registers are placed
 in rows along the north sides of the two northern notches, under their pins,
-and the read-out registers along the south sides of the southern notches. The
-channel arms carry only wires and repeaters.
+and the read-out and S0 capture registers along the south sides of the
+southern notches. The channel arms carry only wires and repeaters.
 
 Over a slice the top routes only on M7, which is vertical. Capture wires for a
 northern slice therefore run over the southern slice below it. Lanes 4 to 7
 cross the horizontal channel, and lanes 0 to 3 cross the central square (about
-250 um, with repeaters there). That is the longest input path, with
-888.8 - 445 - 27 = 416 ps for the pin, the wire and the slice's S1 register.
-With M7 at 15.6 tracks a micron, the first outline gives:
+250 um, with repeaters there). That wire does not fit in the
+888.8 - 445 - 27 = 416 ps that the capture budget leaves, so every capture pin
+first enters S0 at the south edge, and the wire from S0 to the slice's S1
+register has a whole clock. With M7 at 15.6 tracks a micron, the first outline gives:
 
 .. list-table::
    :header-rows: 1

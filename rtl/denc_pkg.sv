@@ -20,7 +20,7 @@ package denc_pkg;
   localparam logic [1:0] KIND_CONFIG = 2'd2;
 
   // SLICE BUFFERS
-  localparam int GROUP_FIFO_DEPTH = 10;
+  localparam int GROUP_FIFO_DEPTH = 11;
 
   // RECEIVE AND MIRROR
   localparam int RX_BUFFER_FRAMES = 8;

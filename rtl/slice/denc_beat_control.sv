@@ -10,7 +10,7 @@ module denc_beat_control
   input  logic                  cap_first,
   input  logic                  cap_last,
   input  logic                  cap_accept,
-  input  logic                  cap_ready,             // own ready register, two clocks ahead of a beat
+  input  logic                  ready_pins,            // own ready one clock later, as the top's ready register sees it
 
   // CONFIGURATION
   input  logic [WORD_BITS-1:0]  cfg_compare_mask,
@@ -104,9 +104,10 @@ module denc_beat_control
   end
 
   // LANE MEMORY INPUTS
-  // Each lane registers these next to its macro. A beat can transfer only two
-  // clocks after the slice's ready was high, so that ready is the read enable.
-  assign read_enable_next = cap_ready;
+  // Each lane registers these next to its macro. A beat can reach S1 only if the
+  // top's ready was high while the beat stood at the top's pins, so the slice's
+  // own ready of that clock is the read enable.
+  assign read_enable_next = ready_pins;
   assign read_address_next = reset_n ? predicted_next : '0;
   assign write_enable_next = reset_n & beat_belongs;
   assign write_address_next = beat_number;

@@ -17,6 +17,7 @@ module denc_group_fifo
   input  logic                   s1_end,
   input  logic                   bist_start,
   output logic                   cap_ready,
+  output logic                   ready_pins,      // cap_ready one clock later, as the top's ready register sees it
 
   // GROUPS TO THE TOP
   output logic                   group_valid,
@@ -131,9 +132,10 @@ module denc_group_fifo
   end
 
   // CAPTURE READY
-  // Every slot from S1 to two clocks ahead can give one frame, and a beat with
-  // cap_last owes a flush frame in the slot after it, so the new ready counts two.
-  logic       ready_delayed;                      // the ready that governs the beat now at the pins
+  // Every slot from S1 to three clocks ahead (the top's S0, its pins and the next
+  // beat) can give one frame, and a beat with cap_last owes a flush frame in the
+  // slot after it, so the new ready counts two.
+  logic       ready_s0;                           // the ready that governed the beat now in S0
   logic [4:0] promised;
 
   assign promised = {1'b0, stored_count}
@@ -144,17 +146,20 @@ module denc_group_fifo
                   + {4'd0, stage_pending[2]}
                   + {4'd0, stage_pending[1]}
                   + {4'd0, stage_pending[0]}
-                  + {4'd0, ready_delayed | s1_end}
-                  + {4'd0, cap_ready | ready_delayed}
+                  + {4'd0, ready_s0 | s1_end}
+                  + {4'd0, ready_pins | ready_s0}
+                  + {4'd0, cap_ready | ready_pins}
                   + 5'd2;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       cap_ready <= 1'b0;
-      ready_delayed <= 1'b0;
+      ready_pins <= 1'b0;
+      ready_s0 <= 1'b0;
     end else begin
       cap_ready <= !bist_start && (promised <= 5'(GROUP_FIFO_DEPTH));
-      ready_delayed <= cap_ready;
+      ready_pins <= cap_ready;
+      ready_s0 <= ready_pins;
     end
   end
 

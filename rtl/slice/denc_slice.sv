@@ -40,6 +40,7 @@ module denc_slice
 );
 
   logic                                 reset_n;        // local copy of rst_n for fan-out
+  logic                                 ready_pins;
 
   logic                                 read_enable_next;
   logic [BEAT_BITS-1:0]                 read_address_next;
@@ -86,7 +87,7 @@ module denc_slice
     .cap_first          (cap_first),
     .cap_last           (cap_last),
     .cap_accept         (cap_accept),
-    .cap_ready          (cap_ready),
+    .ready_pins         (ready_pins),
     .cfg_compare_mask   (cfg_compare_mask),
     .cfg_keyframe       (cfg_keyframe),
     .read_enable_next   (read_enable_next),
@@ -161,6 +162,7 @@ module denc_slice
     .s1_end        (s1_end),
     .bist_start    (bist_start),
     .cap_ready     (cap_ready),
+    .ready_pins    (ready_pins),
     .group_valid   (group_valid),
     .group_last    (group_last),
     .group_mask    (group_mask),

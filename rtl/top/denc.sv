@@ -51,8 +51,13 @@ module denc
   logic                                     bist_start_sync;
   logic                                     stop;
 
-  logic                                     cap_accept;
+  logic                                     cap_ready_q;
   logic                                     first_transfer;
+  logic                                     s0_valid;
+  logic                                     s0_accept;
+  logic                                     s0_first;
+  logic                                     s0_last;
+  logic [CAP_BITS-1:0]                      s0_data;
   logic [SLICES-1:0]                        slice_cap_ready;
   logic [SLICES-1:0]                        group_valid;
   logic [SLICES-1:0]                        group_last;
@@ -104,8 +109,8 @@ module denc
   logic [MIRROR_MACROS-1:0][WORD_BITS-1:0]  mirror_read_data;
   logic                                     readout_beat_valid;
 
-  logic [WORD_BITS-1:0]                     compare_mask;
-  logic                                     keyframe;
+  logic [WORD_BITS-1:0]                     slice_compare_mask;
+  logic                                     slice_keyframe;
   logic [7:0]                               event_pulse;    // in LINK_STATUS counter order
   logic [LINK_STATUS_BITS-1:0]              counters;
 
@@ -135,7 +140,7 @@ module denc
   // OUTPUT VALIDS
   // Each is a register, and the asynchronously asserted synchronized reset forces it
   // low before any clock edge.
-  assign cap_ready = cap_accept & rst_n_sync;
+  assign cap_ready = cap_ready_q & rst_n_sync;
   assign tx_valid = tx_out_valid & rst_n_sync;
   assign rx_credit = credit & rst_n_sync;
   assign readout_valid = readout_beat_valid & rst_n_sync;
@@ -148,9 +153,15 @@ module denc
     .cap_valid       (cap_valid),
     .cap_first       (cap_first),
     .cap_last        (cap_last),
+    .cap_data        (cap_data),
     .slice_cap_ready (slice_cap_ready),
-    .cap_ready_q     (cap_accept),
+    .cap_ready_q     (cap_ready_q),
     .first_transfer  (first_transfer),
+    .s0_valid        (s0_valid),
+    .s0_accept       (s0_accept),
+    .s0_first        (s0_first),
+    .s0_last         (s0_last),
+    .s0_data         (s0_data),
     .stray_beat      (event_pulse[0]),
     .early_last      (event_pulse[1]),
     .late_beat       (event_pulse[2]),
@@ -163,19 +174,19 @@ module denc
     .clk               (clk),
     .rst_n             (rst_n_sync),
     .slice_id          (2'd0),
-    .cap_valid         (cap_valid),
-    .cap_first         (cap_first),
-    .cap_last          (cap_last),
-    .cap_data          (cap_data[SLICE_CAP_BITS*0 +: SLICE_CAP_BITS]),
-    .cap_accept        (cap_accept),
+    .cap_valid         (s0_valid),
+    .cap_first         (s0_first),
+    .cap_last          (s0_last),
+    .cap_data          (s0_data[SLICE_CAP_BITS*0 +: SLICE_CAP_BITS]),
+    .cap_accept        (s0_accept),
     .cap_ready         (slice_cap_ready[0]),
     .group_valid       (group_valid[0]),
     .group_last        (group_last[0]),
     .group_mask        (group_mask[0]),
     .group_data        (group_data[0]),
     .group_ready       (group_ready[0]),
-    .cfg_compare_mask  (compare_mask),
-    .cfg_keyframe      (keyframe),
+    .cfg_compare_mask  (slice_compare_mask),
+    .cfg_keyframe      (slice_keyframe),
     .bist_start        (bist_start_sync),
     .bist_done         (slice_bist_done[0]),
     .bist_fail         (slice_bist_fail[0]),
@@ -191,19 +202,19 @@ module denc
     .clk               (clk),
     .rst_n             (rst_n_sync),
     .slice_id          (2'd1),
-    .cap_valid         (cap_valid),
-    .cap_first         (cap_first),
-    .cap_last          (cap_last),
-    .cap_data          (cap_data[SLICE_CAP_BITS*1 +: SLICE_CAP_BITS]),
-    .cap_accept        (cap_accept),
+    .cap_valid         (s0_valid),
+    .cap_first         (s0_first),
+    .cap_last          (s0_last),
+    .cap_data          (s0_data[SLICE_CAP_BITS*1 +: SLICE_CAP_BITS]),
+    .cap_accept        (s0_accept),
     .cap_ready         (slice_cap_ready[1]),
     .group_valid       (group_valid[1]),
     .group_last        (group_last[1]),
     .group_mask        (group_mask[1]),
     .group_data        (group_data[1]),
     .group_ready       (group_ready[1]),
-    .cfg_compare_mask  (compare_mask),
-    .cfg_keyframe      (keyframe),
+    .cfg_compare_mask  (slice_compare_mask),
+    .cfg_keyframe      (slice_keyframe),
     .bist_start        (bist_start_sync),
     .bist_done         (slice_bist_done[1]),
     .bist_fail         (slice_bist_fail[1]),
@@ -219,19 +230,19 @@ module denc
     .clk               (clk),
     .rst_n             (rst_n_sync),
     .slice_id          (2'd2),
-    .cap_valid         (cap_valid),
-    .cap_first         (cap_first),
-    .cap_last          (cap_last),
-    .cap_data          (cap_data[SLICE_CAP_BITS*2 +: SLICE_CAP_BITS]),
-    .cap_accept        (cap_accept),
+    .cap_valid         (s0_valid),
+    .cap_first         (s0_first),
+    .cap_last          (s0_last),
+    .cap_data          (s0_data[SLICE_CAP_BITS*2 +: SLICE_CAP_BITS]),
+    .cap_accept        (s0_accept),
     .cap_ready         (slice_cap_ready[2]),
     .group_valid       (group_valid[2]),
     .group_last        (group_last[2]),
     .group_mask        (group_mask[2]),
     .group_data        (group_data[2]),
     .group_ready       (group_ready[2]),
-    .cfg_compare_mask  (compare_mask),
-    .cfg_keyframe      (keyframe),
+    .cfg_compare_mask  (slice_compare_mask),
+    .cfg_keyframe      (slice_keyframe),
     .bist_start        (bist_start_sync),
     .bist_done         (slice_bist_done[2]),
     .bist_fail         (slice_bist_fail[2]),
@@ -247,19 +258,19 @@ module denc
     .clk               (clk),
     .rst_n             (rst_n_sync),
     .slice_id          (2'd3),
-    .cap_valid         (cap_valid),
-    .cap_first         (cap_first),
-    .cap_last          (cap_last),
-    .cap_data          (cap_data[SLICE_CAP_BITS*3 +: SLICE_CAP_BITS]),
-    .cap_accept        (cap_accept),
+    .cap_valid         (s0_valid),
+    .cap_first         (s0_first),
+    .cap_last          (s0_last),
+    .cap_data          (s0_data[SLICE_CAP_BITS*3 +: SLICE_CAP_BITS]),
+    .cap_accept        (s0_accept),
     .cap_ready         (slice_cap_ready[3]),
     .group_valid       (group_valid[3]),
     .group_last        (group_last[3]),
     .group_mask        (group_mask[3]),
     .group_data        (group_data[3]),
     .group_ready       (group_ready[3]),
-    .cfg_compare_mask  (compare_mask),
-    .cfg_keyframe      (keyframe),
+    .cfg_compare_mask  (slice_compare_mask),
+    .cfg_keyframe      (slice_keyframe),
     .bist_start        (bist_start_sync),
     .bist_done         (slice_bist_done[3]),
     .bist_fail         (slice_bist_fail[3]),
@@ -430,14 +441,14 @@ module denc
 
   // CONFIGURATION AND STATUS
   denc_config u_config (
-    .clk            (clk),
-    .rst_n          (rst_n_sync),
-    .config_write   (config_write),
-    .head_mask      (rx_head_mask),
-    .head_data      (rx_head_data),
-    .first_transfer (first_transfer),
-    .compare_mask   (compare_mask),
-    .keyframe       (keyframe)
+    .clk                (clk),
+    .rst_n              (rst_n_sync),
+    .config_write       (config_write),
+    .head_mask          (rx_head_mask),
+    .head_data          (rx_head_data),
+    .first_transfer     (first_transfer),
+    .slice_compare_mask (slice_compare_mask),
+    .slice_keyframe     (slice_keyframe)
   );
 
   denc_status u_status (

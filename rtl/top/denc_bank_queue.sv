@@ -1,4 +1,4 @@
-// Four-slot write queue of one mirror bank, filled from the head frame and drained one write a clock.
+// Four-slot write queue of one mirror bank, taking up to two head-frame slots a clock and writing one.
 module denc_bank_queue
   import denc_pkg::*;
 #(
@@ -19,6 +19,7 @@ module denc_bank_queue
   input  logic [SLOTS-1:0]                         slot_enter,
   input  logic                                     frame_done,
   output logic [3:0]                               limit,
+  output logic [SLOTS-1:0]                         window,        // the slots this queue can take in this clock
 
   // WRITE TO THE MIRROR
   output logic                                     empty,
@@ -35,56 +36,64 @@ module denc_bank_queue
   logic [1:0]                                   base;    // queue position of rank 0 of the head frame
   logic [3:0]                                   frame_total;
   logic [SLOTS-1:0]                             in_bank;
-  logic [BANK_QUEUE_SLOTS-1:0][SLOTS-1:0]       candidate;
-  logic [BANK_QUEUE_SLOTS-1:0][SLOTS-1:0]       select;
+  logic [SLOTS-1:0][ENTRY_BITS-1:0]             slot_entry;
+  logic [SLOTS-1:0][1:0]                        position;       // queue position of each slot
+  logic [SLOTS-1:0]                             upper_half;     // position 2 or 3
+  logic [1:0][SLOTS-1:0]                        waiting;        // by position parity
+  logic [1:0][SLOTS-1:0]                        take;           // first waiting slot of each parity
+  logic [1:0][ENTRY_BITS-1:0]                   parity_entry;
   logic [BANK_QUEUE_SLOTS-1:0]                  entry_write;
-  logic [BANK_QUEUE_SLOTS-1:0][ENTRY_BITS-1:0]  entry_next;
   logic                                         dequeue;
 
-  function automatic logic [ENTRY_BITS-1:0] merge_slots(input logic [SLOTS-1:0][ENTRY_BITS-1:0] selected);
-    merge_slots = '0;
+  function automatic logic [ENTRY_BITS-1:0] select_entry(
+    input logic [SLOTS-1:0][ENTRY_BITS-1:0] entries,
+    input logic [SLOTS-1:0]                 select
+  );
+    select_entry = '0;
     for (int slot = 0; slot < SLOTS; slot++) begin
-      merge_slots = merge_slots | selected[slot];
+      select_entry = select_entry | ({ENTRY_BITS{select[slot]}} & entries[slot]);
     end
   endfunction
 
   function automatic logic [3:0] count_ones(input logic [SLOTS-1:0] bits);
     count_ones = '0;
-    for (int position = 0; position < SLOTS; position++) begin
-      count_ones = count_ones + 4'(bits[position]);
+    for (int index = 0; index < SLOTS; index++) begin
+      count_ones = count_ones + 4'(bits[index]);
     end
   endfunction
 
   // SLOT POSITIONS
   // The slot of rank r in this bank goes to position base + r, where base is the
-  // tail at the time the frame reached the head. Ranks four apart share a position,
-  // and of those only the earliest slot still waiting can enter in this clock.
+  // tail at the time the frame reached the head.
   for (genvar slot = 0; slot < SLOTS; slot++) begin : gen_slot
-    logic [1:0] position;
-
     assign in_bank[slot] = slot_live[slot] && (slot_bank[slot] == 3'(BANK));
-    assign position = base + slot_rank[slot][1:0];
-
-    for (genvar queue_slot = 0; queue_slot < BANK_QUEUE_SLOTS; queue_slot++) begin : gen_target
-      assign candidate[queue_slot][slot] = in_bank[slot] && slot_waiting[slot] && (position == 2'(queue_slot));
-    end
-  end
-
-  for (genvar queue_slot = 0; queue_slot < BANK_QUEUE_SLOTS; queue_slot++) begin : gen_first
-    assign select[queue_slot] = candidate[queue_slot] & ~(candidate[queue_slot] - 1'b1);
+    assign slot_entry[slot] = {slot_address[slot], slot_word[slot]};
+    assign position[slot] = base + slot_rank[slot][1:0];
+    assign upper_half[slot] = position[slot][1];
+    assign waiting[0][slot] = in_bank[slot] && slot_waiting[slot] && !position[slot][0];
+    assign waiting[1][slot] = in_bank[slot] && slot_waiting[slot] && position[slot][0];
   end
 
   assign frame_total = count_ones(in_bank);
 
-  for (genvar queue_slot = 0; queue_slot < BANK_QUEUE_SLOTS; queue_slot++) begin : gen_merge
-    logic [SLOTS-1:0][ENTRY_BITS-1:0] selected;
+  // FIRST WAITING SLOT OF EACH PARITY
+  // Waiting slots of one bank have consecutive positions, so these two are the
+  // first two waiting slots, and only they may enter in a clock. Each entry then
+  // has a single source, the slot of its own parity, which keeps the crossbar to
+  // two 8:1 selects.
+  for (genvar parity = 0; parity < 2; parity++) begin : gen_parity
+    assign take[parity] = waiting[parity] & ~(waiting[parity] - 1'b1);
+    assign parity_entry[parity] = select_entry(slot_entry, take[parity]);
+  end
 
-    for (genvar slot = 0; slot < SLOTS; slot++) begin : gen_selected
-      assign selected[slot] = {slot_address[slot], slot_word[slot]} & {ENTRY_BITS{select[queue_slot][slot]}};
+  assign window = take[0] | take[1];
+
+  for (genvar queue_slot = 0; queue_slot < BANK_QUEUE_SLOTS; queue_slot++) begin : gen_write
+    if (queue_slot < 2) begin : gen_lower
+      assign entry_write[queue_slot] = |(take[queue_slot % 2] & slot_enter & ~upper_half);
+    end else begin : gen_upper
+      assign entry_write[queue_slot] = |(take[queue_slot % 2] & slot_enter & upper_half);
     end
-
-    assign entry_next[queue_slot] = merge_slots(selected);
-    assign entry_write[queue_slot] = |(select[queue_slot] & slot_enter);
   end
 
   // DRAIN
@@ -137,7 +146,7 @@ module denc_bank_queue
     );
 
     always_ff @(posedge entry_clk) begin
-      stored <= entry_next[queue_slot];
+      stored <= parity_entry[queue_slot % 2];
     end
 
     assign entry[queue_slot] = stored;

@@ -1,24 +1,32 @@
-// Capture handshake shared by the four slices, and the top's own record of snapshot framing.
+// Capture handshake and S0 registers shared by the four slices, and the top's own record of snapshot framing.
 module denc_capture
   import denc_pkg::*;
 (
-  input  logic              clk,
-  input  logic              rst_n,
-  input  logic              stop,
+  input  logic                 clk,
+  input  logic                 rst_n,
+  input  logic                 stop,
 
   // CAPTURE PINS
-  input  logic              cap_valid,
-  input  logic              cap_first,
-  input  logic              cap_last,
-  input  logic [SLICES-1:0] slice_cap_ready,
-  output logic              cap_ready_q,
-  output logic              first_transfer,
+  input  logic                 cap_valid,
+  input  logic                 cap_first,
+  input  logic                 cap_last,
+  input  logic [CAP_BITS-1:0]  cap_data,
+  input  logic [SLICES-1:0]    slice_cap_ready,
+  output logic                 cap_ready_q,
+  output logic                 first_transfer,
+
+  // S0 TO THE SLICES
+  output logic                 s0_valid,
+  output logic                 s0_accept,       // cap_ready_q of the clock in which the beat was at the pins
+  output logic                 s0_first,
+  output logic                 s0_last,
+  output logic [CAP_BITS-1:0]  s0_data,
 
   // FRAMING FAULTS
-  output logic              stray_beat,
-  output logic              early_last,
-  output logic              late_beat,
-  output logic              missing_last
+  output logic                 stray_beat,
+  output logic                 early_last,
+  output logic                 late_beat,
+  output logic                 missing_last
 );
 
   logic       last_transfer;
@@ -43,16 +51,25 @@ module denc_capture
     end
   end
 
-  // BEAT REGISTERS
+  // S0 REGISTERS
+  // Every capture pin goes straight into a register here at the south edge, so the
+  // long wires to the northern slices start from a flop and get a whole clock.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      beat_taken <= 1'b0;
+      s0_valid <= 1'b0;
+      s0_accept <= 1'b0;
     end else begin
-      beat_taken <= cap_valid & cap_ready_q;
+      s0_valid <= cap_valid;
+      s0_accept <= cap_ready_q;
     end
-    beat_first <= cap_first;
-    beat_last <= cap_last;
+    s0_first <= cap_first;
+    s0_last <= cap_last;
+    s0_data <= cap_data;
   end
+
+  assign beat_taken = s0_valid & s0_accept;
+  assign beat_first = s0_first;
+  assign beat_last = s0_last;
 
   // FRAMING TRACKER
   assign beat_late = beat_number[7];

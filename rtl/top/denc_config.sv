@@ -14,10 +14,12 @@ module denc_config
   input  logic                  first_transfer,
 
   // TO THE SLICES
-  output logic [WORD_BITS-1:0]  compare_mask,
-  output logic                  keyframe
+  output logic [WORD_BITS-1:0]  slice_compare_mask,
+  output logic                  slice_keyframe
 );
 
+  logic [WORD_BITS-1:0]             compare_mask;
+  logic                             keyframe;
   logic [SLOTS-1:0]                 mask_slot;
   logic [SLOTS-1:0]                 keyframe_slot;
   logic [SLOTS-1:0]                 last_mask_slot;
@@ -51,8 +53,8 @@ module denc_config
   assign keyframe_written = |keyframe_slot;
 
   // REGISTERS
-  // The slices sample both registers on the edge at which a cap_first beat transfers,
-  // so a write on that same edge must survive the keyframe clear.
+  // A write on the edge at which a cap_first beat transfers at the pins must survive
+  // the keyframe clear, because it belongs to the snapshot after that beat.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       compare_mask <= '1;
@@ -66,6 +68,19 @@ module denc_config
       end else if (first_transfer) begin
         keyframe <= 1'b0;
       end
+    end
+  end
+
+  // COPIES FOR THE SLICES
+  // The slices sample at their own cap_first transfer, one clock after the pins
+  // because of S0, so they see the registers as they stood one clock earlier.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slice_compare_mask <= '1;
+      slice_keyframe <= 1'b1;
+    end else begin
+      slice_compare_mask <= compare_mask;
+      slice_keyframe <= keyframe;
     end
   end
 

@@ -1,4 +1,4 @@
-// Mirror read-out: 512 beats of eight words, unrotated into a four-beat output FIFO.
+// Mirror read-out: 512 beats of eight words, held at the macro outputs and unrotated into a two-entry output stage.
 module denc_readout
   import denc_pkg::*;
 (
@@ -21,46 +21,45 @@ module denc_readout
   input  logic                                     readout_ready
 );
 
-  localparam int FIFO_BEATS = 4;
-  localparam int RING_BEATS = FIFO_BEATS - 1;
+  localparam int BEATS_IN_FLIGHT = 3;            // pending read, held beat, output register
 
-  logic [BANK_ADDRESS_BITS:0]    issued;       // beats issued, bit 9 once all are
-  logic                          read1_valid;  // at the macro input registers
-  logic [BANK_ADDRESS_BITS-1:0]  read1_beat;
-  logic                          read2_valid;  // at the macro outputs
-  logic [BANK_ADDRESS_BITS-1:0]  read2_beat;
-  logic [2:0]                    occupancy;    // issued and not yet taken by the port
-  logic                          pop;
-  logic                          head_load;
-  logic [2:0]                    beat_rotation;
-  logic [READOUT_BITS-1:0]       incoming_data;
-  logic                          incoming_last;
-  logic [READOUT_BITS:0]         ring [RING_BEATS];
-  logic [1:0]                    ring_write;
-  logic [1:0]                    ring_read;
-  logic [1:0]                    ring_count;
-  logic                          from_ring;
-  logic                          ring_push;
-  logic                          ring_pop;
-  logic                          head_clk;
+  logic [BANK_ADDRESS_BITS:0]            issued;         // beats issued, bit 9 once all are
+  logic                                  read_pending;   // at the macro input registers
+  logic [BANK_ADDRESS_BITS-1:0]          read_beat;
+  logic                                  held_valid;     // at the macro outputs, not yet moved on
+  logic [BANK_ADDRESS_BITS-1:0]          held_beat;
+  logic [1:0]                            occupancy;      // issued and not yet taken by the port
+  logic                                  skid_valid;
+  logic                                  skid_last;
+  logic [READOUT_BITS-1:0]               skid_data;
 
-  function automatic logic [1:0] ring_next(input logic [1:0] pointer);
-    ring_next = (pointer == 2'(RING_BEATS - 1)) ? 2'd0 : pointer + 2'd1;
-  endfunction
+  logic                                  pop;
+  logic                                  held_move;
+  logic                                  head_load;
+  logic                                  skid_load;
+  logic [2:0]                            beat_rotation;
+  logic [BANKS-1:0][WORD_BITS-1:0]       bank_word;
+  logic [BANKS-1:0][WORD_BITS-1:0]       pair_swapped;
+  logic [BANKS-1:0][WORD_BITS-1:0]       quad_swapped;
+  logic [BANKS-1:0][WORD_BITS-1:0]       unrotated;
+  logic                                  incoming_last;
+  logic                                  head_clk;
+  logic                                  skid_clk;
 
   // ISSUE
-  // Reads are issued against the registered occupancy, so readout_ready reaches
-  // only the FIFO. Four beats cover the loop from issue to the port and back.
-  assign read_valid = active & !issued[BANK_ADDRESS_BITS] & (occupancy != 3'(FIFO_BEATS)) & !stop;
-  assign read_address = issued[BANK_ADDRESS_BITS-1:0];
+  // A read overwrites the beat held at the macro outputs one clock later, so it is
+  // issued only when that beat is sure to move on by then. With three beats in flight
+  // that needs the pop of this clock, which is why readout_ready reaches the read enable.
   assign pop = beat_valid & readout_ready;
+  assign read_valid = active & !issued[BANK_ADDRESS_BITS] & !stop & ((occupancy != 2'(BEATS_IN_FLIGHT)) | pop);
+  assign read_address = issued[BANK_ADDRESS_BITS-1:0];
 
   always_ff @(posedge clk) begin
     if (!rst_n || stop) begin
       active <= 1'b0;
       issued <= '0;
-      read1_valid <= 1'b0;
-      read2_valid <= 1'b0;
+      read_pending <= 1'b0;
+      held_valid <= 1'b0;
       occupancy <= '0;
     end else begin
       if (start) begin
@@ -74,72 +73,61 @@ module denc_readout
           issued <= issued + 1'b1;
         end
       end
-      read1_valid <= read_valid;
-      read2_valid <= read1_valid;
-      occupancy <= occupancy + 3'(read_valid) - 3'(pop);
+      read_pending <= read_valid;
+      if (read_pending) begin
+        held_valid <= 1'b1;
+      end else if (held_move) begin
+        held_valid <= 1'b0;
+      end
+      occupancy <= occupancy + 2'(read_valid) - 2'(pop);
     end
-    read1_beat <= read_address;
-    read2_beat <= read1_beat;
+    if (read_valid) begin
+      read_beat <= read_address;
+    end
+    if (read_pending) begin
+      held_beat <= read_beat;
+    end
   end
 
   // UNROTATION
-  // Lane k of beat m is word 8m+k, which lives in bank k ^ bank_rotation(m).
-  assign beat_rotation = bank_rotation(read2_beat);
+  // Lane k of beat m is word 8m+k, which lives in bank k ^ bank_rotation(m). The half
+  // select picks the macro of each bank, and three stages of conditional swaps
+  // undo the rotation one bit at a time.
+  assign beat_rotation = bank_rotation(held_beat);
 
-  for (genvar lane = 0; lane < BANKS; lane++) begin : gen_lane
-    logic [3:0] memory;
-
-    assign memory = {3'(lane) ^ beat_rotation, read2_beat[BANK_ADDRESS_BITS-1]};
-    assign incoming_data[WORD_BITS*lane +: WORD_BITS] = read_data[memory];
+  for (genvar bank = 0; bank < BANKS; bank++) begin : gen_half_select
+    assign bank_word[bank] = held_beat[BANK_ADDRESS_BITS-1] ? read_data[2*bank + 1] : read_data[2*bank];
   end
 
-  assign incoming_last = read2_beat == BANK_ADDRESS_BITS'(READOUT_BEATS - 1);
+  for (genvar lane = 0; lane < BANKS; lane++) begin : gen_swap
+    assign pair_swapped[lane] = beat_rotation[0] ? bank_word[lane ^ 1] : bank_word[lane];
+    assign quad_swapped[lane] = beat_rotation[1] ? pair_swapped[lane ^ 2] : pair_swapped[lane];
+    assign unrotated[lane] = beat_rotation[2] ? quad_swapped[lane ^ 4] : quad_swapped[lane];
+  end
 
-  // FIFO CONTROL
-  // A beat is written into the ring in every case and kept there only when the head
-  // does not take it, so readout_ready drives the head load enable and the pointers alone.
+  assign incoming_last = held_beat == BANK_ADDRESS_BITS'(READOUT_BEATS - 1);
+
+  // OUTPUT STAGE
+  // A register and a skid. readout_ready drives both load enables directly, and the
+  // held beat moves on whenever the skid is empty.
+  assign held_move = held_valid & !skid_valid;
   assign head_load = !beat_valid | readout_ready;
-  assign from_ring = ring_count != '0;
-  assign ring_push = read2_valid & !(head_load & !from_ring);
-  assign ring_pop = head_load & from_ring;
+  assign skid_load = held_move & beat_valid & !readout_ready;
 
   always_ff @(posedge clk) begin
     if (!rst_n || stop) begin
       beat_valid <= 1'b0;
-      ring_count <= '0;
-      ring_write <= '0;
-      ring_read <= '0;
+      skid_valid <= 1'b0;
     end else begin
       if (head_load) begin
-        beat_valid <= from_ring | read2_valid;
+        beat_valid <= skid_valid | held_move;
       end
-      if (ring_push) begin
-        ring_write <= ring_next(ring_write);
+      if (skid_load) begin
+        skid_valid <= 1'b1;
+      end else if (readout_ready) begin
+        skid_valid <= 1'b0;
       end
-      if (ring_pop) begin
-        ring_read <= ring_next(ring_read);
-      end
-      ring_count <= ring_count + 2'(ring_push) - 2'(ring_pop);
     end
-  end
-
-  // FIFO ENTRIES
-  for (genvar entry = 0; entry < RING_BEATS; entry++) begin : gen_entry
-    logic                  entry_clk;
-    logic [READOUT_BITS:0] stored;
-
-    denc_clock_gate u_entry_gate (
-      .clk       (clk),
-      .enable    (read2_valid && (ring_write == 2'(entry))),
-      .scan_en   (scan_en),
-      .gated_clk (entry_clk)
-    );
-
-    always_ff @(posedge entry_clk) begin
-      stored <= {incoming_last, incoming_data};
-    end
-
-    assign ring[entry] = stored;
   end
 
   denc_clock_gate u_head_gate (
@@ -150,11 +138,22 @@ module denc_readout
   );
 
   always_ff @(posedge head_clk) begin
-    if (from_ring) begin
-      {beat_last, beat_data} <= ring[ring_read];
+    if (skid_valid) begin
+      {beat_last, beat_data} <= {skid_last, skid_data};
     end else begin
-      {beat_last, beat_data} <= {incoming_last, incoming_data};
+      {beat_last, beat_data} <= {incoming_last, unrotated};
     end
+  end
+
+  denc_clock_gate u_skid_gate (
+    .clk       (clk),
+    .enable    (skid_load),
+    .scan_en   (scan_en),
+    .gated_clk (skid_clk)
+  );
+
+  always_ff @(posedge skid_clk) begin
+    {skid_last, skid_data} <= {incoming_last, unrotated};
   end
 
 endmodule

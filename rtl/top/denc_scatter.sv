@@ -44,6 +44,8 @@ module denc_scatter
   logic [SLOTS-1:0][BANK_ADDRESS_BITS-1:0]  slot_address;
   logic [SLOTS-1:0][WORD_BITS-1:0]          slot_word;
   logic [BANKS-1:0][3:0]                    bank_limit;
+  logic [BANKS-1:0][SLOTS-1:0]              bank_window;
+  logic [SLOTS-1:0]                         slot_window;
   logic [BANKS-1:0]                         bank_empty;
   logic                                     drained;
   logic                                     data_done;
@@ -57,8 +59,8 @@ module denc_scatter
   assign slot_live = head_mask & {SLOTS{head_valid & is_data}};
 
   // SLOT ORDER
-  // A slot passes when its bank has room for its rank; slots that entered earlier
-  // pass by construction. Entry is the prefix of passing slots.
+  // A waiting slot passes when its bank has room for its rank and it is one of the
+  // first two waiting slots of that bank. Entry is the prefix of passing slots.
   for (genvar slot = 0; slot < SLOTS; slot++) begin : gen_slot
     logic [BANKS-1:0] room;
 
@@ -78,8 +80,15 @@ module denc_scatter
     end
   end
 
-  assign slot_pass = ~slot_live | slot_room;
+  always_comb begin
+    slot_window = '0;
+    for (int bank = 0; bank < BANKS; bank++) begin
+      slot_window = slot_window | bank_window[bank];
+    end
+  end
+
   assign slot_waiting = slot_live & ~slot_entered;
+  assign slot_pass = ~slot_waiting | (slot_room & slot_window);
   assign slot_enter = slot_waiting & prefix_pass & {SLOTS{!hold}};
 
   assign data_done = prefix_pass[SLOTS-1];
@@ -124,6 +133,7 @@ module denc_scatter
       .slot_enter    (slot_enter),
       .frame_done    (head_leave),
       .limit         (bank_limit[bank]),
+      .window        (bank_window[bank]),
       .empty         (bank_empty[bank]),
       .write_valid   (write_valid[bank]),
       .write_address (write_address[bank]),

@@ -78,7 +78,8 @@ module denc_tap
 
   // INSTRUCTION REGISTER
   // link_select is a register of its own so that the decode reaching the clk
-  // synchronizer never glitches.
+  // synchronizer never glitches. It falls for every instruction scan, so that
+  // selecting LINK_STATUS again freezes a new copy.
   always_ff @(posedge tck or negedge trst_n) begin
     if (!trst_n) begin
       ir_shift <= '0;
@@ -92,6 +93,7 @@ module denc_tap
         end
         CAPTURE_IR: begin
           ir_shift <= 4'b0001;
+          link_select <= 1'b0;
         end
         SHIFT_IR: begin
           ir_shift <= {tdi, ir_shift[IR_BITS-1:1]};
