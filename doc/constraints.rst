@@ -110,8 +110,8 @@ the top's part.
 ================================= ====== ======== ======== =============
 ports                             dir    delay    slice    top's part
 ================================= ====== ======== ======== =============
-``cap_valid``, ``cap_first``,     in     685 ps   176.8 ps 445 outside,
-``cap_last``, ``cap_data``                                 240 wire
+``cap_valid``, ``cap_first``,     in     480 ps   381.8 ps top S0
+``cap_last``, ``cap_data``                                 register, wire
 ``cap_accept``                    in     533 ps   328.8 ps register,
                                                            fan-out
 ``rst_n``, ``bist_start``,        in     533 ps   328.8 ps register
@@ -134,14 +134,13 @@ ports                             dir    delay    slice    top's part
                                                            5% wire
 ================================= ====== ======== ======== =============
 
-- Capture inputs go from the south pins to the slice pins without a
-  register. Lanes 0 to 3 of a northern slice cross the central square,
-  about 250 um with repeaters. We estimate 0.8 ps/um for a repeated M7
-  wire at the slow corner and 40 ps for the port buffer, which gives the
-  top 240 ps. The slice keeps 176.8 ps for its input buffer, the wire to
-  the S1 register, its setup (about 40 ps) and that register's offset from
-  the mean arrival (30 ps allowed). Both figures are estimates until the
-  first top placement.
+- Capture inputs are registered at the top's south pins (S0) and reach
+  the slice pins a clock later. Lanes 0 to 3 of a northern slice cross the
+  central square, about 250 um. With 0.8 ps/um for a repeated M7 wire at
+  the slow corner, 50 ps of clock-to-output and 40 ps for the port buffer,
+  the top needs about 290 ps, and we give it 480 ps. The first placement
+  had these inputs arriving unregistered at 685 ps and missed setup by
+  160 ps inside the slice, which is why the S0 stage exists.
 - ``cap_accept`` is the top's ``cap_ready`` register, which drives the four
   slices and the ``cap_ready`` pin from the centre. The slice registers it
   at S1.

@@ -22,7 +22,7 @@ sdc = ["sdc/denc_slice/tap.sdc"]
 # Each is the top's part of a path that the slice shares with the top.
 [[timing.port]]
 name = ["cap_valid", "cap_first", "cap_last", "cap_data"]
-input_ns = [0.0, 0.685]
+input_ns = [0.0, 0.480]
 
 [[timing.port]]
 name = ["cap_accept", "bist_start", "rst_n", "slice_id"]

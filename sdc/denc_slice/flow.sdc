@@ -31,7 +31,7 @@ set outside [at_mean_arrival clk]
 
 # CAPTURE
 set capture_inputs [get_ports {cap_valid cap_first cap_last cap_data[*]}]
-set_input_delay {*}$outside -max 685 $capture_inputs
+set_input_delay {*}$outside -max 480 $capture_inputs
 set_input_delay {*}$outside -min 0 $capture_inputs
 set_input_delay {*}$outside -max 533 [get_ports cap_accept]
 set_input_delay {*}$outside -min 0 [get_ports cap_accept]
