@@ -1,0 +1,378 @@
+source $::env(DENC_ROOT)/flow/denc_slice/settings.tcl
+
+read_db $::env(SLICE_DATABASE)
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set failures {}
+
+proc result {name passed detail} {
+  global failures
+  if {$passed} {
+    puts "PASS  $name: $detail"
+  } else {
+    puts "FAIL  $name: $detail"
+    lappend failures $name
+  }
+}
+
+proc um {dbu} {
+  return [ord::dbu_to_microns $dbu]
+}
+
+# Positive-area overlap of a box with a rectangle given in dbu.
+proc overlaps {box x1 y1 x2 y2} {
+  return [expr {[$box xMin] < $x2 && [$box xMax] > $x1 && [$box yMin] < $y2 && [$box yMax] > $y1}]
+}
+
+set width [ord::microns_to_dbu $slice_width]
+set notch [ord::microns_to_dbu $notch_side]
+set frame [ord::microns_to_dbu $frame_pitch]
+
+# OUTLINE
+set die [$block getDieArea]
+set outline_ok [expr {[$die xMin] == 0 && [$die yMin] == 0 && [$die xMax] == $width && [$die yMax] == $width}]
+result outline $outline_ok [format "die %.3f x %.3f um, W %.2f um" \
+  [um [$die dx]] [um [$die dy]] $slice_width]
+set grid_ok [expr {$width % $frame == 0 && $notch % $frame == 0}]
+result frame $grid_ok [format "W %.2f and N %.2f um against the %.2f um frame" \
+  $slice_width $notch_side $frame_pitch]
+set ideal [expr {$slice_width / sqrt(3)}]
+result notch_size [expr {abs($notch_side - $ideal) <= $frame_pitch / 2}] \
+  [format "N %.2f um, W/sqrt(3) %.2f um" $notch_side $ideal]
+
+# UTILIZATION OVER THE L
+set cell_area 0
+set macro_area 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {double([$master getWidth]) * [$master getHeight]}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+set l_area [expr {double($width) * $width - double($notch) * $notch}]
+set utilization [expr {100.0 * ($cell_area + $macro_area) / $l_area}]
+set low [expr {$target_utilization - $utilization_below}]
+set high [expr {$target_utilization + $utilization_above}]
+result utilization [expr {$utilization >= $low && $utilization <= $high}] \
+  [format "%.1f%% over the L (%.0f um2 of cells, %.0f um2 of macros, L %.0f um2), limits %.1f to %.1f%%" \
+    $utilization [expr {$cell_area / 1e6}] [expr {$macro_area / 1e6}] [expr {$l_area / 1e6}] $low $high]
+
+# NOTCH
+set inside {}
+set unplaced {}
+foreach inst [$block getInsts] {
+  if {![$inst isPlaced]} {
+    lappend unplaced [$inst getName]
+  } elseif {[overlaps [$inst getBBox] 0 0 $notch $notch]} {
+    lappend inside [$inst getName]
+  }
+}
+result placed [expr {[llength $unplaced] == 0}] "[llength $unplaced] instances not placed [lrange $unplaced 0 4]"
+result notch_cells [expr {[llength $inside] == 0}] "[llength $inside] instances in the notch [lrange $inside 0 4]"
+
+set rows_inside 0
+foreach row [$block getRows] {
+  if {[overlaps [$row getBBox] 0 0 $notch $notch]} {
+    incr rows_inside
+  }
+}
+result notch_rows [expr {$rows_inside == 0}] "$rows_inside rows in the notch"
+
+set strap_shapes 0
+set strap_count 0
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    continue
+  }
+  foreach swire [$net getSWires] {
+    foreach sbox [$swire getWires] {
+      incr strap_count
+      if {[overlaps $sbox 0 0 $notch $notch]} {
+        incr strap_shapes
+      }
+    }
+  }
+}
+result notch_grid [expr {$strap_count > 0 && $strap_shapes == 0}] \
+  "$strap_shapes of $strap_count supply shapes in the notch"
+
+set hard_blockage 0
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  if {[$box xMin] <= 0 && [$box yMin] <= 0 && [$box xMax] >= $notch && [$box yMax] >= $notch
+      && ![$blockage isSoft] && [$blockage getMaxDensity] == 0} {
+    set hard_blockage 1
+  }
+}
+result notch_blockage $hard_blockage "hard placement blockage over the whole notch"
+
+# SUPPLY PINS
+set floating 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      incr floating
+    }
+  }
+}
+result supplies [expr {$floating == 0}] "$floating cell supply pins on no net"
+
+# PIN SIDES
+# Each interface, the edge that it must lie on and its layers.
+set interfaces {
+  capture_low   {notch_top {M3 M5}}
+  capture_high  {inner_bottom {M3 M5}}
+  groups        {notch_side {M4 M6}}
+  configuration {notch_side {M4 M6}}
+  bist          {notch_side {M4 M6}}
+  clock_reset   {notch_side {M4 M6}}
+  scan          {outer_east {M6}}
+}
+
+proc interface_of {name} {
+  if {[regexp {^cap_data\[([0-9]+)\]$} $name -> bit]} {
+    return [expr {$bit < 256 ? "capture_low" : "capture_high"}]
+  }
+  if {$name in {cap_valid cap_first cap_last cap_ready cap_accept}} {
+    return capture_low
+  }
+  if {[string match group_* $name]} {
+    return groups
+  }
+  if {[string match cfg_* $name]} {
+    return configuration
+  }
+  if {[string match bist_* $name]} {
+    return bist
+  }
+  if {$name in {clk rst_n} || [string match slice_id* $name]} {
+    return clock_reset
+  }
+  if {$name in {scan_en test_mode} || [string match scan_in* $name] || [string match scan_out* $name]} {
+    return scan
+  }
+  return ""
+}
+
+proc on_edge {box edge} {
+  global width notch
+  switch $edge {
+    notch_top    { return [expr {[$box yMin] == $notch && [$box xMax] <= $notch}] }
+    inner_bottom { return [expr {[$box yMin] == 0 && [$box xMin] >= $notch}] }
+    notch_side   { return [expr {[$box xMin] == $notch && [$box yMax] <= $notch}] }
+    outer_east   { return [expr {[$box xMax] == $width}] }
+  }
+}
+
+# Supply shapes on the pin layers, to find pins under a strap.
+set strap_boxes {}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    foreach swire [$net getSWires] {
+      foreach sbox [$swire getWires] {
+        if {![$sbox isVia]} {
+          lappend strap_boxes [list [[$sbox getTechLayer] getName] $sbox]
+        }
+      }
+    }
+  }
+}
+
+set counts [dict create]
+set wrong [dict create]
+set unclaimed {}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set interface [interface_of $name]
+  if {$interface eq ""} {
+    lappend unclaimed $name
+    continue
+  }
+  lassign [dict get $interfaces $interface] edge layers
+  dict incr counts $interface
+  set bpins [$bterm getBPins]
+  if {[llength $bpins] != 1} {
+    dict lappend wrong $interface "$name has [llength $bpins] pins"
+    continue
+  }
+  foreach box [[lindex $bpins 0] getBoxes] {
+    set layer [[$box getTechLayer] getName]
+    if {$layer ni $layers || ![on_edge $box $edge]} {
+      dict lappend wrong $interface [format "%s on %s at (%.3f %.3f)" $name $layer [um [$box xMin]] [um [$box yMin]]]
+    }
+    foreach entry $strap_boxes {
+      lassign $entry strap_layer strap
+      if {$strap_layer eq $layer && [overlaps $strap [$box xMin] [$box yMin] [$box xMax] [$box yMax]]} {
+        dict lappend wrong $interface "$name under a $layer strap"
+      }
+    }
+  }
+}
+foreach {interface rule} $interfaces {
+  lassign $rule edge layers
+  set count [expr {[dict exists $counts $interface] ? [dict get $counts $interface] : 0}]
+  set problems [expr {[dict exists $wrong $interface] ? [dict get $wrong $interface] : {}}]
+  result pins_$interface [expr {$count > 0 && [llength $problems] == 0}] \
+    "$count ports on the $edge edge, layers $layers[expr {[llength $problems] ? ", wrong: [lrange $problems 0 4]" : ""}]"
+}
+result pins_all [expr {[llength $unclaimed] == 0}] "[llength $unclaimed] ports outside every interface [lrange $unclaimed 0 4]"
+
+# The clock and reset enter at the concave corner.
+set corner_reach [ord::microns_to_dbu 5.0]
+set far {}
+foreach name {clk rst_n} {
+  set box [lindex [[lindex [[$block findBTerm $name] getBPins] 0] getBoxes] 0]
+  if {[$box yMax] < $notch - $corner_reach} {
+    lappend far $name
+  }
+}
+result pins_corner [expr {[llength $far] == 0}] "clk and rst_n within 5 um of the concave corner[expr {[llength $far] ? ", not: $far" : ""}]"
+
+# MACROS
+set halo [ord::microns_to_dbu $macro_halo]
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $macro_master} {
+    regexp {lane[^0-9]*([0-9]+)} [$inst getName] -> lane
+    lappend macros [list $lane $inst]
+  }
+}
+result macro_count [expr {[llength $macros] == 8}] "[llength $macros] $macro_master instances"
+
+set grid_x [ord::microns_to_dbu $macro_grid_x]
+set grid_y [ord::microns_to_dbu $macro_grid_y]
+foreach entry [lsort -integer -index 0 $macros] {
+  lassign $entry lane inst
+  set box [$inst getBBox]
+  set problems {}
+  if {[$inst getOrient] ne $macro_orientation} {
+    lappend problems "orientation [$inst getOrient]"
+  }
+  if {![$inst isFixed]} {
+    lappend problems "not fixed"
+  }
+  if {[$box xMin] < 0 || [$box yMin] < 0 || [$box xMax] > $width || [$box yMax] > $width} {
+    lappend problems "outside the die"
+  }
+  if {[overlaps $box [expr {-$halo}] [expr {-$halo}] [expr {$notch + $halo}] [expr {$notch + $halo}]]} {
+    lappend problems "in the notch or its halo"
+  }
+  if {[$box xMin] % $grid_x != 0 || [$box yMin] % $grid_y != 0} {
+    lappend problems "off the macro grid"
+  }
+  if {$lane < 4 && $width - [$box yMax] > $grid_y} {
+    lappend problems "not on the north edge"
+  }
+  if {$lane >= 4 && $width - [$box xMax] > $grid_x} {
+    lappend problems "not on the east edge"
+  }
+  result macro_lane$lane [expr {[llength $problems] == 0}] [format "%s at (%.3f %.3f) %s%s" \
+    [$inst getName] [um [$box xMin]] [um [$box yMin]] [$inst getOrient] \
+    [expr {[llength $problems] ? ", [join $problems {, }]" : ""}]]
+}
+
+# ROUTING LAYERS
+set top_level [[$tech findLayer $max_routing_layer] getRoutingLevel]
+set above {}
+foreach bterm [$block getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      if {[[$box getTechLayer] getRoutingLevel] > $top_level} {
+        lappend above "pin [$bterm getName]"
+      }
+    }
+  }
+}
+foreach net [$block getNets] {
+  foreach swire [$net getSWires] {
+    foreach sbox [$swire getWires] {
+      set layer [$sbox getTechLayer]
+      if {$layer ne "NULL" && [$layer getRoutingLevel] > $top_level} {
+        lappend above "supply [[$sbox getTechLayer] getName]"
+      }
+    }
+  }
+}
+set routed 0
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    continue
+  }
+  incr routed
+  set path_iterator [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  $path_iterator begin $wire
+  while {[$path_iterator getNextPath $path]} {
+    while {[$path_iterator getNextShape $path_shape]} {
+      set layer [odb::dbWirePathShape_layer_get $path_shape]
+      if {$layer ne "NULL" && [$layer getRoutingLevel] > $top_level} {
+        lappend above "net [$net getName] on [$layer getName]"
+      }
+    }
+  }
+}
+result routing_layers [expr {$max_routing_layer eq "M6" && [llength $above] == 0}] \
+  "flow limit $min_routing_layer to $max_routing_layer, $routed routed nets, [llength $above] shapes above [lrange $above 0 4]"
+
+# SCAN CHAINS
+# A chain runs from a scan_in port through SI and the flop's output to
+# the next SI, and ends at a scan_out port.
+set chains {}
+foreach bterm [$block getBTerms] {
+  if {![string match {scan_in*} [$bterm getName]]} {
+    continue
+  }
+  set net [$bterm getNet]
+  set length 0
+  set visited [dict create]
+  while {$net ne "NULL"} {
+    set next "NULL"
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getName] in {SI D} && ![dict exists $visited [[$iterm getInst] getName]]} {
+        set inst [$iterm getInst]
+        dict set visited [$inst getName] 1
+        if {[string match SDF* [[$inst getMaster] getName]]} {
+          incr length
+        }
+        foreach output {QN Q} {
+          set term [$inst findITerm $output]
+          if {$term ne "NULL"} {
+            set next [$term getNet]
+          }
+        }
+        break
+      }
+    }
+    set net $next
+  }
+  if {$length > 0} {
+    lappend chains [list [$bterm getName] $length]
+  }
+}
+if {[llength $chains] == 0} {
+  puts "FAIL  chains: not stitched yet, no scan_in port reaches a scan flop"
+  lappend failures chains
+} else {
+  set lengths [lmap chain $chains {lindex $chain 1}]
+  set longest [tcl::mathfunc::max {*}$lengths]
+  set shortest [tcl::mathfunc::min {*}$lengths]
+  set spread [expr {100.0 * ($longest - $shortest) / $longest}]
+  result chains [expr {$longest <= 400 && $spread <= 2.0}] \
+    [format "%d chains, %d to %d flops, spread %.1f%% (limits 400 flops, 2%%)" \
+      [llength $chains] $shortest $longest $spread]
+}
+
+# VERDICT
+if {[llength $failures] > 0} {
+  puts "check_floorplan: [llength $failures] failed: $failures"
+  exit 1
+}
+puts "check_floorplan: all passed"
