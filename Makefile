@@ -3,6 +3,8 @@
 SHELL := /bin/bash
 export TMPDIR := /tmp
 THREADS ?= 8
+DENC_ROOT := $(CURDIR)
+export DENC_ROOT
 SIGNOFF_JOBS ?= 8
 
 .PHONY: all bench early ci signoff model clean

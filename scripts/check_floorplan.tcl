@@ -371,8 +371,39 @@ if {[llength $chains] == 0} {
 }
 
 # VERDICT
-if {[llength $failures] > 0} {
-  puts "check_floorplan: [llength $failures] failed: $failures"
+# A miss listed in signoff/pending (key floorplan-denc_slice-ITEM) is printed
+# but does not fail the check; a listed row with nothing failing under it does.
+set listed {}
+set pending_file $::env(DENC_ROOT)/signoff/pending
+if {[file exists $pending_file]} {
+  set handle [open $pending_file]
+  foreach line [split [read $handle] "\n"] {
+    if {[regexp {^floorplan-denc_slice-(\S+)} $line -> item]} {
+      lappend listed $item
+    }
+  }
+  close $handle
+}
+set unlisted {}
+foreach failure $failures {
+  if {$failure in $listed} {
+    puts "MISS  $failure: listed in signoff/pending"
+  } else {
+    lappend unlisted $failure
+  }
+}
+foreach item $listed {
+  if {$item ni $failures} {
+    puts "FAIL  $item: listed in signoff/pending but passes; remove the row"
+    lappend unlisted $item
+  }
+}
+if {[llength $unlisted] > 0} {
+  puts "check_floorplan: [llength $unlisted] failed: $unlisted"
   exit 1
 }
-puts "check_floorplan: all passed"
+if {[llength $failures] > 0} {
+  puts "check_floorplan: passed with [llength $failures] listed misses: $failures"
+} else {
+  puts "check_floorplan: all passed"
+}

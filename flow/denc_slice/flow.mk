@@ -66,7 +66,7 @@ slice-check-floorplan: $(SLICE_CHECKED)
 # The check must fail on a placed slice whose lane 0 memory sits in the notch.
 SLICE_BAD := $(SLICE_BUILD)/tests/macro_in_notch.odb
 
-slice-check-floorplan-bad: $(SLICE_BUILD)/7_detail_place.odb
+slice-check-floorplan-bad: $(SLICE_CHECKED)
 	mkdir -p $(dir $(SLICE_BAD))
 	cd $(SLICE_BUILD) && SLICE_DATABASE=$< BAD_DATABASE=$(SLICE_BAD) \
 	  openroad -exit -no_init -no_splash $(DENC_ROOT)/tests/cases/macro_in_notch.tcl

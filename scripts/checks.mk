@@ -1,0 +1,32 @@
+# CI CHECKS
+# The slice goes through global and detailed placement; its database is then held to the
+# floorplan targets, to legal macros and connected supplies, and to early
+# sign-off. The top is judged early on its synthesized netlist.
+
+CI_SLICE_PLACED := $(DENC_ROOT)/build/denc_slice/7_detail_place.odb
+
+.PHONY: ci-flow ci-early ci-floorplan check-placed check-placed-bad
+ci-flow: $(CI_SLICE_PLACED) check-placed check-placed-bad
+
+check-placed: $(CI_SLICE_PLACED)
+	CHECK_DATABASE=$(CI_SLICE_PLACED) openroad -exit -no_init -no_splash \
+	  $(DENC_ROOT)/scripts/check_placed.tcl
+
+# The check must fail on a database with two memories overlapping and one
+# supply pin cut.
+check-placed-bad: $(CI_SLICE_PLACED)
+	mkdir -p $(DENC_ROOT)/build/tests
+	CHECK_DATABASE=$(CI_SLICE_PLACED) BAD_DATABASE=$(DENC_ROOT)/build/tests/placed_bad.odb \
+	  openroad -exit -no_init -no_splash $(DENC_ROOT)/tests/cases/placed_bad.tcl
+	! CHECK_DATABASE=$(DENC_ROOT)/build/tests/placed_bad.odb openroad -exit -no_init -no_splash \
+	  $(DENC_ROOT)/scripts/check_placed.tcl > $(DENC_ROOT)/build/tests/placed_bad.log
+	grep -q "overlap" $(DENC_ROOT)/build/tests/placed_bad.log
+	grep -q "unconnected" $(DENC_ROOT)/build/tests/placed_bad.log
+
+ci-floorplan: $(CI_SLICE_PLACED)
+	$(MAKE) slice-check-floorplan SLICE_CHECKED=$(CI_SLICE_PLACED)
+	$(MAKE) slice-check-floorplan-bad SLICE_CHECKED=$(CI_SLICE_PLACED)
+
+ci-early: $(CI_SLICE_PLACED)
+	signoff run signoff/denc_slice.toml -j $(SIGNOFF_JOBS) --early $(CI_SLICE_PLACED) \
+	  --out build/signoff/denc_slice.early
