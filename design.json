@@ -84,7 +84,8 @@
   "model": "tb/denc_ref_model.sv",
   "macros": [
     "fakeregfile_128x64",
-    "fakeram_256x64"
+    "fakeram_256x64",
+    "denc_slice"
   ],
   "platform": "asap7",
   "flow": {
