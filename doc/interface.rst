@@ -207,9 +207,15 @@ Words sent on transmit
 
 Each changed word is sent once, as one slot ``{i, new}`` of a data frame on
 ``tx``. A *keyframe* snapshot sends every one of its words, changed or not.
-The snapshot is a keyframe when it is the first snapshot after ``rst_n`` and
-when a ``KEYFRAME`` or ``COMPARE_MASK`` register write is pending at its
-beat 0.
+A keyframe is requested by ``rst_n`` and by every ``KEYFRAME`` or
+``COMPARE_MASK`` register write, and the snapshot that starts while a request
+is pending is a keyframe. The request stays pending until a keyframe snapshot
+ends normally, with ``cap_last`` on beat 127. A keyframe snapshot that ends
+early, runs past beat 127 or is cut by a ``cap_first`` therefore makes the
+next snapshot a keyframe too. A write that lands during a keyframe snapshot
+is kept, and the snapshot after it is a keyframe whatever the first one's
+ending. Until a keyframe snapshot has ended normally, the far mirror can hold
+stale words for the beats that the keyframe did not reach.
 
 Each slice packs its own changed words into frames in ascending index, eight
 slots a frame, carrying a partial group into the next beat. At the end of a
@@ -264,8 +270,8 @@ Framing faults
      - The beat is beat 0 of a new snapshot, and all of its words are sent as changed, because its stored words were read at the wrong address. No marker is sent for the open one: its partial group carries on into the new snapshot's first frame, whose indices then restart from the new beat 0, and the slots of both snapshots lie between the same two markers
      - ``missing_last``
 
-A keyframe request is consumed by the snapshot that starts next, whatever its
-length.
+A keyframe snapshot that meets one of these faults leaves the keyframe request
+pending (see Words sent on transmit).
 
 Receive
 -------
@@ -427,7 +433,7 @@ Test-Logic-Reset (``trst_n`` low, or five ``tck`` with ``tms`` at 1) selects
    * - ``0110``
      - ``LINK_STATUS``
      - 65
-     - bit 0 ready, bits 64:1 the counters
+     - bit 0 ready, bits 64:1 the counters (0 until ready)
      - none
    * - any other
      - ``BYPASS``
@@ -488,7 +494,8 @@ Link status read
 Each Update-IR that selects ``LINK_STATUS`` freezes a new copy of the
 counters, also when it was already selected. Bit 0 reads 1 once the copy is
 frozen, which takes at most 4 ``tck`` cycles after Update-IR; the counters
-keep counting behind it.
+keep counting behind it. Capture-DR loads bits 64:1 only behind the
+synchronized ready bit, so they read 0 whenever bit 0 reads 0.
 
 Resets
 ------
@@ -523,10 +530,11 @@ mid-traffic loses every frame in flight and every cycle not yet read out.
 Test mode
 ---------
 
-With ``test_mode`` at 1 the reset synchronizer is bypassed and ``rst_n``
-drives the flops' reset directly. ``scan_en`` at 1 shifts every chain by one
-bit a ``clk`` edge and enables every clock gate. Chains are listed in the
-scan hand-off files. Outside production test both inputs are 0.
+With ``test_mode`` at 1 the reset synchronizers are bypassed and ``rst_n``
+drives the flops' reset and the forcing of the ready and valid outputs
+directly. ``scan_en`` at 1 shifts every chain by one bit a ``clk`` edge and
+enables every clock gate. Chains are listed in the scan hand-off files.
+Outside production test both inputs are 0.
 
 Slice ports
 -----------

@@ -48,11 +48,13 @@ module denc
 );
 
   logic                                     rst_n_sync;
+  logic                                     rst_n_outputs;    // forces the four ready and valid outputs only
   logic                                     bist_start_sync;
   logic                                     stop;
 
   logic                                     cap_ready_q;
   logic                                     first_transfer;
+  logic                                     normal_end;
   logic                                     s0_valid;
   logic                                     s0_accept;
   logic                                     s0_first;
@@ -138,12 +140,22 @@ module denc
   );
 
   // OUTPUT VALIDS
-  // Each is a register, and the asynchronously asserted synchronized reset forces it
-  // low before any clock edge.
-  assign cap_ready = cap_ready_q & rst_n_sync;
-  assign tx_valid = tx_out_valid & rst_n_sync;
-  assign rx_credit = credit & rst_n_sync;
-  assign readout_valid = readout_beat_valid & rst_n_sync;
+  // Each is a register, forced low before any clock edge by a synchronizer of its own
+  // that drives nothing else, so that it can be placed beside these outputs and stay
+  // off the reset tree. The two synchronizers can release a clock apart, which is
+  // harmless because none of these registers rises before the second edge after
+  // rst_n_sync releases.
+  denc_reset_sync u_reset_sync_outputs (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .test_mode  (test_mode),
+    .rst_n_sync (rst_n_outputs)
+  );
+
+  assign cap_ready = cap_ready_q & rst_n_outputs;
+  assign tx_valid = tx_out_valid & rst_n_outputs;
+  assign rx_credit = credit & rst_n_outputs;
+  assign readout_valid = readout_beat_valid & rst_n_outputs;
 
   // CAPTURE
   denc_capture u_capture (
@@ -157,6 +169,7 @@ module denc
     .slice_cap_ready (slice_cap_ready),
     .cap_ready_q     (cap_ready_q),
     .first_transfer  (first_transfer),
+    .normal_end      (normal_end),
     .s0_valid        (s0_valid),
     .s0_accept       (s0_accept),
     .s0_first        (s0_first),
@@ -447,6 +460,7 @@ module denc
     .head_mask          (rx_head_mask),
     .head_data          (rx_head_data),
     .first_transfer     (first_transfer),
+    .normal_end         (normal_end),
     .slice_compare_mask (slice_compare_mask),
     .slice_keyframe     (slice_keyframe)
   );

@@ -14,6 +14,7 @@ module denc_capture
   input  logic [SLICES-1:0]    slice_cap_ready,
   output logic                 cap_ready_q,
   output logic                 first_transfer,
+  output logic                 normal_end,      // a cap_last on beat 127 stands in S0
 
   // S0 TO THE SLICES
   output logic                 s0_valid,
@@ -74,6 +75,7 @@ module denc_capture
   // FRAMING TRACKER
   assign beat_late = beat_number[7];
   assign beat_before_last = !beat_late & (beat_number != 8'd127);
+  assign normal_end = beat_taken & beat_last & !beat_first & snapshot_open & (beat_number == 8'd127);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

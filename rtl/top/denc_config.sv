@@ -10,8 +10,9 @@ module denc_config
   input  logic [SLOTS-1:0]      head_mask,
   input  logic [FRAME_BITS-1:0] head_data,
 
-  // SNAPSHOT START
+  // SNAPSHOT START AND END
   input  logic                  first_transfer,
+  input  logic                  normal_end,
 
   // TO THE SLICES
   output logic [WORD_BITS-1:0]  slice_compare_mask,
@@ -19,7 +20,8 @@ module denc_config
 );
 
   logic [WORD_BITS-1:0]             compare_mask;
-  logic                             keyframe;
+  logic                             keyframe;         // request for the next snapshot start
+  logic                             keyframe_open;    // keyframe snapshot under way, not yet ended on beat 127
   logic [SLOTS-1:0]                 mask_slot;
   logic [SLOTS-1:0]                 keyframe_slot;
   logic [SLOTS-1:0]                 last_mask_slot;
@@ -71,6 +73,21 @@ module denc_config
     end
   end
 
+  // KEYFRAME UNTIL A NORMAL END
+  // A keyframe snapshot that ends early, runs late or is cut by a cap_first leaves
+  // keyframe_open set, so the snapshot after it is a keyframe as well. The normal end
+  // is seen at S0 and never meets a start at the pins, because cap_ready is low in
+  // the clock after every cap_last.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      keyframe_open <= 1'b0;
+    end else if (first_transfer) begin
+      keyframe_open <= keyframe | keyframe_open;
+    end else if (normal_end) begin
+      keyframe_open <= 1'b0;
+    end
+  end
+
   // COPIES FOR THE SLICES
   // The slices sample at their own cap_first transfer, one clock after the pins
   // because of S0, so they see the registers as they stood one clock earlier.
@@ -80,7 +97,7 @@ module denc_config
       slice_keyframe <= 1'b1;
     end else begin
       slice_compare_mask <= compare_mask;
-      slice_keyframe <= keyframe;
+      slice_keyframe <= keyframe | keyframe_open;
     end
   end
 

@@ -45,6 +45,8 @@ module denc_tap
   logic [6:0]           dr_length;
   logic                 tdo_next;
   logic [DR_BITS-1:0]   dr_shifted;
+  logic                 link_ready;
+  logic [LINK_STATUS_BITS-1:0] link_counters;
 
   // CONTROLLER
   always_comb begin
@@ -108,6 +110,12 @@ module denc_tap
     end
   end
 
+  // LINK STATUS QUALIFIER
+  // The counters copy comes from clk, so its bits are loaded only behind the
+  // synchronized ready bit and read 0 until the copy is known to be still.
+  assign link_ready = link_status[0];
+  assign link_counters = link_status[LINK_STATUS_BITS:1] & {LINK_STATUS_BITS{link_ready}};
+
   // DATA REGISTER SELECT
   always_comb begin
     dr_capture = '0;
@@ -125,7 +133,7 @@ module denc_tap
         dr_length = 7'(MBIST_STATUS_BITS);
       end
       IR_LINK_STATUS: begin
-        dr_capture = link_status;
+        dr_capture = {link_counters, link_ready};
         dr_length = 7'(DR_BITS);
       end
       default: begin
