@@ -6,8 +6,10 @@ working concrete cases through it. Each row below is one fault, shown by its
 failing case, with its severity, the change made or the reason for none, and
 the run or check that covers it. Rows 1 to 24 come from the first review,
 rows 25 to 29 from the second, and rows 30 to 32 from cases that the
-specification adds. Bench runs are named by run, and the Murphi models (the
-message model and the scatter cycle model) are described in doc/protocol.rst.
+specification adds. Rows 33 to 37 were found later, by the first slice
+placement, the first top synthesis and the Murphi message model. Bench runs
+are named by run, and the Murphi models (the message model and the scatter
+cycle model) are described in doc/protocol.rst.
 A row is closed when its run passes, and runs/ keeps the results.
 
 .. list-table::
@@ -27,13 +29,13 @@ A row is closed when its run passes, and runs/ keeps the results.
    * - 2
      - Every slice ends every snapshot with a mask-0 frame. In the throughput pattern a snapshot needs 128 + 4 + 1 = 133 grants (96.2% against 97). In the latency case the idle slices' empty frames win the round robin ahead of the active slice's last group, which then takes 11 clocks before any wire stage.
      - high
-     - A mask-0 ``group_last`` frame is sent only when a slice has nothing else to mark, and the top retires it at its input buffer without a grant. The latency is nine registers.
+     - A mask-0 ``group_last`` frame is sent only when a slice has nothing else to mark, and the top retires it at its input buffer without a grant. The latency is ten registers with S0 (row 33).
      - ``throughput``, ``latency``
    * - 3
      - With compare-mask bit 0 cleared, word 5 changes in bit 0 only. It is not sent but is stored locally, and after the mask is restored it compares equal, so the far mirror keeps the old bit until a keyframe.
      - medium
      - Every configuration write makes the next snapshot a keyframe.
-     - ``config`` (clear and restore a mask bit, check the far mirror)
+     - ``configuration`` (clear and restore a mask bit, check the far mirror)
    * - 4
      - March C- ends with a read-0 pass, so all mirror macros hold zeros while the far transmitter keeps sending only changes.
      - medium
@@ -58,7 +60,7 @@ A row is closed when its run passes, and runs/ keeps the results.
      - Eight credits cover a round trip of only 8 clocks, and nothing stated it.
      - low
      - doc/plan.rst derives the loop and doc/interface.rst states it (at most 4 clocks outside the block).
-     - ``flow`` (outside loop of 4 clocks at one frame a clock)
+     - ``rx_conflicts`` (far model with a credit loop of 4 clocks)
    * - 9
      - With bank = lane, two lanes changing on every beat put four slots of each frame in one bank, and the scatter drains two slots a clock.
      - low
@@ -67,8 +69,8 @@ A row is closed when its run passes, and runs/ keeps the results.
    * - 10
      - With ``tx_ready`` entering only a flop, the output register cannot reload in the clock its frame is taken, so ``tx_valid`` drops every other clock. The throughput run would print 49.6, and a read-out would deliver four words a clock.
      - high
-     - ``tx_ready`` and ``readout_ready`` drive the load enables of the output stages directly, with 506 ps and 461 ps for that inside the block.
-     - ``throughput``, ``flow`` (read-out with ``readout_ready`` at 1 and toggling)
+     - ``tx_ready`` and ``readout_ready`` drive the load enables of the output stages directly, with 506 ps and 461 ps for that inside the block. ``readout_ready`` also reaches the read enables at the mirror's macro input registers, inside the same 461 ps, because the macro outputs hold one of the three beats in flight.
+     - ``throughput``, ``flow_control`` (read-out with ``readout_ready`` at 1 and toggling)
    * - 11
      - The flush collides with the next snapshot, shown from a residual of 5 and three changes on beat 127. This is the fault of row 1.
      - high
@@ -93,7 +95,7 @@ A row is closed when its run passes, and runs/ keeps the results.
      - A reserved-kind frame or a mask-0 data frame has no rule, so its credit can be lost.
      - low
      - Both leave at once, return their credit and are counted.
-     - ``flow``
+     - ``link``
    * - 16
      - A slice that takes a beat on its own ``cap_ready`` can take one that another slice refuses.
      - low
@@ -137,7 +139,7 @@ A row is closed when its run passes, and runs/ keeps the results.
    * - 24
      - The latency count left out the FIFO's own register.
      - low
-     - Counted. The latency is nine registers against 11.
+     - Counted. With S0 (row 33) the latency is ten registers against 11.
      - ``latency``
    * - 25
      - Shift sign-off held ``scan_en`` at 1, so the clock gates passed no edge and shift hold behind them went unchecked.
@@ -147,7 +149,7 @@ A row is closed when its run passes, and runs/ keeps the results.
    * - 26
      - A five-frame group FIFO serves each entry once per ready loop, so one slice changing all eight words on every beat runs at about 5/8 of a frame a clock at best.
      - high
-     - The FIFO is 10 frames (derived in doc/plan.rst).
+     - The FIFO is 11 frames, since S0 (row 33) adds a clock to the ready loop (derived in doc/plan.rst). With 10 frames ``fullrate`` gives 97.7, with 11 it gives 99.2.
      - ``fullrate`` (one slice, eight words a beat)
    * - 27
      - The slice cannot refuse the beat after ``cap_last``, so a flush frame and a full frame of that beat can reach S5 together.
@@ -177,5 +179,30 @@ A row is closed when its run passes, and runs/ keeps the results.
    * - 32
      - A keyframe snapshot cut short by an early ``cap_last`` consumes the request. The words of the beats not reached stay stale at the far end until the next keyframe, because later changes are found against this block's stored words.
      - medium
-     - No fix in the block. The request is consumed whatever the snapshot length, as doc/interface.rst states, ``early_last`` counts the case and a ``KEYFRAME`` write repairs it (doc/integration.rst).
-     - ``framing`` (early ``cap_last`` on a keyframe, then a ``KEYFRAME`` write)
+     - First left to a ``KEYFRAME`` write from outside. The message model then found the same fault (row 36), and the request now stays pending until a keyframe snapshot ends normally.
+     - as row 36
+   * - 33
+     - The capture pins feed the slices directly. A northern slice's capture controls arrive at its pins 685 ps into the period and leave 177 ps for four to six gates to the lane read addresses and the compare mask. The first slice placement missed setup by 160 ps on these paths, and by 63.7 ps after repair on the 11-frame FIFO.
+     - high
+     - The top registers the whole capture interface at its south pins (S0), and the slice's capture inputs get 480 ps of the period. The latency becomes ten registers for a full group and 11 for the flush frame counted from ``cap_last``, and the FIFO grows to 11 frames (row 26). The placed slice then has a worst setup slack of -1.4 ps (run E), on ``scan_en`` paths only.
+     - runs/denc_slice_place.rst (runs A to E), ``latency`` (prints 11), ``fullrate``
+   * - 34
+     - The top synthesizes to 73,076 cells (ORFS, an RTL revision from before the keyframe, ``LINK_STATUS`` and output reset changes) and to 73,163 on the present RTL, against the planned 34,000 and the 51,000 that the size check allows. The receive buffer, the bank queues, the transmit input buffers and the read-out take most of them (doc/plan.rst, Budgets).
+     - high
+     - Open. No change has been chosen yet.
+     - size check of sign-off on the top's netlist
+   * - 35
+     - A credit pulse leaves this end one clock before a joint reset and reaches the far end after its release. The far end then holds three credits for two buffer entries (message model variant ``denc_link_keep_in_flight``).
+     - high
+     - The PCS keeps the far end's credit count, clears it and discards every frame and credit in flight at either end's reset. ``rx_link_up`` stays 0 until both ends are out of reset (doc/interface.rst, Credits, and doc/integration.rst).
+     - message model, ``link`` (reset in a clock that returns a credit, with the bench's PCS model discarding what is in flight)
+   * - 36
+     - The keyframe snapshot after ``rst_n`` ends after its first beat. A word of a later beat never changes, so it is never sent and the far mirror keeps it stale (``denc_link_early_last``). This is the fault of row 32.
+     - medium
+     - A keyframe request stays pending until a keyframe snapshot ends normally, with ``cap_last`` on beat 127. ``denc_link_early_last_kept`` holds with this rule.
+     - message model. No bench run yet.
+   * - 37
+     - The plan retired an empty ``group_last`` frame at the top's input buffer in the clock it arrived. Slice 0 has delivered its last frame of cycle n and is held, and its empty last frame of cycle n+1 is retired and counted toward marker n, so a frame of cycle n+1 goes out ahead of that marker (``denc_link_retire_while_held``).
+     - high
+     - The RTL retires an empty last frame only while its slice is not held. Otherwise the frame waits in the input buffer like a data frame.
+     - message model. No bench run yet.

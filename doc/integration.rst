@@ -30,8 +30,18 @@ ends send a keyframe first. One end must never be reset alone. Our reset
 alone gives the far end more credits than our buffer holds, and the far end's
 reset alone stalls the link for good.
 
-``rx_link_up`` comes from the PCS. It must be 1 only while both ends are out
-of reset. The block returns its 8 initial credits, one a clock, only while
+The PCS must also keep the following rules, on which the message model of
+doc/protocol.rst relies:
+
+- It keeps the count of credits that the far end has returned to this
+  block's transmitter, and holds ``tx_ready`` low while that count is 0.
+- When either end enters reset, it clears that count and discards every frame
+  and every credit in flight in both directions. A credit that crossed a reset
+  would leave the far end with more credits than buffer entries.
+- It drives ``rx_link_up`` to 0 from either end's reset until both ends are
+  out of reset, and delivers no frame and no credit while ``rx_link_up`` is 0.
+
+The block returns its 8 initial credits, one a clock, only while
 ``rx_link_up`` is 1, so either end may leave reset first. A frame that
 arrives without a credit is dropped and counted in ``rx_overflow``.
 
@@ -50,16 +60,21 @@ Capture port
   full snapshot takes at least 129 clocks.
 - After ``rst_n`` the block drops beats until the first ``cap_first``, so every
   snapshot must start with ``cap_first``.
-- Framing faults are counted in ``LINK_STATUS``. When ``early_last`` rises
-  during a keyframe snapshot (the first after ``rst_n``, or the one after a
-  configuration write), the far mirror keeps stale words for the beats not
-  reached. A ``KEYFRAME`` write to this block over the link repairs it.
+- Framing faults are counted in ``LINK_STATUS``. A keyframe request (after
+  ``rst_n`` or a configuration write) stays pending until a keyframe snapshot
+  ends normally, with ``cap_last`` on beat 127. A keyframe snapshot that ends
+  early, runs late or is cut by ``cap_first`` is therefore followed by another
+  keyframe, and no outside write is needed. Until a keyframe snapshot has
+  ended normally, a read-out at the far end may show stale words for the beats
+  that the keyframe did not reach.
 
 Inputs used before a register
 -----------------------------
 
-Most inputs are registered at the pins. Three uses are not, and the logic
-that drives them must keep to the port budget:
+The capture, link and read-out inputs go straight into registers at the
+pins, the whole capture bus included (S0), except for the uses below. These
+come before any register, and the logic that drives them must keep to the
+port budget:
 
 .. list-table::
    :header-rows: 1
@@ -75,14 +90,17 @@ that drives them must keep to the port budget:
    * - ``readout_ready``
      - 400 ps
      - 461 ps
-     - load enables of the read-out output FIFO
-   * - ``cap_valid``, ``cap_last``
+     - load enables of the read-out output register and skid, and the read enables at the mirror's macro input registers near the die centre
+   * - ``cap_valid``, ``cap_first``, ``cap_last``
      - 445 ps
      - 416 ps
-     - the top's ``cap_ready`` register, besides the slices' S1 registers
+     - the top's ``cap_ready`` register and keyframe registers, besides the S0 registers
 
 A ready that only entered a flop would allow one transfer every two clocks,
-which is why the two readies are used directly.
+which is why the two readies are used directly. ``readout_ready`` reaches the
+read enables because the read-out holds one of its three beats in flight at
+the macro outputs, and a read may be issued only when that beat will move on
+in the same clock.
 
 BIST and reset
 --------------

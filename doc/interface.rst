@@ -239,9 +239,8 @@ Latency and throughput
 Latency is counted in clocks, from the edge at which the beat that completes a
 group transfers on the capture port to the edge at which that frame transfers
 on ``tx``, with ``tx_ready`` held at 1 and one slice active. The limit is
-11 clocks, and the design gives 10. The last partial frame of a snapshot
-leaves in the idle clock after ``cap_last``, so counted from the ``cap_last``
-beat it gives 11.
+11 clocks, and the design gives 10. The last partial frame of a snapshot is
+also sent within 10 clocks of the ``cap_last`` beat.
 
 With ``tx_ready`` at 1 and exactly two words of each slice changing on every
 beat, over four or more back-to-back snapshots, DENC accepts at least 97
@@ -290,6 +289,15 @@ one frame for every credit it has received.
 reset, so both ends restart from zero credits and both send a keyframe
 snapshot first. ``rx_link_up`` rises once both ends are out of reset, so no
 credit is sent while the far transmitter is still in reset.
+
+The link PCS must keep these rules, without which a credit can be owned twice:
+
+- The PCS keeps the count of credits that the far end has returned to this
+  block's transmitter, and holds ``tx_ready`` at 0 while the count is 0.
+- At either end's reset the PCS clears that count and discards every frame
+  and every credit in flight, in both directions.
+- ``rx_link_up`` is 0 from either end's reset until both ends are out of
+  reset. No frame (``rx_valid``) and no credit arrives while it is 0.
 
 A frame that arrives while the buffer is full is dropped and counted in
 ``rx_overflow``. Frames that arrive while the block is in reset are ignored.
@@ -576,7 +584,7 @@ integration and for the flat timing of the hierarchy.
    * - ``group_ready``
      - in
      - 1
-     - Registered at the top: the frame transfers when ``group_valid`` and ``group_ready`` are 1
+     - Same-clock ready from the top's arbiter, decoded from the slice's registered ``group_*`` outputs and the arbiter's own registers (never from ``tx_ready``): the frame transfers when ``group_valid`` and ``group_ready`` are 1
    * - ``cfg_compare_mask``, ``cfg_keyframe``
      - in
      - 64, 1

@@ -92,8 +92,8 @@ The scatter rate for the usual patterns follows from the rotation and the
 scatter rule of doc/interface.rst (4-slot queues that take at most two slots
 of a frame a clock, one write a bank a clock).
 The rates below were worked through clock by clock for a whole snapshot with
-frames in round-robin slice order. They are calculations, and the
-``rx_conflicts`` run measures them.
+frames in round-robin slice order. They are calculations. The ``rx_conflicts``
+run measures four of the patterns after them.
 
 .. list-table::
    :header-rows: 1
@@ -117,6 +117,26 @@ frames in round-robin slice order. They are calculations, and the
      - four in each of 2 banks
      - a frame every 4 clocks
 
+The ``rx_conflicts`` run sends bursts of full frames and prints the scatter
+rate in slots a clock:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pattern in the run
+     - Slots a clock
+   * - lanes 0 and 1 of one slice on four beats, as the encoder packs them (two fixed lanes, bit 2 equal)
+     - 7.42
+   * - one slot in each bank
+     - 7.42
+   * - every slot of a frame in one bank, the next frame in the next bank
+     - 1.27
+   * - every slot of every frame in one bank
+     - 0.98
+
+7.42 slots a clock is 0.93 frame a clock. The one-bank pattern drains at the
+single write a bank a clock, as calculated.
+
 The two-lane case with equal bit 2 relies on the queues. With 2-slot queues it
 falls to about 0.8 frame a clock, and with 4 slots it holds one frame a clock
 even when two frames for the same bank half arrive back to back. The one-bank
@@ -127,7 +147,8 @@ A queue takes only the first two waiting slots of its bank in a clock, so that
 its input is two 8:1 selects instead of a crossbar from 8 slots to 4 entries.
 The first three patterns never put more than two slots of a frame in one bank,
 and in the last two the single write a bank a clock limits first, so no rate
-in the table changes.
+in the table changes. The ``rx_conflicts`` figures above were taken with the
+two-slot rule in place and are the same as before it.
 
 Slice pipeline
 --------------
@@ -179,7 +200,12 @@ add with a carry out.
 ``cfg_compare_mask`` and ``cfg_keyframe`` are sampled on the edge at which a
 ``cap_first`` beat transfers into S1. In a keyframe every word of the snapshot
 is flagged. The top resets its keyframe register to 1, so the first snapshot
-after ``rst_n`` is a keyframe.
+after ``rst_n`` is a keyframe. A keyframe request stays pending until a
+keyframe snapshot ends normally, with ``cap_last`` on beat 127. A keyframe
+snapshot cut short by an early ``cap_last``, late beats or a ``cap_first``
+therefore makes the next snapshot a keyframe too. Without this rule the far
+mirror kept stale words for the beats that the keyframe did not reach
+(doc/protocol.rst).
 
 End of a snapshot. The top's ``cap_ready`` register is 0 in the clock after
 every ``cap_last`` transfer, so no beat follows the last one. The last beat,
@@ -204,9 +230,11 @@ outputs, so the slices advance in lockstep, and S0 passes that register to
 every slice as ``cap_accept`` together with the beat. The same register is
 forced 0 in the clock after a ``cap_last`` transfer, computed from the
 ``cap_valid`` and ``cap_last`` pins and the register itself. The keyframe
-clear uses ``cap_valid`` and ``cap_first`` in the same way. These are the only
-uses of a capture pin before a register, and both registers are placed beside
-the pins.
+registers use ``cap_valid`` and ``cap_first`` in the same way: the request is
+cleared, and a second register marks the keyframe snapshot as open, at the
+``cap_first`` transfer at the pins. The open mark clears only when S0 holds a
+``cap_last`` on beat 127 of that snapshot. These are the only uses of a
+capture pin before a register, and the registers are placed beside the pins.
 
 The slices see a beat one clock after the pins, so they also sample
 ``cfg_compare_mask`` and ``cfg_keyframe`` one clock later. The top drives both
@@ -216,12 +244,14 @@ still applies from the snapshot after it.
 
 Each slice has a two-entry input buffer at the top (a register and a skid),
 with ``group_ready`` from a register. A mask-0 ``group_last`` frame is retired
-there in the clock it arrives and takes no grant. The arbiter round-robins
+there and takes no grant. The arbiter round-robins
 over slices whose head holds a data frame and loads the arbiter register. A
 slice that has delivered its ``group_last`` frame is held until all four
-have, then one marker frame is sent and all four are released. The output
-stage is a register and a skid, and ``tx_ready`` drives its load enables
-directly (506 ps budget).
+have, then one marker frame is sent and all four are released. A mask-0
+``group_last`` frame is retired only while its slice is not held. Otherwise it
+waits in the input buffer like a data frame, because it belongs to the next
+snapshot. The output stage is a register and a skid, and ``tx_ready`` drives
+its load enables directly (506 ps budget).
 
 The latency from the transfer of the beat that completes a group to the
 transfer of its frame is ten registers against the limit of 11:
@@ -251,7 +281,9 @@ transfer of its frame is ten registers against the limit of 11:
 The last partial frame of a snapshot is sent in the idle clock after
 ``cap_last``, so counted from that beat it takes 11 clocks. One clock remains
 for a pipeline stage on a long wire for full frames, and none for that frame.
-The ``latency`` run measures both.
+The ``latency`` run times every frame and prints the worst count, 11, which
+is that partial frame. The throughput run prints 99.2 beats for every 100
+clocks against the limit of 97.
 
 Receive path
 ------------
@@ -383,11 +415,15 @@ fit in the 461 ps that the port budget leaves.
 Reset lengths
 ~~~~~~~~~~~~~
 
-``rst_n`` enters ``denc_reset_sync`` once at the top. Its output falls at once
-and releases two edges after ``rst_n`` rises. The top and each slice may
-register it once more for fan-out. The ready and valid outputs are forced to 0
-directly by the synchronized reset. Everything else has a synchronous reset,
-so it needs edges:
+``rst_n`` enters two reset synchronizers at the top. Their outputs fall at
+once and release two edges after ``rst_n`` rises. ``u_reset_sync`` drives the
+reset tree, which the top and each slice may register once more for fan-out.
+``u_reset_sync_outputs`` drives nothing but the forcing of the four ready and
+valid outputs (``cap_ready``, ``tx_valid``, ``rx_credit``,
+``readout_valid``), so it can be placed beside them and stays off the reset
+tree. The two can release a clock apart, which is harmless because none of
+the four registers rises before the second edge after the tree's release.
+Everything else has a synchronous reset, so it needs edges:
 
 .. list-table::
    :header-rows: 1
@@ -449,54 +485,109 @@ functional hold at FF in sign-off will show.
 Budgets
 ~~~~~~~
 
-All figures are estimates until the first synthesis replaces them.
+The estimates below were written before any synthesis. The measured column
+comes from ORFS synthesis at the WC corner: the slice from the netlist with
+the 11-frame FIFO (runs/denc_slice_synth.rst, Later synthesis), the top from
+``make top-synth`` on the present RTL, with the slices as black boxes. The
+top's flops are split by module from its ``stat`` report.
 
 .. list-table::
    :header-rows: 1
 
    * - Slice
-     - Flops
+     - Flops, estimate
+     - Flops, synthesis
    * - S1 to S5 (word stages, 7 held slots and the S5 frame)
      - about 3,500
+     -
    * - group FIFO, 11 x 618 (608 data, 8 mask, last, valid)
      - 6,798
+     -
    * - BIST engine, control, memory address and enable registers
      - about 350
+     -
    * - total
      - about 10,650
+     - 10,421
 
 .. list-table::
    :header-rows: 1
 
    * - Top
-     - Flops
-   * - S0 capture registers (2,048 data, valid, ready, first, last)
+     - Flops, estimate
+     - Flops, synthesis
+   * - S0 capture registers (2,048 data, valid, ready, first, last) and framing tracker
      - 2,052
+     - 2,066
    * - input buffers, 4 x 2 x 618
      - 4,944
+     - 4,956
    * - arbiter register and output stage (register and skid), 3 x 620
      - 1,860
+     - 1,863
    * - ``rx`` pin registers
      - 619
+     - 620
    * - receive buffer, 8 x 618
      - 4,944
+     - 5,283
    * - bank queues, 8 x 4 x 73 (64 data, 9 bank address)
      - 2,336
+     - 2,442
    * - macro input registers, 8 banks x 75
+     - 600
      - 600
    * - read-out output stage (register and skid), 2 x 513
      - 1,026
-   * - TAP, status counters and copy, BIST engine, configuration and its copy, credits
+     - 1,061
+   * - TAP, status counters and copy, BIST engine, configuration and its copy, credits, synchronizers
      - about 520
+     - 518
    * - total
      - about 18,900
+     - 19,409
 
-We expect about 28,000 cells in a slice and 33,000 at the top, before any hold
-buffers. The slice's cell area is then about 5,500 um2 (SDFHx1 is 0.365 um2),
-which with the 2,247 um2 of lane macros needs about 14,900 um2 of L at 52%.
-That is more than the 14,100 um2 of the first outline (W = 146.88 um, notch
-86.4 um), so W will probably grow by one 8.64 um step. doc/floorplan.rst sizes
-the outline from the measured count.
+The flops came out as estimated. The logic around them did not. The slice
+has 30,053 standard cells (5,036 um2), against the 26,000 of the
+requirements and our estimate of 28,000. The outline was sized from the first
+synthesis (doc/floorplan.rst): W = 155.52 um with a notch of 86.40 um, one
+8.64 um step above the first outline. The placed slice fills 49.4% of the L,
+and its worst setup slack is -1.4 ps, on ``scan_en`` paths only (run E in
+runs/denc_slice_place.rst).
+
+The top is over its size limit, which is an open problem. The planned count
+for the top is 34,000 cells, and sign-off's size check allows 1.5 times that,
+51,000.
+The first top synthesis (ORFS, an RTL revision from before the keyframe,
+``LINK_STATUS`` and output reset changes) counted 73,076 cells. The present
+RTL gives 73,163 standard cells, led by four blocks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Block
+     - Cells, present RTL
+   * - receive buffer (``u_rx_buffer``)
+     - 15,426
+   * - bank queues, 8 (``u_scatter.gen_bank[*].u_queue``)
+     - 14,426
+   * - transmit input buffers, 4 (``gen_tx_input[*].u_input``)
+     - 12,976
+   * - read-out (``u_readout``)
+     - 9,736
+   * - capture and S0 (``u_capture``)
+     - 4,176
+   * - transmit output stage and arbiter
+     - 6,055
+   * - everything else (mirror wrappers and input registers, configuration, ``rx`` pins, BIST, TAP, status)
+     - about 10,400
+
+Flops are only a quarter of these cells. Judged from the module split, most
+of the rest is selection logic on 608-bit frames and 512-bit beats: the
+buffer's head select from eight entries, the queues' slot selects, the skid
+muxes of the input buffers and the read-out's unrotation and output stage.
+No change has been chosen yet. The top's figures are from synthesis only, and
+no hold buffers are counted.
 
 Clocks
 ------
@@ -535,7 +626,7 @@ gate passes the clock in shift.
      - Scheme
    * - ``rst_n``
      - pin to ``clk``
-     - ``denc_reset_sync``: asserts at once, releases after two edges, bypassed when ``test_mode`` is 1
+     - ``u_reset_sync`` and ``u_reset_sync_outputs`` (``denc_reset_sync``): assert at once, release after two edges, bypassed when ``test_mode`` is 1
    * - MBIST start
      - ``tck`` to ``clk``
      - ``denc_sync`` on the start level
@@ -547,7 +638,7 @@ gate passes the clock in shift.
      - The IR decode passes ``denc_sync``. While hold is 1 the copy register keeps its value.
    * - ``LINK_STATUS`` ready
      - ``clk`` to ``tck``
-     - Hold returns through ``denc_sync`` as bit 0, and Capture-DR loads the copy and this bit.
+     - Hold returns through ``denc_sync`` as bit 0. Capture-DR loads this bit, and the copy only while it is 1, so the counter bits read 0 until the copy is frozen.
    * - ``trst_n``
      - pin
      - asynchronous clear of the TAP flops only
@@ -559,8 +650,8 @@ Test structures
 ---------------
 
 Scan covers every ``clk`` flop with muxed-D scan flops (SDFHx*). These have no
-reset pin, so every scanned flop has a synchronous reset. The two flops of
-``denc_reset_sync`` are the only ``clk`` flops outside the chains. The TAP and
+reset pin, so every scanned flop has a synchronous reset. The flops of the two
+reset synchronizers are the only ``clk`` flops outside the chains. The TAP and
 its ``tck`` registers also stay out, because the TAP runs the test and the TAP
 simulation covers it.
 
@@ -573,11 +664,11 @@ simulation covers it.
      - Capacity at 400
    * - slice
      - 32
-     - about 313 (estimate)
+     - 326 (10,421 flops from synthesis)
      - 12,800
    * - top's own
      - 48
-     - about 370 (estimate)
+     - about 400 (see below)
      - 19,200
 
 The top has 176 scan ports: ``scan_in[32*s +: 32]`` and
@@ -588,8 +679,10 @@ flops and are balanced within 2% at each level. A lockup latch (DLLx1) sits at
 every change of branch and at the end of every slice chain, where it leaves
 the slice. No chain ends on a synchronizer's first stage. Until stitching the
 RTL ties the slice ``scan_out`` and the top's bits 175:128 to 0. The top's
-estimate uses about 92% of its capacity. If the first synthesis exceeds it,
-the top needs more chains and the scan port count changes.
+synthesis has 19,251 flops of the scanned type (DFFHQNx1) outside the slices,
+a few dozen of them on ``tck``. That is within a few dozen of the 19,200 flops
+that 48 chains of 400 can hold, so the top needs more chains and the scan
+port count will change. This is open, together with the top's size.
 
 MBIST is written in RTL. One March C- engine in each slice runs its eight lane
 macros in parallel, and one at the top runs the sixteen mirror macros, all at
@@ -630,8 +723,10 @@ the data flow sets the shape:
 - The notch stays empty of rows, taps, grid and obstruction, so the top can
   place its mirror macros in it.
 
-The top die is about 310 x 310 um. Each slice is turned so that its notch
-faces the die centre:
+The slice outline is W = 155.52 um with a notch of 86.40 um
+(doc/floorplan.rst). The top die is then about 334 um square: two slices, the
+12 um channel and about 5 um of margin on each side. Each slice is turned so
+that its notch faces the die centre:
 
 .. list-table::
    :header-rows: 1
@@ -653,8 +748,8 @@ faces the die centre:
      - R0
 
 The channels between slices are 12 um wide. The four notches and the channel
-cross form a central square that holds the 16 mirror macros, four in each
-notch with their pins toward the centre, and the top's logic. The scatter sits
+cross form a central square (about 185 um) that holds the 16 mirror macros,
+four in each notch with their pins toward the centre, and the top's logic. The scatter sits
 at the centre, where it reaches all sixteen macros over similar distances.
 The receive buffer and the transmit arbiter lie toward the north, and the
 read-out toward the south. The transmit and receive I/O registers are placed

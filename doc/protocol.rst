@@ -16,8 +16,10 @@ output is compiled with ``gcc -O2 -mcx16`` and run on two threads.
 - ``denc_scatter.m`` is the cycle model of the receive side. One rule is one
   clock edge, with the arriving frame and ``readout_ready`` chosen freely each
   clock. It has the receive buffer, the bank queues, the macro input
-  registers, the macro read data, the read-out FIFO and the credit counter,
-  with only the stalls stated in the DENC interface and the DENC plan.
+  registers, the macro read data, a read-out FIFO and the credit counter,
+  with only the stalls that the DENC interface and the DENC plan stated when
+  it was written. Its read-out is older than the RTL's (see Read-out in the
+  cycle model).
 
 Both models keep the data abstract. A word is one bit, and each slot, frame
 and queue entry carries ghost fields (its cycle, and for a marker the image
@@ -59,17 +61,21 @@ Sizes
      - 1
      - 2
    * - Frames between a slice and the arbiter
-     - 10 + 2
+     - 11 + 2
      - 1
      - (not modelled)
-   * - Read-out FIFO beats
-     - 4
+   * - Read-out beats in flight
+     - 3 (read in the macro input registers, beat at the macro outputs, output register), and the skid
      - (one word a step)
-     - 2
+     - 2 in the FIFO, as the read-out was first planned
    * - Resets in one run
      - any
      - 1, at any point
      - none after the start
+
+A bank queue in the design takes at most two slots of a frame a clock. A
+model frame has two slots, so the rule always holds in the models and is not
+exercised by them.
 
 At this size two slots of one frame meet in one bank queue (words 0 and 2),
 frames of two cycles share the buffer, a marker and data of the next cycle
@@ -195,8 +201,10 @@ Both models had to be cut down to stay under five minutes a run:
 Decisions taken for the models
 ------------------------------
 
-The DENC interface does not state the following. The models take them as
-given, and they should go into the specification.
+The DENC interface did not state the following when the models were written.
+The models take them as given. The PCS rules are now in the DENC interface
+(section Credits) and the integration notes, and the RTL keeps an empty last
+frame while its slice is held.
 
 - The far end's credit count is kept by the PCS, which holds ``tx_ready`` low
   without a credit. The far end's link reset clears it.
@@ -218,33 +226,36 @@ given, and they should go into the specification.
   the head meanwhile, including mask-0, reserved and configuration frames.
 - Read-out reads use the same macro input registers as the writes. They are
   issued from the registered occupancy of the read-out FIFO, counting the
-  reads still in the macros.
+  reads still in the macros. The RTL has since changed this (see Read-out in
+  the cycle model).
 
 Faults in the specification
 ---------------------------
 
-- The DENC interface says that the far end restarts from zero credits after a
+The models found three faults. Each is now fixed in the specification or the
+RTL, and the DENC design review lists them with their cover.
+
+- The DENC interface said that the far end restarts from zero credits after a
   joint reset, but not that the PCS must discard what is in flight. A credit
   pulse that leaves this end one clock before the joint reset and reaches the
   far end after its release gives the far end three credits for two entries
-  (``denc_link_keep_in_flight``). The discard rule above is needed, and the
-  DENC integration notes should state it next to the rule on ``rx_link_up``.
-- The DENC interface (section Framing faults) lets a keyframe request be
+  (``denc_link_keep_in_flight``). The discard rule is now in the DENC
+  interface (section Credits) and the integration notes.
+- The DENC interface (section Framing faults) let a keyframe request be
   consumed by a snapshot of any length. When the keyframe snapshot after
   ``rst_n`` ends early, words of the beats not reached are never sent until
   they change, and the far mirror keeps stale values for them
-  (``denc_link_early_last``). The DENC integration notes accept this and
-  repair it with a ``KEYFRAME`` write from outside. We recommend instead that
-  a snapshot ending with ``early_last`` or ``missing_last`` leaves the keyframe
-  request pending. ``denc_link_early_last_kept`` shows that every word is then
-  resent without help. Either way the DENC interface must say that read-outs
-  before the first complete keyframe snapshot may show stale words.
-- The DENC plan (section Transmit path) retires an empty ``group_last`` frame
+  (``denc_link_early_last``). The request now stays pending until a keyframe
+  snapshot ends normally on beat 127, and the interface says that read-outs
+  before then may show stale words. ``denc_link_early_last_kept``, which keeps
+  the request until a snapshot completes, shows that every word is then
+  resent without help.
+- The DENC plan (section Transmit path) retired an empty ``group_last`` frame
   at the top's input register "in the clock it arrives" with no grant. Read
-  literally, that also retires it while its slice is
-  held, and the next cycle's end of that slice is counted toward the current
-  marker (``denc_link_retire_while_held``). The retirement must wait for the
-  slice's release.
+  literally, that also retires it while its slice is held, and the next
+  cycle's end of that slice is counted toward the current marker
+  (``denc_link_retire_while_held``). The RTL retires it only while its slice
+  is not held.
 
 The condition that a marker waits for no write held at a macro input is not
 needed with the registered macro input as planned. ``denc_scatter`` reaches
@@ -253,12 +264,29 @@ at the edge at which the marker leaves, and the first read is issued a clock
 later. We keep it, since it costs one clock a cycle at most and covers a read
 issued in the marker's own clock.
 
+Read-out in the cycle model
+---------------------------
+
+``denc_scatter`` still has the read-out as it was first planned: the macro
+read data is registered, a FIFO follows it, and a read is issued from the
+registered FIFO occupancy, counting the reads still in the macros. The RTL
+now keeps each beat at the macro outputs, unrotates it into a two-entry output
+stage, and issues a read while fewer than three beats are in flight or the
+output register is taken in the same clock, so ``readout_ready`` reaches the
+read enables. The model has not been updated. Its results on order and data
+hold for the old read-out, and the new issue rule and the hold at the macro
+outputs are covered only by the bench (``flow_control``, ``link``).
+
 Counterexamples and their bench tests
 -------------------------------------
 
 Each counterexample becomes a test of the top-level testbench. The bench's PCS
 model discards frames and credits in flight when either end resets, and holds
-``rx_link_up`` low until both are out of reset.
+``rx_link_up`` low until both are out of reset. The joint resets are in the
+``resets`` and ``link`` runs, the credit in flight in ``link`` (a reset in a
+clock that returns a credit) and the read-out blocking in ``flow_control``.
+The tests for the retired empty frame and the cut-short keyframe are not
+written yet.
 
 .. list-table::
    :header-rows: 1
@@ -292,7 +320,7 @@ model discards frames and credits in flight when either end resets, and holds
        word 2 (a later beat) is never sent again.
      - After ``rst_n``, the first snapshot ends with ``cap_last`` on beat 63,
        and the following complete snapshots leave beats 64 to 127 unchanged.
-       Expected with the recommended rule: the second snapshot is a keyframe,
+       Expected: the second snapshot is a keyframe,
        and from its read-out on the far mirror equals the snapshot. Repeat
        with a ``missing_last`` and after a ``COMPARE_MASK`` write.
    * - The scatter released at the marker sends a slot of the next cycle into

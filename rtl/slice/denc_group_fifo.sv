@@ -38,7 +38,6 @@ module denc_group_fifo
   logic [3:0]             stored_count;
   logic                   head_clk;
 
-  logic                   popped;
   logic                   head_free;
   logic                   stored_any;
   logic                   head_load;
@@ -49,7 +48,6 @@ module denc_group_fifo
   logic [ENTRY_BITS-1:0]  next_head;
 
   // FLOW CONTROL
-  assign popped = group_valid & group_ready;
   assign head_free = !group_valid | group_ready;
   assign stored_any = stored_count != 4'd0;
   assign head_load = head_free & (stored_any | frame_valid);
@@ -134,13 +132,16 @@ module denc_group_fifo
   // CAPTURE READY
   // Every slot from S1 to three clocks ahead (the top's S0, its pins and the next
   // beat) can give one frame, and a beat with cap_last owes a flush frame in the
-  // slot after it, so the new ready counts two.
+  // slot after it, so the new ready counts two. group_ready comes from the top's
+  // arbiter late in the clock, so the count is compared both with and without this
+  // clock's pop, and the pop only selects between the two results.
   logic       ready_s0;                           // the ready that governed the beat now in S0
-  logic [4:0] promised;
+  logic [4:0] promised;                           // before this clock's pop
+  logic       fits_without_pop;
+  logic       fits_with_pop;
 
   assign promised = {1'b0, stored_count}
                   + {4'd0, group_valid}
-                  - {4'd0, popped}
                   + {4'd0, frame_valid}
                   + {4'd0, stage_pending[3]}
                   + {4'd0, stage_pending[2]}
@@ -151,13 +152,16 @@ module denc_group_fifo
                   + {4'd0, cap_ready | ready_pins}
                   + 5'd2;
 
+  assign fits_without_pop = promised <= 5'(GROUP_FIFO_DEPTH);
+  assign fits_with_pop = promised <= 5'(GROUP_FIFO_DEPTH + 1);
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       cap_ready <= 1'b0;
       ready_pins <= 1'b0;
       ready_s0 <= 1'b0;
     end else begin
-      cap_ready <= !bist_start && (promised <= 5'(GROUP_FIFO_DEPTH));
+      cap_ready <= !bist_start && ((group_valid && group_ready) ? fits_with_pop : fits_without_pop);
       ready_pins <= cap_ready;
       ready_s0 <= ready_pins;
     end

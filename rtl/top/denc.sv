@@ -71,12 +71,6 @@ module denc
   logic [SLICES-1:0][2:0]                   slice_bist_fail_lane;
   logic [SLICES-1:0][6:0]                   slice_bist_fail_address;
 
-  logic [SLICES-1:0]                        head_valid;
-  logic [SLICES-1:0]                        head_last;
-  logic [SLICES-1:0]                        head_has_data;
-  logic [SLICES-1:0][SLOTS-1:0]             head_mask;
-  logic [SLICES-1:0][FRAME_BITS-1:0]        head_data;
-  logic [SLICES-1:0]                        head_pop;
   logic                                     arbiter_valid;
   logic [1:0]                               arbiter_kind;
   logic [SLOTS-1:0]                         arbiter_mask;
@@ -296,35 +290,15 @@ module denc
   );
 
   // TRANSMIT
-  for (genvar slice = 0; slice < SLICES; slice++) begin : gen_tx_input
-    denc_tx_input u_input (
-      .clk           (clk),
-      .rst_n         (rst_n_sync),
-      .scan_en       (scan_en),
-      .group_valid   (group_valid[slice]),
-      .group_last    (group_last[slice]),
-      .group_mask    (group_mask[slice]),
-      .group_data    (group_data[slice]),
-      .group_ready   (group_ready[slice]),
-      .head_valid    (head_valid[slice]),
-      .head_last     (head_last[slice]),
-      .head_has_data (head_has_data[slice]),
-      .head_mask     (head_mask[slice]),
-      .head_data     (head_data[slice]),
-      .head_pop      (head_pop[slice])
-    );
-  end
-
   denc_tx_arbiter u_tx_arbiter (
     .clk           (clk),
     .rst_n         (rst_n_sync),
     .scan_en       (scan_en),
-    .head_valid    (head_valid),
-    .head_last     (head_last),
-    .head_has_data (head_has_data),
-    .head_mask     (head_mask),
-    .head_data     (head_data),
-    .head_pop      (head_pop),
+    .group_valid   (group_valid),
+    .group_last    (group_last),
+    .group_mask    (group_mask),
+    .group_data    (group_data),
+    .group_ready   (group_ready),
     .frame_valid   (arbiter_valid),
     .frame_kind    (arbiter_kind),
     .frame_mask    (arbiter_mask),

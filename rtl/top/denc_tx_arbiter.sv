@@ -1,4 +1,4 @@
-// Round-robin arbiter over the slice input buffers, closing each snapshot with one marker frame.
+// Round-robin arbiter over the slice FIFO heads, closing each snapshot with one marker frame.
 module denc_tx_arbiter
   import denc_pkg::*;
 (
@@ -6,13 +6,12 @@ module denc_tx_arbiter
   input  logic                             rst_n,
   input  logic                             scan_en,
 
-  // SLICE HEADS
-  input  logic [SLICES-1:0]                head_valid,
-  input  logic [SLICES-1:0]                head_last,
-  input  logic [SLICES-1:0]                head_has_data,
-  input  logic [SLICES-1:0][SLOTS-1:0]     head_mask,
-  input  logic [SLICES-1:0][FRAME_BITS-1:0] head_data,
-  output logic [SLICES-1:0]                head_pop,
+  // SLICE FIFO HEADS
+  input  logic [SLICES-1:0]                group_valid,
+  input  logic [SLICES-1:0]                group_last,
+  input  logic [SLICES-1:0][SLOTS-1:0]     group_mask,
+  input  logic [SLICES-1:0][FRAME_BITS-1:0] group_data,
+  output logic [SLICES-1:0]                group_ready,
 
   // ARBITER REGISTER
   output logic                             frame_valid,
@@ -23,6 +22,7 @@ module denc_tx_arbiter
 );
 
   logic [SLICES-1:0]                 slice_done;    // group_last delivered, waiting for the marker
+  logic [SLICES-1:0]                 has_data;
   logic [SLICES-1:0]                 request;
   logic [SLICES-1:0]                 retire;
   logic [SLICES-1:0]                 grant;
@@ -30,8 +30,6 @@ module denc_tx_arbiter
   logic                              register_free;
   logic                              all_done;
   logic                              send_marker;
-  logic [SLICES-1:0][SLOTS-1:0]      masked_mask;
-  logic [SLICES-1:0][FRAME_BITS-1:0] masked_data;
   logic [SLOTS-1:0]                  selected_mask;
   logic [FRAME_BITS-1:0]             selected_data;
   logic                              frame_clk;
@@ -41,9 +39,15 @@ module denc_tx_arbiter
   assign send_marker = register_free & all_done;
 
   // REQUESTS
-  // Empty last frames leave the input buffer without a grant, so they never cost a link clock.
-  assign request = head_valid & head_has_data & ~slice_done;
-  assign retire = head_valid & ~head_has_data & ~slice_done;
+  // Empty last frames leave the slice FIFO without a grant, so they never cost a link
+  // clock. group_ready is decoded in the same clock as the slice heads, and only from
+  // them and this unit's own registers, so tx_ready never reaches the slices.
+  for (genvar slice = 0; slice < SLICES; slice++) begin : gen_has_data
+    assign has_data[slice] = |group_mask[slice];
+  end
+
+  assign request = group_valid & has_data & ~slice_done;
+  assign retire = group_valid & ~has_data & ~slice_done;
 
   // ROUND ROBIN
   function automatic logic [SLICES-1:0] round_robin(input logic [SLICES-1:0] requests, input logic [1:0] previous);
@@ -68,16 +72,19 @@ module denc_tx_arbiter
   endfunction
 
   assign grant = (register_free && !all_done) ? round_robin(request, last_grant) : '0;
-  assign head_pop = grant | retire;
+  assign group_ready = grant | retire;
 
   // SELECTED FRAME
-  for (genvar slice = 0; slice < SLICES; slice++) begin : gen_select
-    assign masked_mask[slice] = head_mask[slice] & {SLOTS{grant[slice]}};
-    assign masked_data[slice] = head_data[slice] & {FRAME_BITS{grant[slice]}};
-  end
-
-  assign selected_mask = masked_mask[0] | masked_mask[1] | masked_mask[2] | masked_mask[3];
-  assign selected_data = masked_data[0] | masked_data[1] | masked_data[2] | masked_data[3];
+  // The select is a module of its own so that synthesis keeps it a plain AND-OR.
+  // Merged with the round robin, which now decodes the slice heads in the same
+  // clock, it was restructured into about five cells a bit.
+  denc_tx_select u_select (
+    .grant         (grant),
+    .group_mask    (group_mask),
+    .group_data    (group_data),
+    .selected_mask (selected_mask),
+    .selected_data (selected_data)
+  );
 
   // MARKER STATE
   always_ff @(posedge clk) begin
@@ -89,7 +96,7 @@ module denc_tx_arbiter
       if (send_marker) begin
         slice_done <= '0;
       end else begin
-        slice_done <= slice_done | (grant & head_last) | retire;
+        slice_done <= slice_done | (grant & group_last) | retire;
       end
 
       if (grant != '0) begin
