@@ -34,7 +34,7 @@ input_ns = [0.0, 0.444]
 
 [[timing.port]]
 name = ["group_ready"]
-input_ns = [0.0, 0.300]
+input_ns = [0.0, 0.420]
 
 [[timing.port]]
 name = ["cap_ready", "bist_done", "bist_fail", "bist_fail_lane", "bist_fail_address"]

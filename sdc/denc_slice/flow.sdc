@@ -42,7 +42,7 @@ set_output_delay {*}$outside -min 0 [get_ports cap_ready]
 set group_outputs [get_ports {group_valid group_last group_mask[*] group_data[*]}]
 set_output_delay {*}$outside -max 444 $group_outputs
 set_output_delay {*}$outside -min 0 $group_outputs
-set_input_delay {*}$outside -max 300 [get_ports group_ready]
+set_input_delay {*}$outside -max 420 [get_ports group_ready]
 set_input_delay {*}$outside -min 0 [get_ports group_ready]
 
 # CONFIGURATION
