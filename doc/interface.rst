@@ -529,9 +529,13 @@ Resets
      -
 
 ``clk`` must run during ``rst_n``; ``tck`` need not run during ``trst_n``.
-While ``rst_n`` is 0 and for up to 4 clocks after its release, no port takes
-a transfer: ``cap_ready``, ``tx_valid``, ``readout_valid`` and ``rx_credit``
-are 0, and ``rx_valid`` is ignored. Each reset may be asserted at any time,
+While ``rst_n`` is 0 and on the first four clock edges after its release,
+``cap_ready``, ``tx_valid``, ``readout_valid`` and ``rx_credit`` are 0, so no
+capture, transmit or read-out transfer takes place. ``rx_valid`` is ignored
+while ``rst_n`` is 0 and on the first edge after the release. A frame sent
+before the first credit after a reset breaks the credit rule; from the
+second edge on it may be taken (into the buffer, or counted as
+``rx_reserved_kind`` or ``rx_empty_frames``). Each reset may be asserted at any time,
 also in the middle of a transfer between ``clk`` and ``tck``. A ``rst_n`` in
 mid-traffic loses every frame in flight and every cycle not yet read out.
 

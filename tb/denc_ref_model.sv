@@ -210,6 +210,7 @@ package denc_ref_model;
     // figures and totals
     bit          latency_window;
     longint      latency_worst;
+    longint      latency_worst_full;
     longint      latency_worst_partial;      // frames that end a snapshot, counted from its cap_last
     int          latency_frames;
     int          slots_checked;
@@ -223,6 +224,7 @@ package denc_ref_model;
       foreach (mirror_before[index]) mirror_before[index] = '0;
       latency_window = 0;
       latency_worst = 0;
+      latency_worst_full = 0;
       latency_worst_partial = 0;
       latency_frames = 0;
       slots_checked = 0;
@@ -268,6 +270,7 @@ package denc_ref_model;
           counters.missing_last = saturate(counters.missing_last);
           epochs[$].merged = 1;
           resend = 1;
+          if (snapshot_keyframe) keyframe_request = 1;
         end else begin
           tx_epoch epoch;
           epoch = new();
@@ -290,6 +293,9 @@ package denc_ref_model;
       end
       if (last) begin
         if (beat < BEATS - 1) counters.early_last = saturate(counters.early_last);
+
+        // only a keyframe that ends on beat 127 retires the request
+        if (snapshot_keyframe && beat != BEATS - 1) keyframe_request = 1;
         snapshot_open = 0;
         epochs[$].closed = 1;
         epochs[$].close_cycle = cycle;
@@ -374,6 +380,7 @@ package denc_ref_model;
       if (epoch.timed && !epoch.merged) begin
         latency_frames++;
         if (cycle - completed > latency_worst) latency_worst = cycle - completed;
+        if (count == SLOTS && cycle - completed > latency_worst_full) latency_worst_full = cycle - completed;
         if (count < SLOTS && cycle - completed > latency_worst_partial) latency_worst_partial = cycle - completed;
       end
       return "";

@@ -123,19 +123,25 @@ module denc_tb;
   int            tx_ready_percent = 100;
   int            readout_ready_percent = 100;
   int            stall_clocks = 0;
+  bit            tx_hold = 1'b0;
+  int            hold_after_slice = -1;    // tx_hold rises once a frame of this slice transfers
+  int            owed_at_hold = 0;
   int            link_up_delay = 2;
   int            link_up_count = 0;
+  bit            link_up_in_reset = 1'b0;  // a PCS that keeps rx_link_up high through rst_n
 
   // RECEIVE DRIVE
   frame_t        rx_frame;
   rx_fate_t      rx_fate = RX_TAKEN;
   bit            forced_rx = 1'b0;
   frame_t        forced_frame;
+  bit            rx_held_in_reset = 1'b0;  // rx_valid high in every clock of rst_n
 
   // EDGE CHECKS
   // The BIST start is a tck register that crosses into clk, so a tck cycle and a synchronizer are allowed
   localparam int BIST_STOP_CLOCKS = 32;
   bit            last_taken = 1'b0;
+  bit            reset_seen = 1'b0;
   bit            tx_held = 1'b0;
   logic [1:0]    held_kind = '0;
   logic [7:0]    held_mask = '0;
@@ -216,7 +222,16 @@ module denc_tb;
       last_taken = 0;
       tx_held = 0;
       readout_held = 0;
+      reset_seen = 1;
       return;
+    end
+
+    // the outputs come from registers that the reset has just cleared
+    if (reset_seen) begin
+      reset_seen = 0;
+      if (cap_ready !== 1'b0 || tx_valid !== 1'b0 || readout_valid !== 1'b0 || rx_credit !== 1'b0)
+        fail($sformatf("first clock after rst_n: cap_ready %b tx_valid %b readout_valid %b rx_credit %b, all must be 0",
+                       cap_ready, tx_valid, readout_valid, rx_credit));
     end
 
     // CAPTURE
@@ -248,6 +263,13 @@ module denc_tb;
       tx_frames++;
       message = model.check_tx(tx_kind, tx_mask, tx_data, cycle);
       if (message != "") fail({"tx: ", message});
+      if (tx_kind == KIND_DATA && hold_after_slice == int'(slot_index(tx_data, 0) >> 3) % SLICES) begin
+        tx_hold = 1'b1;
+        hold_after_slice = -1;
+        owed_at_hold = 0;
+        foreach (model.epochs[position])
+          foreach (model.epochs[position].stream[slice]) owed_at_hold += model.epochs[position].stream[slice].index.size();
+      end
       if (far.loopback && !far.in_reset && !model.tx_unchecked) begin
         frame_t frame;
         frame.kind = tx_kind;
@@ -337,7 +359,9 @@ module denc_tb;
     capture_front_driven = capture_queue.size() > 0;
 
     // flow control
-    if (stall_clocks > 0) begin
+    if (tx_hold) begin
+      tx_ready = 1'b0;
+    end else if (stall_clocks > 0) begin
       stall_clocks--;
       tx_ready = 1'b0;
     end else if (tx_ready_percent >= 100) begin
@@ -349,7 +373,7 @@ module denc_tb;
     readout_ready = (readout_ready_percent >= 100) ? 1'b1 : rng.chance(readout_ready_percent);
 
     // link up, as the PCS reports it
-    if (rst_n !== 1'b1 || far_reset) begin
+    if ((rst_n !== 1'b1 || far_reset) && !link_up_in_reset) begin
       rx_link_up = 1'b0;
       link_up_count = 0;
     end else if (link_up_count < link_up_delay) begin
@@ -364,7 +388,7 @@ module denc_tb;
       rx_frame.mask = 8'(rng.next());
       rx_frame.data = rng.frame_bits();
       rx_fate = RX_IGNORED;
-      rx_valid = rng.chance(50);
+      rx_valid = rx_held_in_reset || rng.chance(50);
     end else if (forced_rx) begin
       forced_rx = 1'b0;
       rx_frame = forced_frame;
@@ -469,11 +493,24 @@ module denc_tb;
   endfunction
 
   // A reset or a BIST start ends the snapshot being sent
-  task automatic send_snapshot(pattern_t pattern, int beats = BEATS, bit with_last = 1'b1);
+  task automatic send_snapshot(pattern_t pattern, int beats = BEATS, bit with_last = 1'b1, int changing_beats = BEATS);
     int generation;
     generation = stimulus_generation;
     for (int beat = 0; beat < beats && generation == stimulus_generation; beat++)
-      push_beat(beat, beat == 0, with_last && beat == beats - 1, beat_changes(pattern), 1'b1, '1, generation);
+      push_beat(beat, beat == 0, with_last && beat == beats - 1, beat < changing_beats ? beat_changes(pattern) : '0, 1'b1, '1, generation);
+  endtask
+
+  // Even beats change only masked bits, odd beats only compared ones
+  task automatic send_masked_changes(logic [63:0] masked, output int masked_words);
+    masked_words = 0;
+    for (int beat = 0; beat < BEATS; beat++) begin
+      if (beat % 2 == 0) begin
+        push_beat(beat, beat == 0, beat == BEATS - 1, slice_changes(beat % SLICES, 2), 1'b1, masked);
+        masked_words += 2;
+      end else begin
+        push_beat(beat, beat == 0, beat == BEATS - 1, slice_changes(beat % SLICES, 1), 1'b1, ~masked);
+      end
+    end
   endtask
 
   task automatic send_stray(int count, bit with_last = 1'b0);
@@ -758,6 +795,28 @@ module denc_tb;
     read_link_status(when);
   endtask
 
+  // Capture-DR follows Update-IR by two tck, which may be before the copy is frozen; the counters then read 0
+  task automatic check_link_status_at_once(string when);
+    logic [127:0] captured;
+    counters_t    selected;
+    counters_t    seen;
+    tap_scan(1'b1, 4, 128'(IR_LINK_STATUS), captured, 1'b1);
+    if (captured[3:0] !== IR_CAPTURE) fail($sformatf("Capture-IR shifted out %04b, expected 0001", captured[3:0]));
+    selected = model.counters;
+    tap_scan(1'b0, LINK_STATUS_BITS, '0, captured);
+    seen = captured[64:1];
+    if (captured[0] === 1'b0 && seen !== '0)
+      fail($sformatf("LINK_STATUS %s: ready bit 0 with counters %s, they must read 0", when, counters_text(seen)));
+    else if (captured[0] === 1'b1 && seen !== selected)
+      fail($sformatf("LINK_STATUS %s: %s, expected %s", when, counters_text(seen), counters_text(selected)));
+    else if (captured[0] !== 1'b0 && captured[0] !== 1'b1)
+      fail($sformatf("LINK_STATUS %s: ready bit is %b", when, captured[0]));
+    else
+      $display("LINK_STATUS %s: ready %b, %s", when, captured[0], counters_text(seen));
+    if (model.counters != selected) fail("counters moved while LINK_STATUS was being read");
+    frozen_counters = selected;
+  endtask
+
   // FAR-END FRAMES
   function automatic frame_t config_frame();
     frame_t frame;
@@ -782,6 +841,31 @@ module denc_tb;
     frame.data = '0;
     return frame;
   endfunction
+
+  function automatic frame_t register_write(logic [11:0] address, logic [63:0] value, int slot);
+    frame_t frame;
+    frame = config_frame();
+    put_slot(frame, slot, address, value);
+    return frame;
+  endfunction
+
+  // The block is idle, so the write lands between two snapshots
+  task automatic send_config(frame_t frame);
+    far.send(frame);
+    wait_until_received();
+    wait_clocks(16);
+  endtask
+
+  // Sent once the next snapshot to start has taken the given beat; it must land well before that snapshot ends
+  task automatic write_during_snapshot(frame_t frame, int beat);
+    int snapshots;
+    snapshots = first_beat_cycles.size();
+    while (first_beat_cycles.size() == snapshots || model.beat < beat) @(posedge clk);
+    far.send(frame);
+    while (far.queue.size() != 0) @(posedge clk);
+    if (!model.snapshot_open || model.beat > BEATS - 32)
+      fail($sformatf("bench: register write reached the block at beat %0d, too near the end of the snapshot", model.beat));
+  endtask
 
   function automatic logic [63:0] fresh_value(int index);
     logic [63:0] value;
@@ -858,10 +942,15 @@ module denc_tb;
     wait_until_sent();
     model.latency_window = 1'b0;
     $display("FIGURE latency_clocks %0d", model.latency_worst);
-    $display("Latency of %0d frames: worst %0d clocks, %0d for a partial frame from its cap_last", model.latency_frames,
-             model.latency_worst, model.latency_worst_partial);
+    $display("Latency of %0d frames: worst %0d clocks, %0d for a full group, %0d for a partial frame from its cap_last",
+             model.latency_frames, model.latency_worst, model.latency_worst_full, model.latency_worst_partial);
     if (model.latency_frames < 100) fail($sformatf("only %0d frames timed", model.latency_frames));
     if (model.latency_worst > 11) fail($sformatf("latency %0d clocks, the limit is 11", model.latency_worst));
+
+    // the design's own figures, tighter than the limit
+    if (model.latency_worst_full != 10) fail($sformatf("a full group took %0d clocks at worst, the design gives 10", model.latency_worst_full));
+    if (model.latency_worst_partial > 10)
+      fail($sformatf("a partial frame left %0d clocks after its cap_last, the design sends it within 10", model.latency_worst_partial));
     finish_run();
   endtask
 
@@ -999,13 +1088,37 @@ module denc_tb;
     wait_quiet();
     if (full_rate_readouts < 1) fail("no read-out ran with readout_ready held at 1");
     if (model.readouts_checked != 3) fail($sformatf("%0d read-outs, expected 3", model.readouts_checked));
+
+    // slice 0 ends its cycle while slice 1 still holds frames, and tx_ready stays low through the whole
+    // next cycle, in which nothing changes; slice 0's empty last frame must not count toward the first marker
+    readout_ready_percent = 100;
+    fork
+      for (int beat = 0; beat < BEATS; beat++)
+        push_beat(beat, beat == 0, beat == BEATS - 1, (beat == 0 ? slice_changes(0, 1) : '0) | (beat >= BEATS - 5 ? slice_changes(1, LANES) : '0));
+      begin
+        while (!model.snapshot_open || model.beat < BEATS - 8) @(posedge clk);
+        tx_hold = 1'b1;
+      end
+    join
+    while (capture_queue.size() != 0 || model.snapshot_open) @(posedge clk);
+    wait_clocks(20);
+
+    // both slices have frames waiting; the grant to slice 0 drops tx_ready again
+    hold_after_slice = 0;
+    tx_hold = 1'b0;
+    send_snapshot(CHANGE_NONE);
+    while (capture_queue.size() != 0 || model.snapshot_open) @(posedge clk);
+    wait_clocks(50);
+    if (!tx_hold) fail("bench: the frame of slice 0 never went out");
+    else if (owed_at_hold == 0) fail("bench: slice 1 had sent everything before tx_ready fell");
+    tx_hold = 1'b0;
     finish_run();
   endtask
 
   task automatic run_configuration();
     frame_t      frame;
     logic [63:0] mask_without_bit0;
-    int          bit0_words;
+    int          masked_words;
     int          stale;
     mask_without_bit0 = ~64'd1;
     far.loopback = 1'b0;
@@ -1022,50 +1135,66 @@ module denc_tb;
     put_slot(frame, 3, ADDRESS_COMPARE_MASK, mask_without_bit0);
     put_slot(frame, 6, 12'h7fe, rng.next());
     frame.mask = 8'b0100_1101;
-    far.send(frame);
-    wait_until_received();
-    wait_clocks(16);
+    send_config(frame);
     if (model.compare_mask != mask_without_bit0) fail("bench: compare mask model");
 
     // the write forces a keyframe, which also fills the far mirror
     far.loopback = 1'b1;
     send_snapshot(CHANGE_SOME);
 
-    // bit 0 alone changes on even beats and is not sent; one other bit changes on odd beats
-    bit0_words = 0;
-    for (int beat = 0; beat < BEATS; beat++) begin
-      if (beat % 2 == 0) begin
-        push_beat(beat, beat == 0, beat == BEATS - 1, slice_changes(beat % SLICES, 2), 1'b1, 64'd1);
-        bit0_words += 2;
-      end else begin
-        push_beat(beat, beat == 0, beat == BEATS - 1, slice_changes(beat % SLICES, 1), 1'b1, 64'd1 << (1 + rng.below(63)));
-      end
-    end
+    // bit 0 alone changes on even beats and is not sent
+    send_masked_changes(64'd1, masked_words);
     wait_quiet();
     stale = model.mirror_differences();
-    if (stale != bit0_words) fail($sformatf("bench: %0d stale mirror words with bit 0 masked, expected %0d", stale, bit0_words));
+    if (stale != masked_words) fail($sformatf("bench: %0d stale mirror words with bit 0 masked, expected %0d", stale, masked_words));
 
     // restoring the mask sends everything again, so the far mirror is right
     frame = config_frame();
     put_slot(frame, 5, ADDRESS_COMPARE_MASK, '1);
     put_slot(frame, 7, ADDRESS_KEYFRAME, rng.next());
     frame.mask = 8'b1010_0000;
-    far.send(frame);
-    wait_until_received();
-    wait_clocks(16);
+    send_config(frame);
     send_snapshot(CHANGE_SOME);
     wait_quiet();
     stale = model.mirror_differences();
     if (stale != 0) fail($sformatf("far mirror differs from the snapshot in %0d words after the mask was restored", stale));
+    far.loopback = 1'b0;
+
+    // one COMPARE_MASK write in each slot, the other slots holding other addresses or masked off
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      logic [63:0] masked;
+      masked = 64'd1 << rng.below(64);
+      frame = config_frame();
+      for (int other = 0; other < SLOTS; other++) begin
+        if (other == slot) continue;
+        if (rng.chance(50)) put_slot(frame, other, 12'(2 + rng.below(WORDS - 2)), rng.next());
+        else frame.data[SLOT_BITS*other+64 +: 12] = 12'(rng.below(2));
+      end
+      put_slot(frame, slot, ADDRESS_COMPARE_MASK, ~masked);
+      send_config(frame);
+      if (model.compare_mask != ~masked) fail("bench: compare mask model");
+      send_snapshot(CHANGE_NONE);
+      send_masked_changes(masked, masked_words);
+      wait_until_sent();
+    end
+
+    // writes that land inside a keyframe snapshot are kept, so the snapshot after it is a keyframe again
+    send_config(register_write(ADDRESS_KEYFRAME, rng.next(), rng.below(SLOTS)));
+    fork
+      send_snapshot(CHANGE_NONE);
+      write_during_snapshot(register_write(ADDRESS_COMPARE_MASK, '1, rng.below(SLOTS)), 40);
+    join
+    wait_until_sent();
+    fork
+      send_snapshot(CHANGE_NONE);
+      write_during_snapshot(register_write(ADDRESS_KEYFRAME, rng.next(), rng.below(SLOTS)), 40);
+    join
+    send_snapshot(CHANGE_SOME);
+    send_snapshot(CHANGE_SOME);
+    wait_until_sent();
 
     // KEYFRAME with any data: every word is sent though none changed
-    far.loopback = 1'b0;
-    frame = config_frame();
-    put_slot(frame, 7, ADDRESS_KEYFRAME, rng.next());
-    frame.mask = 8'b1000_0000;
-    far.send(frame);
-    wait_until_received();
-    wait_clocks(16);
+    send_config(register_write(ADDRESS_KEYFRAME, rng.next(), 7));
     send_snapshot(CHANGE_NONE);
     wait_until_sent();
 
@@ -1078,9 +1207,7 @@ module denc_tb;
     put_slot(frame, 0, 12'h002, rng.next());
     put_slot(frame, 1, 12'h801, rng.next());
     frame.mask = 8'b0000_0011;
-    far.send(frame);
-    wait_until_received();
-    wait_clocks(16);
+    send_config(frame);
     send_snapshot(CHANGE_SOME);
     finish_run();
   endtask
@@ -1130,18 +1257,43 @@ module denc_tb;
     finish_run();
   endtask
 
+  // Every word has been sent since the last complete keyframe, so the far mirror must equal the snapshot
+  task automatic expect_mirror_level(string when);
+    int stale;
+    wait_quiet();
+    stale = model.mirror_differences();
+    if (stale != 0) fail($sformatf("far mirror differs from the snapshot in %0d words %s", stale, when));
+  endtask
+
   task automatic run_framing();
-    far.loopback = 1'b0;
+    far.loopback = 1'b1;
     junk_when_idle = 1'b1;
     power_up();
     wait_link_up();
 
-    // stray beats, then a clean first snapshot that must not be dropped
+    // stray beats, then the keyframe after rst_n cut by cap_last on beat 63
     send_stray(2);
     send_stray(1, 1'b1);
-    send_snapshot(CHANGE_SOME);
+    send_snapshot(CHANGE_SOME, 64);
     send_stray(2);
     push_idle(3);
+
+    // beats 64 to 127 never change again, so only a second keyframe sends them
+    send_snapshot(CHANGE_SOME, BEATS, 1'b1, 64);
+    expect_mirror_level("after an early cap_last in the keyframe");
+
+    // the same after a COMPARE_MASK write, with the keyframe cut by cap_first
+    send_config(register_write(ADDRESS_COMPARE_MASK, '1, rng.below(SLOTS)));
+    send_snapshot(CHANGE_SOME, 60, 1'b0);
+    send_snapshot(CHANGE_SOME, BEATS, 1'b1, 60);
+    expect_mirror_level("after a missing cap_last in the keyframe");
+
+    // a keyframe that runs past beat 127, with cap_last on a dropped beat
+    send_config(register_write(ADDRESS_KEYFRAME, rng.next(), rng.below(SLOTS)));
+    send_snapshot(CHANGE_SOME, BEATS, 1'b0);
+    send_stray(3, 1'b1);
+    send_snapshot(CHANGE_NONE);
+    send_snapshot(CHANGE_NONE);
 
     // early cap_last on beat 40, then a full snapshot against the older stored words
     send_snapshot(CHANGE_SOME, 41);
@@ -1165,11 +1317,14 @@ module denc_tb;
     wait_quiet();
 
     // counters while stray beats run on, then saturated at the end
+    check_link_status_at_once("at its first selection");
     freeze_link_status();
     fork
       read_link_status("after the framing faults");
       send_stray(300);
     join
+    wait_until_sent();
+    check_link_status_at_once("selected again after 300 stray beats");
     finish_run();
   endtask
 
@@ -1217,16 +1372,25 @@ module denc_tb;
     power_up();
     wait_link_up();
 
-    // rst_n alone in mid-traffic, on the edge that would take a beat, with accesses in the first clock after it
+    // rst_n alone in mid-traffic, on the edge that would take a beat, with accesses in the first clock after it;
+    // rx_valid stays high through the reset and is ignored, and stray beats offered in it wait for cap_ready
+    rx_held_in_reset = 1'b1;
     fork
       send_snapshot(CHANGE_SOME);
       begin
         while (first_beat_cycles.size() < 1) @(posedge clk);
         wait_clocks(300);
         while (cap_valid !== 1'b1 || cap_ready !== 1'b1) @(posedge clk);
-        link_reset(16, 0, 0.9);
+        fork
+          link_reset(16, 0, 0.9);
+          begin
+            wait (rst_n === 1'b0);
+            send_stray(3);
+          end
+        join
       end
     join
+    rx_held_in_reset = 1'b0;
     send_snapshot(CHANGE_SOME);
     wait_link_up();
 
@@ -1257,6 +1421,37 @@ module denc_tb;
     tap_instruction(IR_IDCODE);
     check_idcode("after both resets");
     wait_link_up();
+    send_snapshot(CHANGE_SOME);
+    wait_quiet();
+
+    // test mode drives the flops' reset from rst_n directly, so the block is out of reset at the first edge
+    // after the release; the frame held in every clock of the reset must still be ignored, and with the
+    // link reported up throughout, exactly 8 credits follow
+    test_mode = 1'b1;
+    rx_held_in_reset = 1'b1;
+    link_up_in_reset = 1'b1;
+    fork
+      link_reset(16, 0, -1.0, 1'b0);
+      begin
+        wait (rst_n === 1'b0);
+        send_stray(2);
+      end
+    join
+    rx_held_in_reset = 1'b0;
+    wait_link_up();
+    wait_clocks(20);
+
+    // back to operation inside a reset, where both reset sources agree, with the link still reported up
+    fork
+      link_reset();
+      begin
+        wait (rst_n === 1'b0);
+        test_mode = 1'b0;
+      end
+    join
+    wait_link_up();
+    wait_clocks(20);
+    link_up_in_reset = 1'b0;
     send_snapshot(CHANGE_SOME);
     wait_quiet();
 
@@ -1441,9 +1636,9 @@ module denc_tb;
       "allchange": begin watchdog_clocks = 9000; run_allchange(); end
       "rx_conflicts": begin watchdog_clocks = 9000; run_receive_conflicts(); end
       "flow_control": begin watchdog_clocks = 12000; run_flow_control(); end
-      "configuration": begin watchdog_clocks = 16000; run_configuration(); end
+      "configuration": begin watchdog_clocks = 20000; run_configuration(); end
       "residuals": begin watchdog_clocks = 6000; run_residuals(); end
-      "framing": begin watchdog_clocks = 10000; run_framing(); end
+      "framing": begin watchdog_clocks = 24000; run_framing(); end
       "bist": begin watchdog_clocks = 16000; run_bist(); end
       "resets": begin watchdog_clocks = 30000; run_resets(); end
       "fullrate": begin watchdog_clocks = 6000; run_full_rate(); end
