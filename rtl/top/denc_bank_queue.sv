@@ -32,7 +32,8 @@ module denc_bank_queue
 
   logic [BANK_QUEUE_SLOTS-1:0]                  entry_valid;
   logic [ENTRY_BITS-1:0]                        entry [BANK_QUEUE_SLOTS];
-  logic [1:0]                                   head_pointer;
+  logic [BANK_QUEUE_SLOTS-1:0]                  head_select;    // one-hot read position
+  logic [ENTRY_BITS-1:0]                        head_entry;
   logic [1:0]                                   base;    // queue position of rank 0 of the head frame
   logic [3:0]                                   frame_total;
   logic [SLOTS-1:0]                             in_bank;
@@ -97,11 +98,21 @@ module denc_bank_queue
   end
 
   // DRAIN
-  assign dequeue = entry_valid[head_pointer];
+  // The read position is kept one-hot, because a binary pointer made the 4:1 read
+  // about twice the size of an AND-OR select. Slots fill the queue in rank order
+  // from the tail, so the head entry is valid whenever any entry is.
+  always_comb begin
+    head_entry = '0;
+    for (int queue_slot = 0; queue_slot < BANK_QUEUE_SLOTS; queue_slot++) begin
+      head_entry = head_entry | ({ENTRY_BITS{head_select[queue_slot]}} & entry[queue_slot]);
+    end
+  end
+
   assign empty = entry_valid == '0;
+  assign dequeue = !empty;
   assign write_valid = dequeue;
-  assign write_address = entry[head_pointer][ENTRY_BITS-1:WORD_BITS];
-  assign write_data = entry[head_pointer][WORD_BITS-1:0];
+  assign write_address = head_entry[ENTRY_BITS-1:WORD_BITS];
+  assign write_data = head_entry[WORD_BITS-1:0];
 
   // LIMIT AND BASE
   // limit is the count of head-frame slots of this bank that have entered plus the free
@@ -110,19 +121,19 @@ module denc_bank_queue
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       entry_valid <= '0;
-      head_pointer <= '0;
+      head_select <= BANK_QUEUE_SLOTS'(1);
       base <= '0;
       limit <= 4'(BANK_QUEUE_SLOTS);
     end else begin
       for (int queue_slot = 0; queue_slot < BANK_QUEUE_SLOTS; queue_slot++) begin
         if (entry_write[queue_slot]) begin
           entry_valid[queue_slot] <= 1'b1;
-        end else if (dequeue && (head_pointer == 2'(queue_slot))) begin
+        end else if (dequeue && head_select[queue_slot]) begin
           entry_valid[queue_slot] <= 1'b0;
         end
       end
       if (dequeue) begin
-        head_pointer <= head_pointer + 2'd1;
+        head_select <= {head_select[BANK_QUEUE_SLOTS-2:0], head_select[BANK_QUEUE_SLOTS-1]};
       end
       if (frame_done) begin
         base <= base + frame_total[1:0];

@@ -32,6 +32,7 @@ module denc_readout
   logic                                  skid_valid;
   logic                                  skid_last;
   logic [READOUT_BITS-1:0]               skid_data;
+  logic [READOUT_BITS-1:0]               beat_data_n;    // beat_data inverted
 
   logic                                  pop;
   logic                                  held_move;
@@ -109,7 +110,9 @@ module denc_readout
 
   // OUTPUT STAGE
   // A register and a skid. readout_ready drives both load enables directly, and the
-  // held beat moves on whenever the skid is empty.
+  // held beat moves on whenever the skid is empty. The output register holds the
+  // data inverted, because the kit's flop has only a QN output and a true-polarity
+  // register would need an inverter on every port bit.
   assign held_move = held_valid & !skid_valid;
   assign head_load = !beat_valid | readout_ready;
   assign skid_load = held_move & beat_valid & !readout_ready;
@@ -139,9 +142,11 @@ module denc_readout
 
   always_ff @(posedge head_clk) begin
     if (skid_valid) begin
-      {beat_last, beat_data} <= {skid_last, skid_data};
+      beat_last <= skid_last;
+      beat_data_n <= ~skid_data;
     end else begin
-      {beat_last, beat_data} <= {incoming_last, unrotated};
+      beat_last <= incoming_last;
+      beat_data_n <= ~unrotated;
     end
   end
 
@@ -153,7 +158,10 @@ module denc_readout
   );
 
   always_ff @(posedge skid_clk) begin
-    {skid_last, skid_data} <= {incoming_last, unrotated};
+    skid_last <= incoming_last;
+    skid_data <= unrotated;
   end
+
+  assign beat_data = ~beat_data_n;
 
 endmodule

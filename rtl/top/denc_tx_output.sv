@@ -27,6 +27,7 @@ module denc_tx_output
   logic [1:0]            skid_kind;
   logic [SLOTS-1:0]      skid_mask;
   logic [FRAME_BITS-1:0] skid_data;
+  logic [FRAME_BITS-1:0] out_data_n;   // out_data inverted
   logic                  skid_clk;
   logic                  out_clk;
 
@@ -64,6 +65,8 @@ module denc_tx_output
   end
 
   // OUTPUT REGISTER
+  // The frame data is held inverted, because the kit's flop has only a QN output
+  // and a true-polarity register would need an inverter on every port bit.
   denc_clock_gate u_out_gate (
     .clk       (clk),
     .enable    (out_load),
@@ -75,12 +78,14 @@ module denc_tx_output
     if (skid_valid) begin
       out_kind <= skid_kind;
       out_mask <= skid_mask;
-      out_data <= skid_data;
+      out_data_n <= ~skid_data;
     end else begin
       out_kind <= frame_kind;
       out_mask <= frame_mask;
-      out_data <= frame_data;
+      out_data_n <= ~frame_data;
     end
   end
+
+  assign out_data = ~out_data_n;
 
 endmodule
