@@ -1,0 +1,61 @@
+# Brookside-DENC
+
+DENC is the changed-signal delta encoder of one link port of the emulator link
+chip. Each emulation cycle it compares a 4,096-word snapshot (64-bit words, 32
+a clock) against the previous one, sends the changed words with their indices
+to the link PCS in frames of eight slots, mirrors the far end's snapshot in
+sixteen 256x64 memories and streams that mirror back after every end-of-cycle
+marker. Four hardened slice partitions (`denc_slice`, eight 128x64 lane
+memories each) do the compare and packing; the top (`denc`) holds the
+transmit arbiter, the receive scatter, the mirror, read-out, memory BIST and an
+IEEE 1149.1 TAP. The kit is ASAP7 and the clock 1.125 GHz.
+
+![Placed slice](runs/denc_slice_place.png)
+
+The design is **not signed off**. It has reached placement at both levels;
+clock tree, routing, GDS and the full sign-off run have not been done yet.
+
+## Targets and results
+
+| Target | Limit | Measured | Source |
+|---|---|---|---|
+| Capture throughput, two words a slice a beat | at least 97 beats per 100 clocks | 99.2 | bench run `throughput` (`make bench`) |
+| Full rate, one slice, eight words a beat | at least 97 | 99.2 | bench run `fullrate` |
+| Latency, group completion to transmit | at most 11 clocks | 10 | bench run `latency` |
+| Receive, same two lanes every beat | (measured) | 7.42 slots a clock | bench run `rx_conflicts` |
+| Mutants caught, top / slice | 26 of 30, 14 of 20 control | 27 / 26 of 30 | `make bench` (runs/bench.rst) |
+| Slice cells (synthesis) | 78,000 (1.5 x 52,000 planned) | 30,053 (27,711 logic) | runs/denc_slice_synth.rst |
+| Top logic cells (synthesis) | 51,000 (1.5 x 34,000 planned) | 48,476 | runs/denc_synth.rst |
+| Compare lanes a slice (`LANES`) | 8 or 4 | 8 | runs/denc_slice_synth.rst |
+| Slice outline W, notch | multiples of 8.64 um | 155.52 um, 86.40 um | doc/floorplan.rst |
+| Slice utilization over the L | 52% | 49.4% placed | runs/denc_slice_place.rst |
+| Slice placed WNS at SS | at least -44 ps (placement) | +2.2 ps | runs/denc_slice_place.rst |
+| Top placed WNS at SS | at least -44 ps (placement) | open | runs/denc_place.rst |
+| Every mode signed off at both levels | SIGNOFF PASS | not run | signoff/pending |
+
+## Using it
+
+The project needs the machine's `signoff` command (its sign-off), OpenROAD,
+OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys with `read_slang`, Verilator,
+Icarus Verilog, KLayout and the ASAP7 kit. `make model` also needs Debian's
+`rumur`.
+
+| Command | What it does |
+|---|---|
+| `bash .ci/run` | the test command: bench and mutants at both levels, the slice through placement, early sign-off and the floorplan checks |
+| `make bench` | `signoff run --only lock,design,bench,mutants` at both levels |
+| `make slice-place`, `make top-place` | synthesis and our own Tcl stages through detailed placement |
+| `make model` | the two Murphi models of the link protocol (outside CI, about 11 minutes) |
+
+Make `build/` a link to a cache folder before the first run; every result is
+rebuilt from the committed files.
+
+## Documents
+
+- doc/interface.rst: what is seen at the ports and registers
+- doc/plan.rst: the plan, with its floorplan and clocking
+- doc/design_review.rst: the review table
+- doc/integration.rst: integration notes
+- doc/constraints.rst, doc/floorplan.rst, doc/floorplan_top.rst, doc/protocol.rst
+- runs/: the table of runs and a record of each run that decided something
+- signoff/pending: every target not met yet, with its figure
