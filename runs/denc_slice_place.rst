@@ -193,3 +193,20 @@ Open
   placement (taps), exceptions, constrained and sdc.
 - Not judged yet: hold at FF and with a clock tree, IR drop of the grid,
   detailed routing, and the Vt mix.
+
+Run F
+-----
+
+After the top took frames straight from the slice FIFO heads (group_ready is
+now a same-clock ready with a 420 ps budget) and the FIFO grew to 11 frames,
+``make slice-place`` was run again from synthesis (4 min 38 s on 8 threads)::
+
+    Design area 8255 um^2 34% utilization.
+    tns max 0.00
+    wns max 0.00
+    worst slack max 2.20
+    worst slack min 11.21
+
+One capacitance limit is still broken after repair
+(``u_compactor/s4_beat[3]$_DFF_P_/QN``, 373 fF against 320); the clock-tree
+and routing stages will repair it, and until then it is an open item.

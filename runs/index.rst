@@ -1,0 +1,50 @@
+Runs
+====
+
+One row for each run that decided something. Timing is at SS (0.63 V,
+100 C) with 5% OCV and 27 ps setup uncertainty; hold is the worst SS hold
+slack with ideal clocks until a clock tree exists. Areas include macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - slice A, first placement
+     - ``denc_slice``
+     - detailed placement
+     - -160.1
+     - -24.46
+     - +10.8
+     - not routed
+     - not run
+     - 7,952
+     - denc_slice_place.rst
+   * - slice E, capture inputs from the top's S0 stage
+     - ``denc_slice``
+     - detailed placement, global route
+     - -1.4
+     - -0.03
+     - +11.3
+     - 0
+     - not run
+     - 8,256
+     - denc_slice_place.rst
+   * - slice F, same-clock group_ready and FIFO of 11
+     - ``denc_slice``
+     - detailed placement
+     - +2.2
+     - 0.00
+     - +11.2
+     - not routed
+     - not run
+     - 8,255
+     - denc_slice_place.rst
