@@ -207,6 +207,6 @@ now a same-clock ready with a 420 ps budget) and the FIFO grew to 11 frames,
     worst slack max 2.20
     worst slack min 11.21
 
-One capacitance limit is still broken after repair
-(``u_compactor/s4_beat[3]$_DFF_P_/QN``, 373 fF against 320); the clock-tree
-and routing stages will repair it, and until then it is an open item.
+Six pins on one net still break the slew limit after repair (the net of
+``u_compactor/s4_beat[3]``, up to 382 ps against 320 ps). It is an open item
+for the repair after the clock tree.
