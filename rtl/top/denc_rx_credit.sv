@@ -12,21 +12,17 @@ module denc_rx_credit
 
   logic [3:0] owed;
   logic       send;
-  logic [3:0] owed_after_send;
-  logic [3:0] owed_after_send_and_leave;
 
-  assign send = (owed != '0) & link_up & !stop;
-
-  // frame_left arrives late from the scatter, so it only selects between two ready sums.
-  assign owed_after_send = owed - 4'(send);
-  assign owed_after_send_and_leave = owed + 4'd1 - 4'(send);
+  // A leaving frame's credit is sent in the clock of frame_left itself rather than
+  // counted in owed first, which keeps the receive loop at four clocks.
+  assign send = ((owed != '0) | frame_left) & link_up & !stop;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       owed <= 4'(RX_CREDITS);
       credit <= 1'b0;
     end else begin
-      owed <= frame_left ? owed_after_send_and_leave : owed_after_send;
+      owed <= owed + 4'(frame_left) - 4'(send);
       credit <= send;
     end
   end
