@@ -23,7 +23,7 @@ bench:
 	signoff run signoff/denc.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out build/signoff/denc.bench
 
 # CONTINUOUS INTEGRATION
-ci: bench ci-flow ci-early ci-floorplan
+ci: bench ci-flow ci-floorplan ci-early
 
 clean:
 	rm -rf build/*

@@ -5,11 +5,15 @@ Top synthesis
 (``CORNER=WC``), hierarchical, with LVT first and RVT and SLVT allowed, the
 stock adder map off, and ``DFFHQx4`` on the command-line list of cells not
 to use. The slice is read as a module with ports only, written from its
-RTL by yosys, and kept as a black box (``SYNTH_BLACKBOXES = denc_slice``).
-Synthesis took 1 min 33 s on 4 threads and 0.5 GB.
+RTL by yosys, and kept as a black box (``SYNTH_BLACKBOXES = denc_slice``),
+so the top's synthesis never elaborates the slice. Synthesis took
+1 min 36 s on 4 threads and 0.5 GB.
 
 Result
 ------
+
+The figures are for the netlist that ``runs/denc_place.rst`` placed (run
+5 there).
 
 .. list-table::
    :header-rows: 1
@@ -18,19 +22,19 @@ Result
      - Count
      - Area (um2)
    * - instances
-     - 73,163
-     - 21,596
+     - 52,911
+     - 19,141
    * - standard cells
-     - 73,143
-     - 10,421
+     - 52,891
+     - 7,966
    * - flops, ``DFFHQNx1``
-     - 19,251
-     - 5,613
+     - 14,240
+     - 4,153
    * - flops with asynchronous reset, ``DFFASRHQNx1`` (TAP and reset synchronizers)
      - 158
      -
    * - clock gates, ``ICGx2``
-     - 53
+     - 45
      -
    * - ``fakeram_256x64``
      - 16
@@ -39,25 +43,21 @@ Result
      - 4
      -
 
-The largest units are the receive buffer (15,426 cells), the read-out
-(9,736), the four transmit input buffers (3,244 each) and the eight bank
-queues (about 1,800 each). The plan's budget assumed about 10,000 flops
-and 25,000 cells at the top (both estimates); the netlist has twice the
-flops and three times the cells, most of them in the frame-wide registers
-of the receive buffer, the transmit inputs and the read-out.
+The largest units are the receive buffer (9,901 cells), the read-out
+(8,203), the capture control (4,176), the transmit output stage (2,632)
+and the eight bank queues (about 1,800 each). The plan's budget assumed
+about 10,000 flops and 25,000 cells at the top (both estimates); the
+netlist has 44% more flops and twice the cells.
 
-Vt mix by instance: LVT 22,297 (30.5%), RVT 30,228 (41.3%), SLVT 20,638
-(28.2%). SLVT is 0.2 points over the 28% limit before placement; the
-buffers, taps and scan flops added later are LVT, which lowers the
-share, and it has to be measured again after timing repair.
+Vt mix by instance: LVT 16,884 (31.9%), RVT 19,492 (36.8%), SLVT 16,535
+(31.3%). SLVT is over the 28% limit in the netlist. Placement removes the
+synthesis buffers and adds LVT scan flops, taps and repair buffers, which
+brings it to 21.1% (``runs/denc_place.rst``); it has to be measured again
+after timing repair.
 
-Notes
------
+Earlier netlists
+----------------
 
-- ``rtl/slice/denc_capture.sv`` and ``rtl/top/denc_capture.sv`` both
-  define a module ``denc_capture``. A single read of all the RTL fails to
-  elaborate, so the top's synthesis reads the slice as its port list only.
-  The names must be made distinct before any flat read (sign-off, flat
-  timing).
-- Every ``clk`` flop came out as ``DFFHQNx1``; the scan swap turns them
-  into ``SDFHx1`` after the floorplan (``runs/denc_place.rst``).
+Three earlier versions of the RTL gave 73,163 cells (19,251 flops),
+60,059 cells (13,967 flops) and 52,830 cells (13,983 flops); the runs in ``runs/denc_place.rst`` name the
+netlist each one used.

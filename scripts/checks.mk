@@ -30,3 +30,11 @@ ci-floorplan: $(CI_SLICE_PLACED)
 ci-early: $(CI_SLICE_PLACED)
 	signoff run signoff/denc_slice.toml -j $(SIGNOFF_JOBS) --early $(CI_SLICE_PLACED) \
 	  --out build/signoff/denc_slice.early
+	$(MAKE) ci-early-top
+
+# A new make, so that the top's slice views come from the slice just placed.
+.PHONY: ci-early-top
+ci-early-top:
+	$(MAKE) top-slice-views top-synth
+	signoff run signoff/denc.toml -j $(SIGNOFF_JOBS) --early build/denc/synth.v \
+	  --out build/signoff/denc.early

@@ -15,11 +15,12 @@ model = ["models/fakeram_256x64.sv"]
 name = "fakeregfile_128x64"
 model = ["models/fakeregfile_128x64.sv"]
 
+# The views of the placed slice until the routed slice writes its own.
 [[macro]]
 name = "denc_slice"
-lef = "build/denc_slice/views/denc_slice.lef"
+lef = "build/denc/slice_views/denc_slice.lef"
 gds = "build/denc_slice/final.gds"
-lib = { slow = "build/denc_slice/views/denc_slice_ss.lib", fast = "build/denc_slice/views/denc_slice_ff.lib", typical = "build/denc_slice/views/denc_slice_tt.lib" }
+lib = { slow = "build/denc/slice_views/denc_slice_ss.lib", fast = "build/denc/slice_views/denc_slice_ff.lib", typical = "build/denc/slice_views/denc_slice_tt.lib" }
 
 [power]
 workload = "test=allchange,seed=3"

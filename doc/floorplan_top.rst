@@ -1,0 +1,263 @@
+Top floorplan
+=============
+
+The top level ``denc`` holds the four hardened slices, one in each corner
+of the die, with their notches toward the centre. The notches and the
+channel cross between the slices form the central square, which holds the
+sixteen mirror memories and all of the top's own logic. The scripts are
+``flow/denc/*.tcl``, with the sizes in ``flow/denc/settings.tcl``;
+``make top-floorplan`` runs them through the power grid and
+``make top-place`` through detailed placement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - slice bounding box W, notch N
+     - 155.52 um, 86.40 um (from the slice's placed database)
+   * - die
+     - 333.72 x 333.72 um
+   * - vertical channel, horizontal channel
+     - 11.970 um, 12.000 um
+   * - central square
+     - 184.8 x 184.8 um
+   * - margin from the slices to the die edge
+     - 5.28 to 5.40 um
+   * - rows
+     - notches and channel cross only, 0.54 um clear of each L
+
+Frame
+-----
+
+``u_slice3`` (R0) sets the frame. Its origin lies on the 8.64 um frame
+pitch, which is a whole number of rows, sites and M2 to M9 track pitches, so
+its rows and tracks continue the die's own. We take the smallest such
+origin that leaves the channel and a margin of at least 4.32 um to the die
+edge:
+
+- origin of ``u_slice3``: ceil((155.52 + 12 + 4.32) / 8.64) x 8.64 = 172.80 um
+- die side: 2 x 172.80 - 12 = 333.60 um, rounded up to two rows, 333.72 um
+
+The die grows with W, which the first slice synthesis set to 155.52 um
+instead of the plan's 146.88 um (then 316.44 um).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Corner
+     - Orientation
+     - Origin (um)
+   * - ``u_slice0``
+     - south-west
+     - R180
+     - 5.310, 5.280
+   * - ``u_slice1``
+     - south-east
+     - MX
+     - 172.800, 5.280
+   * - ``u_slice2``
+     - north-west
+     - MY
+     - 5.310, 172.800
+   * - ``u_slice3``
+     - north-east
+     - R0
+     - 172.800, 172.800
+
+A mirrored slice keeps a pin on the die's tracks only when its origin is
+offset by twice the track offset of the pin's layer. Only one layer in
+each direction can be aligned, so we align the layer that carries most of
+the slice's pins and narrow the channel by the difference:
+
+- Mirrored in x (MY, R180), the capture pins alternate M3 and M5. M3
+  (offset 0.009 um, pitch 0.036 um) is aligned, which makes the vertical
+  channel 11.970 um. The M5 pins of the western slices then lie 6 nm off
+  their tracks.
+- Mirrored in y (MX, R180), the notch side edge carries M4 and M6. M6
+  (offset 0.016 um, pitch 0.064 um) is aligned with the channel at
+  12.000 um. The M4 pins of the southern slices then lie half a pitch off
+  their tracks, and the router reaches them off track.
+
+Slices as placed blocks
+-----------------------
+
+OpenROAD has no L-shaped block. The placers, the tap inserter and pdngen
+treat a slice as its bounding box, which covers its notch. The slice
+abstract (below) has an L-shaped obstruction on M1 to M6 and nothing over
+the notch, so routing is correct, but placement needs three measures:
+
+- Rows are cut back from each L by 0.54 um and kept in the notches.
+  Hard placement blockages cover the L.
+- Around global placement, detailed placement and tap insertion, the
+  slice master is declared a cover (``with_slices_as_cover`` in
+  ``frame.tcl``). The tools then skip its area but keep its pins on their
+  nets, and the rows and blockages keep cells off the L. The master is a
+  block again in every saved database.
+- pdngen drops the rails of every row piece that lies wholly inside a
+  block's bounding box. For its first pass the slice master is shrunk to
+  one site, with the instances left in place.
+
+A check that reads the slice as a rectangle (``check_placement`` on a
+saved database, and the sign-off macro check) therefore reports the
+notch cells and the memories as overlapping a slice. Our own placement
+check runs under the cover view.
+
+Mirror memories
+---------------
+
+The sixteen ``fakeram_256x64`` (16.72 x 42.0 um, pins on the west edge on
+M4) stand in two rows of eight along the horizontal channel, the northern
+row 2.16 um above it and the southern row 2.16 um below. They are found by
+master and numbered 2k + h from the bank and half indices in their path.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Notch
+     - Memories (banks)
+     - Orientation
+   * - north-west
+     - 0 to 3 (0, 1)
+     - MY
+   * - north-east
+     - 4 to 7 (2, 3)
+     - R0
+   * - south-west
+     - 8 to 11 (4, 5)
+     - MY
+   * - south-east
+     - 12 to 15 (6, 7)
+     - R0
+
+In each row the lowest number stands nearest the vertical channel, and
+every memory faces the die's centre line with its pins. A memory and the
+channel in front of its pins take two strap pitches (21.6 um), so each
+channel is 4.88 um wide and holds exactly one VDD and VSS strap pair,
+which feeds its rails. Memories 0 and 4 (and 8 and 12) share the channel
+on the centre line. The input registers of each memory are placed in its
+channel. The rows end 8 um short of the slices' notch side edges, which
+leaves those edges' pins free.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Span
+     - Layers
+   * - ``tx_*``
+     - north
+     - north-west notch column
+     - M7
+   * - ``rx_*``
+     - north
+     - north-east notch column
+     - M7
+   * - ``cap_data`` lanes 4 to 7 of slices 0 and 2
+     - south
+     - south-west capture column
+     - M7
+   * - ``cap_data`` lanes 0 to 3 of slices 0 and 2, ``readout_data[255:0]``, ``readout_valid``
+     - south
+     - south-west notch column
+     - M7
+   * - ``cap_data`` lanes 0 to 3 of slices 1 and 3, ``readout_data[511:256]``, ``readout_last``
+     - south
+     - south-east notch column
+     - M7
+   * - ``cap_data`` lanes 4 to 7 of slices 1 and 3
+     - south
+     - south-east capture column
+     - M7
+   * - ``cap_valid``, ``cap_first``, ``cap_last``, ``cap_ready``, ``readout_ready``
+     - south
+     - mouth of the vertical channel
+     - M5, M7
+   * - ``clk``, ``rst_n``, TAP, ``scan_en``, ``test_mode``, ``scan_in``/``scan_out`` 128 to 151
+     - west
+     - mouth of the horizontal channel
+     - M4, M6
+   * - ``scan_in``/``scan_out`` 152 to 175
+     - east
+     - mouth of the horizontal channel
+     - M4, M6
+   * - ``scan_in``/``scan_out`` of slice s (32s to 32s + 31)
+     - west for slices 0 and 2, east for 1 and 3
+     - straight across from the slice pin
+     - M6
+
+A notch column is the width of a slice's notch next to the vertical
+channel, and a capture column the rest of the slice's width. Capture pins
+are ordered along the edge as the slice pins that they feed, so the wires
+over the slices do not cross. Pins keep clear of the M9 strap pairs,
+whose via stacks block the vertical layers beneath them, so an 86 um
+column offers about 1,030 free M7 tracks: the transmit and receive pins
+use 60% of them, and the southern notch columns 74%. A capture column
+(67 um) offers about 820, of which its 512 pins use 62%.
+
+Power grid
+----------
+
+The top uses M1 and M2 rails in its rows and M8 and M9 above; its signals
+stay on M2 to M7.
+
+- M9 straps, 0.8 um wide, in VDD and VSS pairs 0.5 um apart (the
+  wide-metal spacing), one pair every 10.8 um, centred on the vertical
+  channel. Via stacks join them to the rails, and to the slices' M6
+  straps wherever they cross. The M9 straps carry the supply pins.
+- The memories' M4 pins reach M9 through short M5 and M6 straps inside
+  each memory's outline, because pdngen builds no stack from M4 straight
+  to M9.
+- M8 straps, in the same pairs and pitch centred on the horizontal
+  channel, tie the M9 straps together over the slices and the memories.
+  They stay out of the rows because a rail's via stack cannot pass an M8
+  strap.
+- Every connection above M6 uses a cut pitch of 0.114 um, wider than
+  pdngen's default, for the deck's via spacing.
+
+Row pieces that no strap pair crosses whole are dropped. The margins
+between the slices and the die edge have no rows. They carry only the
+pins and the scan stubs.
+
+Scan flops
+----------
+
+Before placement every ``clk`` flop (``DFFHQNx1``) becomes ``SDFHx1``,
+with SE on ``scan_en``. SI is joined to the flop's own QN until the chains
+are stitched after placement, so that no input floats and the placer sees
+no net that will not exist. The reset synchronizer and the TAP's ``tck``
+flops are left out. Their clocks are traced through clock gates, buffers
+and inverters.
+
+Placement
+---------
+
+Global placement is timing and routability driven at a target density
+of 0.62. Ports get no buffer of their own, because their pins stand over
+the slices or in the margins, where there are no rows. Before
+repair_design every buffer is removed, and each net of more than 64
+loads that reaches no clock pin gets a fanout tree: its loads are split at
+the median of the longer side of their box into groups of at most 24,
+with a buffer at each group's centre, level by level. Left to itself,
+repair_design buffers such a net as a chain along its Steiner tree.
+Detailed placement may move a cell 80 um, which brings a repeater left
+over a slice to the nearest row.
+
+Slice abstract
+--------------
+
+``flow/denc/slice_views.tcl`` writes the slice's LEF and one Liberty view
+per corner (``ss``, ``tt``, ``ff``) from the latest placed slice database, each
+view in its own session. The LEF has the slice's signal pins, its M6
+straps as supply pins, and the L as an obstruction on M1 to M6. The
+timing model comes from ``write_timing_model`` with the slice's flow
+constraints less ``set_driving_cell``. It has ideal clocks, so every
+figure that rests on it is an estimate until the slice is routed. Before
+the slice had a placed database, the script wrote an estimated outline
+(W = 146.88 um, N = 86.40 um) with the pins on the same edges and fixed
+arc values.

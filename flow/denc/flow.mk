@@ -1,0 +1,104 @@
+# Taken while this file is being read, since other fragments come after it.
+TOP_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+TOP_FLOW := $(TOP_ROOT)/flow/denc
+TOP_BUILD ?= $(TOP_ROOT)/build/denc
+TOP_ORFS := $(TOP_BUILD)/orfs
+TOP_SDC ?= $(TOP_ROOT)/sdc/denc/flow.sdc
+TOP_NETLIST := $(TOP_BUILD)/synth.v
+TOP_VIEWS := $(TOP_BUILD)/slice_views
+TOP_THREADS ?= 4
+
+# SLICE ABSTRACT
+# Made from the latest placed slice database. Before there is one, the
+# outline and pins are estimated from the plan and the slice's port list.
+SLICE_PLACED ?= $(lastword $(sort $(wildcard $(TOP_ROOT)/build/denc_slice/*place*.odb)))
+SLICE_VIEW_SDC ?= $(TOP_ROOT)/sdc/denc_slice/flow.sdc
+TOP_SLICE_VIEWS := $(TOP_VIEWS)/denc_slice.lef $(TOP_VIEWS)/denc_slice_ss.lib $(TOP_VIEWS)/denc_slice_tt.lib \
+                   $(TOP_VIEWS)/denc_slice_ff.lib
+top_view = cd $(TOP_VIEWS) && TOP_VIEW=$(1) DENC_ROOT=$(TOP_ROOT) TOP_VIEWS=$(TOP_VIEWS) \
+  SLICE_PLACED=$(SLICE_PLACED) SLICE_VIEW_SDC=$(SLICE_VIEW_SDC) TMPDIR=/tmp \
+  openroad -exit -no_init -threads $(TOP_THREADS) -log $(TOP_VIEWS)/$(1).log \
+  $(TOP_FLOW)/slice_views.tcl
+
+# The kit's macros and cells are read as black boxes, since their models
+# do not elaborate for synthesis.
+$(TOP_VIEWS)/denc_slice_ports.v: $(TOP_ROOT)/rtl/denc_pkg.sv $(wildcard $(TOP_ROOT)/rtl/common/*.sv) \
+                                 $(wildcard $(TOP_ROOT)/rtl/slice/*.sv) $(wildcard $(TOP_ROOT)/models/*.sv)
+	mkdir -p $(TOP_VIEWS)
+	TMPDIR=/tmp yosys -q -p "read_slang $^ --top denc_slice \
+	  --blackboxed-module fakeregfile_128x64 --blackboxed-module fakeram_256x64 \
+	  --blackboxed-module ICGx2_ASAP7_75t_L; \
+	  blackbox denc_slice; delete =* =denc_slice %d; write_verilog -blackboxes -noattr $@"
+
+# The slice database is the slice flow's own target, so it is not named as
+# a prerequisite, which would rebuild the slice from here. The views are
+# remade when it is newer than they are.
+TOP_SLICE_NEWER := $(if $(SLICE_PLACED),$(shell test $(SLICE_PLACED) -nt $(TOP_VIEWS)/denc_slice.lef && echo top-slice-newer))
+TOP_VIEW_INPUTS := $(TOP_VIEWS)/denc_slice_ports.v $(SLICE_VIEW_SDC) $(TOP_SLICE_NEWER) \
+                   $(TOP_FLOW)/slice_views.tcl $(TOP_ROOT)/flow/common/kit.tcl
+
+# One session for each view, because a timing model written with several
+# corners loaded takes the slow clock-to-output at every corner.
+
+$(TOP_VIEWS)/denc_slice.lef: $(TOP_VIEW_INPUTS)
+	$(call top_view,lef)
+$(TOP_VIEWS)/denc_slice_ss.lib: $(TOP_VIEW_INPUTS)
+	$(call top_view,ss)
+$(TOP_VIEWS)/denc_slice_ff.lib: $(TOP_VIEW_INPUTS)
+	$(call top_view,ff)
+$(TOP_VIEWS)/denc_slice_tt.lib: $(TOP_VIEW_INPUTS)
+	$(call top_view,tt)
+
+# SYNTHESIS
+# The platform sets DONT_USE_CELLS itself, so the full list goes on the
+# command line: its own cells, and DFFHQx4, which has no scan twin.
+TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+TOP_RTL := $(TOP_ROOT)/rtl/denc_pkg.sv $(wildcard $(TOP_ROOT)/rtl/common/*.sv) \
+           $(wildcard $(TOP_ROOT)/rtl/top/*.sv) $(TOP_VIEWS)/denc_slice_ports.v
+
+$(TOP_NETLIST): $(TOP_RTL) $(TOP_SDC) $(TOP_FLOW)/config.mk | $(TOP_VIEWS)/denc_slice.lef
+	mkdir -p $(TOP_ORFS)
+	TMPDIR=/tmp $(MAKE) -C $(TOP_ORFS) -f $(FLOW_HOME)/Makefile \
+	  DESIGN_CONFIG=$(TOP_FLOW)/config.mk WORK_HOME=$(TOP_ORFS) DENC_ROOT=$(TOP_ROOT) \
+	  SDC_FILE=$(TOP_SDC) DONT_USE_CELLS="$(TOP_DONT_USE)" DENC_SLICE_VIEWS=$(TOP_VIEWS) \
+	  NUM_CORES=$(TOP_THREADS) synth
+	cp $(TOP_ORFS)/results/asap7/denc/base/1_2_yosys.v $@
+
+# LAYOUT STAGES
+TOP_STAGES := 1_floorplan 2_macros 3_pins 4_grid 5_scan 6_global_place 7_repair_design 8_detail_place
+TOP_COMMON := $(TOP_ROOT)/flow/common/kit.tcl $(TOP_FLOW)/settings.tcl $(TOP_FLOW)/frame.tcl \
+              $(TOP_SDC) $(TOP_VIEWS)/denc_slice_ss.lib
+TOP_RUN = cd $(TOP_BUILD) && DENC_ROOT=$(TOP_ROOT) TOP_BUILD=$(TOP_BUILD) TOP_VIEWS=$(TOP_VIEWS) \
+  TOP_SDC=$(TOP_SDC) TOP_NETLIST=$(TOP_NETLIST) TMPDIR=/tmp \
+  openroad -exit -no_init -threads $(TOP_THREADS)
+
+$(TOP_BUILD)/1_floorplan.odb: $(TOP_NETLIST) $(TOP_VIEWS)/denc_slice.lef $(TOP_FLOW)/floorplan.tcl $(TOP_COMMON)
+$(TOP_BUILD)/2_macros.odb: $(TOP_BUILD)/1_floorplan.odb $(TOP_FLOW)/macros.tcl $(TOP_COMMON)
+$(TOP_BUILD)/3_pins.odb: $(TOP_BUILD)/2_macros.odb $(TOP_FLOW)/pins.tcl $(TOP_COMMON)
+$(TOP_BUILD)/4_grid.odb: $(TOP_BUILD)/3_pins.odb $(TOP_FLOW)/grid.tcl $(TOP_COMMON)
+$(TOP_BUILD)/5_scan.odb: $(TOP_BUILD)/4_grid.odb $(TOP_FLOW)/scan.tcl $(TOP_COMMON)
+$(TOP_BUILD)/6_global_place.odb: $(TOP_BUILD)/5_scan.odb $(TOP_FLOW)/global_place.tcl $(TOP_COMMON)
+$(TOP_BUILD)/7_repair_design.odb: $(TOP_BUILD)/6_global_place.odb $(TOP_FLOW)/repair_design.tcl $(TOP_COMMON)
+$(TOP_BUILD)/8_detail_place.odb: $(TOP_BUILD)/7_repair_design.odb $(TOP_FLOW)/detail_place.tcl $(TOP_COMMON)
+
+# Each stage runs the script named after its output, without the number.
+top_script = $(TOP_FLOW)/$(patsubst $(firstword $(subst _, ,$(1)))_%,%,$(1)).tcl
+
+$(addprefix $(TOP_BUILD)/,$(addsuffix .odb,$(TOP_STAGES))):
+	mkdir -p $(TOP_BUILD)/logs $(TOP_BUILD)/reports
+	$(TOP_RUN) -log $(TOP_BUILD)/logs/$(basename $(notdir $@)).log \
+	  $(call top_script,$(basename $(notdir $@)))
+
+.PHONY: top-slice-newer top-slice-views top-synth top-floorplan top-place
+top-slice-newer:
+top-slice-views: $(TOP_SLICE_VIEWS)
+top-synth: $(TOP_NETLIST)
+top-floorplan: $(TOP_BUILD)/4_grid.odb
+top-place: $(TOP_BUILD)/8_detail_place.odb
+
+# PICTURE
+$(TOP_ROOT)/runs/denc_place.png: $(TOP_BUILD)/8_detail_place.odb $(TOP_FLOW)/picture.tcl
+	DENC_ROOT=$(TOP_ROOT) PICTURE_DB=$< PICTURE_PNG=$@ openroad -exit -no_init $(TOP_FLOW)/picture.tcl
+
+.PHONY: top-picture
+top-picture: $(TOP_ROOT)/runs/denc_place.png

@@ -1,0 +1,34 @@
+# FRAME
+set frame_pitch 8.64                    ;# two rows, ten sites, one period of M2 to M9
+set channel_width 12.0                  ;# between slices, at most
+set edge_margin 4.32                    ;# die edge to a slice, at least
+set slice_halo 0.54                     ;# top rows to a slice's L
+
+# Orientation of each slice, by its number: the notch always points at the
+# centre of the die.
+set slice_orient {0 R180 1 MX 2 MY 3 R0}
+
+# MIRROR MACROS
+set mirror_master fakeram_256x64
+set macro_halo 0.54                     ;# rows to the other three sides
+set macro_grid_x 0.432                  ;# site width and M5 pitch
+set macro_grid_y 2.16                   ;# row height and M4 pitch
+
+# ROUTING
+set min_routing_layer M2
+set max_routing_layer M7
+set over_slice_layer M7
+
+# PINS
+set pin_length 0.192
+set pin_edge_margin 0.864
+
+# POWER GRID
+# Straps come in VDD and VSS pairs, centred on the channel cross and then
+# every pitch. A memory and its pin channel take two pitches.
+set strap_width 0.8                     ;# M8 and M9
+set strap_spacing 0.5                   ;# within a pair, the wide-metal spacing
+set strap_pitch 10.8                    ;# pair to pair
+
+# PLACEMENT
+set place_density 0.62

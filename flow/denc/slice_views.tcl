@@ -1,0 +1,334 @@
+source $::env(DENC_ROOT)/flow/common/kit.tcl
+
+set view $::env(TOP_VIEW)
+set views_dir $::env(TOP_VIEWS)
+set placed $::env(SLICE_PLACED)
+
+# ESTIMATED OUTLINE
+# Used until the slice has a placed database: W and the notch from the
+# plan, the notch being W/sqrt(3) rounded to the 8.64 um frame pitch.
+set estimate_width 146.88
+set estimate_notch 86.40
+set estimate_pin_length 0.192
+set estimate_edge_margin 0.864
+
+# Bits of a bus in index order, or the single port of that name.
+proc ports {block pattern} {
+  set found {}
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {![string match $pattern $name]} {
+      continue
+    }
+    set bit 0
+    regexp {\[([0-9]+)\]$} $name -> bit
+    lappend found [list $name $bit]
+  }
+  return [lmap entry [lsort -integer -index 1 $found] {lindex $entry 0}]
+}
+
+# Pins spread evenly along one edge on the tracks of the given layers,
+# taking the layers in turn. The shape starts on the edge and points into
+# the L, as the slice's own pin script draws it.
+proc estimate_edge {block names edge position low high layers} {
+  global estimate_pin_length
+  set tech [ord::get_db_tech]
+  set length [ord::microns_to_dbu $estimate_pin_length]
+  set count [llength $layers]
+  for {set index 0} {$index < $count} {incr index} {
+    set layer [$tech findLayer [lindex $layers $index]]
+    set grid [$block findTrackGrid $layer]
+    if {[$layer getDirection] == "VERTICAL"} {
+      set tracks [$grid getGridX]
+    } else {
+      set tracks [$grid getGridY]
+    }
+    set inside {}
+    foreach track $tracks {
+      if {$track >= $low && $track <= $high} {
+        lappend inside $track
+      }
+    }
+    set share {}
+    for {set pin $index} {$pin < [llength $names]} {incr pin $count} {
+      lappend share [lindex $names $pin]
+    }
+    set step [expr {double([llength $inside]) / [llength $share]}]
+    set half [expr {[$layer getWidth] / 2}]
+    for {set pin 0} {$pin < [llength $share]} {incr pin} {
+      set track [lindex $inside [expr {int(($pin + 0.5) * $step)}]]
+      set bpin [odb::dbBPin_create [$block findBTerm [lindex $share $pin]]]
+      switch $edge {
+        south {set box [list [expr {$track - $half}] $position [expr {$track + $half}] [expr {$position + $length}]]}
+        west {set box [list $position [expr {$track - $half}] [expr {$position + $length}] [expr {$track + $half}]]}
+        east {set box [list [expr {$position - $length}] [expr {$track - $half}] $position [expr {$track + $half}]]}
+      }
+      odb::dbBox_create $bpin $layer {*}$box
+      $bpin setPlacementStatus FIRM
+    }
+  }
+}
+
+# ESTIMATED SLICE
+# The port list comes from the slice RTL. Pins follow the slice's edge
+# plan: capture lanes 0 to 3 and the beat controls on the notch top edge,
+# lanes 4 to 7 on the inner horizontal edge, groups, configuration, BIST,
+# clock and reset on the notch side edge, and scan on the outer edge.
+proc estimate_slice {} {
+  global estimate_width estimate_notch estimate_edge_margin kit_dir
+  read_verilog $::env(TOP_VIEWS)/denc_slice_ports.v
+  link_design denc_slice
+  set outline [list 0 0 $estimate_width $estimate_width]
+  initialize_floorplan -die_area $outline -core_area $outline -site asap7sc7p5t
+  source $kit_dir/openRoad/make_tracks.tcl
+
+  set block [ord::get_db_block]
+  set width [ord::microns_to_dbu $estimate_width]
+  set notch [ord::microns_to_dbu $estimate_notch]
+  set margin [ord::microns_to_dbu $estimate_edge_margin]
+
+  set data [ports $block cap_data*]
+  set names [lrange $data 0 255]
+  lappend names cap_valid cap_first cap_last cap_accept cap_ready
+  estimate_edge $block $names south $notch $margin [expr {$notch - $margin}] {M3 M5}
+  estimate_edge $block [lrange $data 256 511] south 0 [expr {$notch + $margin}] [expr {$width - $margin}] {M3 M5}
+
+  set names [list clk rst_n {*}[ports $block slice_id*] group_valid group_last group_ready]
+  lappend names {*}[ports $block group_mask*] {*}[ports $block group_data*]
+  lappend names cfg_keyframe {*}[ports $block cfg_compare_mask*]
+  lappend names bist_start bist_done bist_fail {*}[ports $block bist_fail_lane*] {*}[ports $block bist_fail_address*]
+  estimate_edge $block [lreverse $names] west $notch $margin [expr {$notch - $margin}] {M4 M6}
+
+  set names {}
+  foreach scan_in [ports $block scan_in*] scan_out [ports $block scan_out*] {
+    lappend names $scan_in $scan_out
+  }
+  set names [linsert $names [expr {[llength $names] / 2}] scan_en test_mode]
+  estimate_edge $block $names east $width $margin [expr {$width - $margin}] {M6}
+
+  foreach bterm [$block getBTerms] {
+    if {[llength [$bterm getBPins]] != 1} {
+      error "estimate: port [$bterm getName] has no pin"
+    }
+  }
+}
+
+# The notch is the hard placement blockage at the slice's origin corner.
+proc notch_side {block} {
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    if {[$blockage isSoft] || [$blockage getMaxDensity] > 0} {
+      continue
+    }
+    if {[$box xMin] == 0 && [$box yMin] == 0 && [$box getDX] == [$box getDY]} {
+      return [$box getDX]
+    }
+  }
+  error "no notch blockage at the origin of [$block getName]"
+}
+
+# SUPPLY PINS
+# The slice's M6 straps across the L are its supply pins for the top (its
+# own supply ports are only stubs at the edge). Before the slice has a
+# grid, M6 strap pairs are estimated at the slice's 4.32 um pitch across
+# the L, stopping short of its edges.
+proc supply_shapes {block net_name notch} {
+  set net [$block findNet $net_name]
+  set shapes {}
+  if {$net ne "NULL"} {
+    set long [ord::microns_to_dbu 8.64]
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia] || [[$box getTechLayer] getName] ne "M6" || [$box getDX] < $long} {
+          continue
+        }
+        lappend shapes [list M6 [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+    if {[llength $shapes] > 0} {
+      return $shapes
+    }
+  }
+  set width [[$block getDieArea] xMax]
+  set clearance [ord::microns_to_dbu 0.864]
+  set strap [ord::microns_to_dbu 0.288]
+  set pitch [ord::microns_to_dbu 4.32]
+  set offset [ord::microns_to_dbu [expr {$net_name eq "VDD" ? 2.16 : 2.544}]]
+  for {set y $offset} {$y + $strap < $width} {incr y $pitch} {
+    set left [expr {$y < $notch ? $notch + $clearance : $clearance}]
+    lappend shapes [list M6 $left $y [expr {$width - $clearance}] [expr {$y + $strap}]]
+  }
+  return $shapes
+}
+
+# ABSTRACT
+# The obstruction covers the L on every layer that the slice routes (M1 to
+# M6) and leaves the notch open, so that the top can route and place there.
+proc write_abstract {block notch file} {
+  set units [expr {double([[ord::get_db_tech] getDbUnitsPerMicron])}]
+  set width [[$block getDieArea] xMax]
+  set out [open $file w]
+  puts $out "VERSION 5.8 ;\nBUSBITCHARS \"\[\]\" ;\nDIVIDERCHAR \"/\" ;\n"
+  puts $out "MACRO denc_slice"
+  puts $out "  CLASS BLOCK ;\n  ORIGIN 0 0 ;\n  FOREIGN denc_slice 0 0 ;"
+  puts $out [format "  SIZE %.3f BY %.3f ;" [expr {$width / $units}] [expr {$width / $units}]]
+  puts $out "  SYMMETRY X Y ;"
+
+  foreach bterm [$block getBTerms] {
+    set signal [$bterm getSigType]
+    if {$signal eq "POWER" || $signal eq "GROUND"} {
+      continue
+    }
+    set use [expr {[$bterm getName] eq "clk" ? "CLOCK" : "SIGNAL"}]
+    puts $out "  PIN [$bterm getName]\n    DIRECTION [$bterm getIoType] ;\n    USE $use ;\n    PORT"
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        puts $out "      LAYER [[$box getTechLayer] getName] ;"
+        puts $out [format "        RECT %.3f %.3f %.3f %.3f ;" [expr {[$box xMin] / $units}] \
+          [expr {[$box yMin] / $units}] [expr {[$box xMax] / $units}] [expr {[$box yMax] / $units}]]
+      }
+    }
+    puts $out "    END\n  END [$bterm getName]"
+  }
+
+  foreach {net_name use} {VDD POWER VSS GROUND} {
+    puts $out "  PIN $net_name\n    DIRECTION INOUT ;\n    USE $use ;\n    PORT"
+    foreach shape [supply_shapes $block $net_name $notch] {
+      lassign $shape layer x1 y1 x2 y2
+      puts $out "      LAYER $layer ;"
+      puts $out [format "        RECT %.3f %.3f %.3f %.3f ;" [expr {$x1 / $units}] [expr {$y1 / $units}] \
+        [expr {$x2 / $units}] [expr {$y2 / $units}]]
+    }
+    puts $out "    END\n  END $net_name"
+  }
+
+  puts $out "  OBS"
+  set side [expr {$width / $units}]
+  set cut [expr {$notch / $units}]
+  foreach layer {M1 M2 M3 M4 M5 M6} {
+    puts $out "    LAYER $layer ;"
+    puts $out [format "      RECT 0.000 %.3f %.3f %.3f ;" $cut $side $side]
+    puts $out [format "      RECT %.3f 0.000 %.3f %.3f ;" $cut $side $cut]
+  }
+  puts $out "  END\nEND denc_slice\n\nEND LIBRARY"
+  close $out
+}
+
+# ESTIMATED TIMING
+# One register at each port behind a short wire. Values are for an ideal
+# clock, as a view of the placed slice has, in ps and fF.
+proc write_estimated_liberty {block corner file} {
+  set figures [dict create \
+    ss {setup 60 hold 5 clock_to_output 110 output_slew 30 pin_cap 1.0 clock_cap 20.0 volts 0.63 celsius 100} \
+    tt {setup 40 hold 5 clock_to_output 75 output_slew 20 pin_cap 1.0 clock_cap 20.0 volts 0.70 celsius 25} \
+    ff {setup 30 hold 5 clock_to_output 55 output_slew 15 pin_cap 1.0 clock_cap 20.0 volts 0.77 celsius 25}]
+  dict with figures $corner {}
+
+  set buses [dict create]
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[regexp {^(.*)\[([0-9]+)\]$} $name -> base bit]} {
+      dict lappend buses $base $bit
+    } else {
+      dict set buses $name {}
+    }
+  }
+
+  set lines [list "library (denc_slice_$corner) \{" \
+    "  delay_model : table_lookup ;" \
+    "  time_unit : \"1ps\" ;" \
+    "  voltage_unit : \"1V\" ;" \
+    "  current_unit : \"1mA\" ;" \
+    "  pulling_resistance_unit : \"1kohm\" ;" \
+    "  capacitive_load_unit (1, ff) ;" \
+    "  leakage_power_unit : \"1nW\" ;" \
+    "  nom_process : 1 ;" \
+    "  nom_voltage : $volts ;" \
+    "  nom_temperature : $celsius ;"]
+  foreach edge {rise fall} {
+    lappend lines "  slew_lower_threshold_pct_$edge : 10 ;" "  slew_upper_threshold_pct_$edge : 90 ;" \
+      "  input_threshold_pct_$edge : 50 ;" "  output_threshold_pct_$edge : 50 ;"
+  }
+  foreach {base bits} $buses {
+    if {[llength $bits] > 0} {
+      set high [tcl::mathfunc::max {*}$bits]
+      lappend lines "  type (${base}_type) \{" "    base_type : array ;" "    data_type : bit ;" \
+        "    bit_width : [expr {$high + 1}] ;" "    bit_from : $high ;" "    bit_to : 0 ;" \
+        "    downto : true ;" "  \}"
+    }
+  }
+
+  lappend lines "  cell (denc_slice) \{" "    area : [expr {[[$block getDieArea] area] / 1e6}] ;" \
+    "    is_macro_cell : true ;"
+  foreach {base bits} $buses {
+    if {[llength $bits] > 0} {
+      set bterm [$block findBTerm "$base\[[lindex $bits 0]\]"]
+      lappend lines "    bus ($base) \{" "      bus_type : ${base}_type ;"
+    } else {
+      set bterm [$block findBTerm $base]
+      lappend lines "    pin ($base) \{"
+    }
+    if {$base eq "clk"} {
+      lappend lines "      direction : input ;" "      clock : true ;" "      capacitance : $clock_cap ;"
+    } elseif {[$bterm getIoType] eq "INPUT"} {
+      lappend lines "      direction : input ;" "      capacitance : $pin_cap ;"
+      foreach {kind value} [list setup_rising $setup hold_rising $hold] {
+        lappend lines "      timing () \{" "        related_pin : \"clk\" ;" "        timing_type : $kind ;" \
+          "        rise_constraint (scalar) \{ values (\"$value\") ; \}" \
+          "        fall_constraint (scalar) \{ values (\"$value\") ; \}" "      \}"
+      }
+    } else {
+      lappend lines "      direction : output ;" "      timing () \{" "        related_pin : \"clk\" ;" \
+        "        timing_type : rising_edge ;" \
+        "        cell_rise (scalar) \{ values (\"$clock_to_output\") ; \}" \
+        "        cell_fall (scalar) \{ values (\"$clock_to_output\") ; \}" \
+        "        rise_transition (scalar) \{ values (\"$output_slew\") ; \}" \
+        "        fall_transition (scalar) \{ values (\"$output_slew\") ; \}" "      \}"
+    }
+    lappend lines "    \}"
+  }
+  lappend lines "  \}" "\}"
+
+  set out [open $file w]
+  puts $out [join $lines "\n"]
+  close $out
+}
+
+# VIEWS
+if {$placed eq ""} {
+  read_kit_lefs
+  estimate_slice
+  set block [ord::get_db_block]
+  set notch [ord::microns_to_dbu $estimate_notch]
+  puts "slice views: estimated outline, W $estimate_width um, notch $estimate_notch um"
+} else {
+  read_db $placed
+  set block [ord::get_db_block]
+  set notch [notch_side $block]
+  puts "slice views: from $placed, notch [ord::dbu_to_microns $notch] um"
+}
+
+if {$view eq "lef"} {
+  write_abstract $block $notch $views_dir/denc_slice.lef
+} elseif {$placed eq ""} {
+  write_estimated_liberty $block $view $views_dir/denc_slice_$view.lib
+} else {
+  # The model is written from an SDC without set_driving_cell, which would
+  # otherwise add the clock port's driver to every arc.
+  set sdc $views_dir/denc_slice_views.sdc
+  set in [open $::env(SLICE_VIEW_SDC)]
+  set out [open $sdc w]
+  foreach line [split [read $in] "\n"] {
+    if {![string match "set_driving_cell*" [string trim $line]]} {
+      puts $out $line
+    }
+  }
+  close $in
+  close $out
+  read_kit_liberty [list $view]
+  read_sdc $sdc
+  set_kit_rc
+  estimate_parasitics -placement
+  write_timing_model -library_name denc_slice_$view -cell_name denc_slice \
+    $views_dir/denc_slice_$view.lib
+}
