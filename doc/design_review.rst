@@ -6,8 +6,8 @@ working concrete cases through it. Each row below is one fault, shown by its
 failing case, with its severity, the change made or the reason for none, and
 the run or check that covers it. Rows 1 to 24 come from the first review,
 rows 25 to 29 from the second, and rows 30 to 32 from cases that the
-specification adds. Rows 33 to 37 were found later, by the first slice
-placement, the first top synthesis and the Murphi message model. Bench runs
+specification adds. Rows 33 to 38 were found later, by the first slice
+placement, the first top synthesis and placement and the Murphi message model. Bench runs
 are named by run, and the Murphi models (the message model and the scatter
 cycle model) are described in doc/protocol.rst.
 A row is closed when its run passes, and runs/ keeps the results.
@@ -29,7 +29,7 @@ A row is closed when its run passes, and runs/ keeps the results.
    * - 2
      - Every slice ends every snapshot with a mask-0 frame. In the throughput pattern a snapshot needs 128 + 4 + 1 = 133 grants (96.2% against 97). In the latency case the idle slices' empty frames win the round robin ahead of the active slice's last group, which then takes 11 clocks before any wire stage.
      - high
-     - A mask-0 ``group_last`` frame is sent only when a slice has nothing else to mark, and the top retires it at its input buffer without a grant. The latency is ten registers with S0 (row 33).
+     - A mask-0 ``group_last`` frame is sent only when a slice has nothing else to mark, and the top's arbiter retires it at the slice's FIFO head without a grant. The latency is 10 clocks with S0 (row 33).
      - ``throughput``, ``latency``
    * - 3
      - With compare-mask bit 0 cleared, word 5 changes in bit 0 only. It is not sent but is stored locally, and after the mask is restored it compares equal, so the far mirror keeps the old bit until a keyframe.
@@ -139,7 +139,7 @@ A row is closed when its run passes, and runs/ keeps the results.
    * - 24
      - The latency count left out the FIFO's own register.
      - low
-     - Counted. With S0 (row 33) the latency is ten registers against 11.
+     - Counted. With S0 (row 33) and without the transmit input buffers the latency is 10 clocks against 11.
      - ``latency``
    * - 25
      - Shift sign-off held ``scan_en`` at 1, so the clock gates passed no edge and shift hold behind them went unchecked.
@@ -184,13 +184,13 @@ A row is closed when its run passes, and runs/ keeps the results.
    * - 33
      - The capture pins feed the slices directly. A northern slice's capture controls arrive at its pins 685 ps into the period and leave 177 ps for four to six gates to the lane read addresses and the compare mask. The first slice placement missed setup by 160 ps on these paths, and by 63.7 ps after repair on the 11-frame FIFO.
      - high
-     - The top registers the whole capture interface at its south pins (S0), and the slice's capture inputs get 480 ps of the period. The latency becomes ten registers for a full group and 11 for the flush frame counted from ``cap_last``, and the FIFO grows to 11 frames (row 26). The placed slice then has a worst setup slack of -1.4 ps (run E), on ``scan_en`` paths only.
-     - runs/denc_slice_place.rst (runs A to E), ``latency`` (prints 11), ``fullrate``
+     - The top registers the whole capture interface at its south pins (S0), and the slice's capture inputs get 480 ps of the period. The FIFO grows to 11 frames (row 26). With the transmit input buffers later removed, the latency is 10 clocks for a full group and for the flush frame counted from ``cap_last``. The placed slice then has a worst setup slack of -1.4 ps (run E), on ``scan_en`` paths only.
+     - runs/denc_slice_place.rst (runs A to E), ``latency`` (prints 10), ``fullrate``
    * - 34
-     - The top synthesizes to 73,076 cells (ORFS, an RTL revision from before the keyframe, ``LINK_STATUS`` and output reset changes) and to 73,163 on the present RTL, against the planned 34,000 and the 51,000 that the size check allows. The receive buffer, the bank queues, the transmit input buffers and the read-out take most of them (doc/plan.rst, Budgets).
+     - The top synthesizes to 73,076 cells (ORFS, an RTL revision from before the keyframe, ``LINK_STATUS`` and output reset changes) and to 73,163 on the present RTL, against the planned 34,000 and the 51,000 that the size check allows. The receive buffer, the bank queues, the transmit input buffers and the read-out take most of them. A later netlist had 67,942 logic cells.
      - high
-     - Open. No change has been chosen yet.
-     - size check of sign-off on the top's netlist
+     - The transmit input buffers are removed and the arbiter takes frames from the slice FIFO heads with a same-clock ``group_ready``. The receive buffer writes entries in place, and the read-out and transmit output registers hold their data inverted behind the QN-only scan flops. The top now has 48,427 logic cells (52,911 cells, 14,398 registers) against 51,000 (doc/plan.rst, Budgets).
+     - size check of sign-off on the top's ORFS netlist (passes)
    * - 35
      - A credit pulse leaves this end one clock before a joint reset and reaches the far end after its release. The far end then holds three credits for two buffer entries (message model variant ``denc_link_keep_in_flight``).
      - high
@@ -204,5 +204,10 @@ A row is closed when its run passes, and runs/ keeps the results.
    * - 37
      - The plan retired an empty ``group_last`` frame at the top's input buffer in the clock it arrived. Slice 0 has delivered its last frame of cycle n and is held, and its empty last frame of cycle n+1 is retired and counted toward marker n, so a frame of cycle n+1 goes out ahead of that marker (``denc_link_retire_while_held``).
      - high
-     - The RTL retires an empty last frame only while its slice is not held. Otherwise the frame waits in the input buffer like a data frame.
+     - The RTL retires an empty last frame only while its slice is not held. Otherwise the frame waits at the slice's FIFO head like a data frame.
      - message model. No bench run yet.
+   * - 38
+     - The placed top misses setup at WNS -951 ps and TNS -650 ns, against -44 ps. The scatter's slot-order logic behind the receive head stage is 24 levels deep (-951 ps). ``group_ready`` misses by 375 ps, the ``test_mode`` reset bypass into the forced outputs by 267 ps, ``scan_en`` into the slices by 258 ps and ``readout_ready`` into the mirror by 212 ps.
+     - high
+     - Open. The slot-order step needs another register stage, and the other paths need RTL or constraint changes.
+     - runs/denc_place.rst (run 5), flat timing of the hierarchy

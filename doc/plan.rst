@@ -242,56 +242,50 @@ from copies that follow its configuration registers by one clock. A write that
 lands on the edge at which a ``cap_first`` beat transfers at the pins therefore
 still applies from the snapshot after it.
 
-Each slice has a two-entry input buffer at the top (a register and a skid),
-with ``group_ready`` from a register. A mask-0 ``group_last`` frame is retired
-there and takes no grant. The arbiter round-robins
-over slices whose head holds a data frame and loads the arbiter register. A
-slice that has delivered its ``group_last`` frame is held until all four
-have, then one marker frame is sent and all four are released. A mask-0
-``group_last`` frame is retired only while its slice is not held. Otherwise it
-waits in the input buffer like a data frame, because it belongs to the next
-snapshot. The output stage is a register and a skid, and ``tx_ready`` drives
-its load enables directly (506 ps budget).
+The arbiter takes frames straight from the four slice FIFO heads. Its
+``group_ready`` to each slice is a same-clock ready (a grant or a retire),
+decoded only from the slices' registered ``group_*`` outputs and the
+arbiter's own registers, so ``tx_ready`` never reaches a slice. The top's
+part of that round trip is 420 ps (doc/constraints.rst). The arbiter
+round-robins over slices whose head holds a data frame and loads the arbiter
+register. A slice that has delivered its ``group_last`` frame is held until
+all four have, then one marker frame is sent and all four are released. A
+mask-0 ``group_last`` frame of a slice that is not held is retired at once
+and takes no grant. While its slice is held it waits at the slice's FIFO
+head like a data frame, because it belongs to the next snapshot. The output
+stage is a register and a skid, and ``tx_ready`` drives its load enables
+directly (506 ps budget). The output stage holds its data inverted, because
+the scan flops have only a QN output and an inverter a bit would otherwise
+follow them.
 
-The latency from the transfer of the beat that completes a group to the
-transfer of its frame is ten registers against the limit of 11:
+The frame of a full group passes these registers between the beat that
+completes it and the ``tx`` port:
 
-.. list-table::
-   :header-rows: 1
-
-   * - Register
-     - Loaded at edge
-   * - S0
-     - ``e`` (the beat transfers at the pins)
-   * - S1
-     - ``e+1``
-   * - S2, S3, S4, S5
-     - ``e+2`` to ``e+5``
-   * - FIFO head
-     - ``e+6``
-   * - top input buffer
-     - ``e+7``
-   * - arbiter register
-     - ``e+8``
-   * - output stage
-     - ``e+9``
-   * - transfer on ``tx``
-     - ``e+10``
+- S0 at the capture pins
+- S1 to S5 in the slice
+- the slice's FIFO head
+- the arbiter register
+- the output stage
 
 The last partial frame of a snapshot is sent in the idle clock after
-``cap_last``, so counted from that beat it takes 11 clocks. One clock remains
-for a pipeline stage on a long wire for full frames, and none for that frame.
-The ``latency`` run times every frame and prints the worst count, 11, which
-is that partial frame. The throughput run prints 99.2 beats for every 100
-clocks against the limit of 97.
+``cap_last``. The ``latency`` run times every frame against the limit of 11
+and prints 10, both for a full group and for that partial frame counted from
+its ``cap_last``. One clock remains for a pipeline stage on a long wire. The
+throughput run prints 99.2 beats for every 100 clocks against the limit of
+97.
 
 Receive path
 ------------
 
-Received frames are registered at the ``rx`` pins and written into an 8-frame
-buffer whose entries are clock-gated. The slots of the head frame enter the
+Received frames are registered at the ``rx`` pins, where the bank of each
+slot is worked out, and written in place into an 8-frame buffer whose entries
+are clock-gated. A registered head stage in front of the scatter holds the
+head frame's kind, mask, banks and ranks (the earlier valid slots of the
+frame in the same bank). The slots of the head frame enter the
 bank queues (4 slots each) in slot order, up to two a bank in one clock, and
-the frame leaves with its last slot. Each bank writes one slot a clock
+the frame leaves with its last slot. The leave reaches the buffer as a
+registered pulse, one clock later, so an entry is never rewritten while the
+scatter still reads it. Each bank writes one slot a clock
 into its macro input register (address, data, write enable and one enable for
 each of its two macros). A data frame with mask 0 or a frame of kind 3 leaves
 at once and returns its credit. A configuration frame writes ``COMPARE_MASK``
@@ -303,7 +297,8 @@ the read-out completes. The read-out reads address ``m`` in all banks. Each
 macro keeps its output until its next read, so the macro outputs hold the beat
 as a pipeline stage and need no register of ours. The beat is unrotated on its
 way into a two-entry output stage (a register and a skid) that drives
-``readout_*``. The unrotation takes the half of each bank by ``m[8]`` and then
+``readout_*``. Like the transmit output stage it holds its data inverted.
+The unrotation takes the half of each bank by ``m[8]`` and then
 passes three stages of conditional swaps, of neighbours one, two and four lanes
 apart, controlled by the three bits of ``bank_rotation(m)``. A read-out takes
 512 clocks, so a cycle on the receive side takes at least 512 clocks plus the
@@ -488,8 +483,8 @@ Budgets
 The estimates below were written before any synthesis. The measured column
 comes from ORFS synthesis at the WC corner: the slice from the netlist with
 the 11-frame FIFO (runs/denc_slice_synth.rst, Later synthesis), the top from
-``make top-synth`` on the present RTL, with the slices as black boxes. The
-top's flops are split by module from its ``stat`` report.
+``make top-synth`` on the present RTL, with the slices as black boxes. For the
+top only the total is given, as sign-off's size check counts it.
 
 .. list-table::
    :header-rows: 1
@@ -518,34 +513,31 @@ top's flops are split by module from its ``stat`` report.
      - Flops, synthesis
    * - S0 capture registers (2,048 data, valid, ready, first, last) and framing tracker
      - 2,052
-     - 2,066
-   * - input buffers, 4 x 2 x 618
-     - 4,944
-     - 4,956
+     -
    * - arbiter register and output stage (register and skid), 3 x 620
      - 1,860
-     - 1,863
+     -
    * - ``rx`` pin registers
      - 619
-     - 620
+     -
    * - receive buffer, 8 x 618
      - 4,944
-     - 5,283
+     -
    * - bank queues, 8 x 4 x 73 (64 data, 9 bank address)
      - 2,336
-     - 2,442
+     -
    * - macro input registers, 8 banks x 75
      - 600
-     - 600
+     -
    * - read-out output stage (register and skid), 2 x 513
      - 1,026
-     - 1,061
+     -
    * - TAP, status counters and copy, BIST engine, configuration and its copy, credits, synchronizers
      - about 520
-     - 518
+     -
    * - total
-     - about 18,900
-     - 19,409
+     - about 13,950
+     - 14,398
 
 The flops came out as estimated. The logic around them did not. The slice
 has 30,053 standard cells (5,036 um2), against the 26,000 of the
@@ -555,39 +547,45 @@ synthesis (doc/floorplan.rst): W = 155.52 um with a notch of 86.40 um, one
 and its worst setup slack is -1.4 ps, on ``scan_en`` paths only (run E in
 runs/denc_slice_place.rst).
 
-The top is over its size limit, which is an open problem. The planned count
-for the top is 34,000 cells, and sign-off's size check allows 1.5 times that,
-51,000.
-The first top synthesis (ORFS, an RTL revision from before the keyframe,
-``LINK_STATUS`` and output reset changes) counted 73,076 cells. The present
-RTL gives 73,163 standard cells, led by four blocks:
+The planned count for the top is 34,000 cells, and sign-off's size check
+allows 1.5 times that, 51,000. The first top syntheses gave 73,163 standard
+cells and 67,942 logic cells, most of them selection logic on 608-bit frames
+and 512-bit beats. Three changes bring the top within the limit:
+
+- The transmit input buffers are gone, and the arbiter takes frames straight
+  from the slice FIFO heads.
+- The receive buffer writes entries in place, and the bank queues read through
+  a one-hot position.
+- The read-out and transmit output registers hold their data inverted, which
+  saves an inverter a bit behind the QN-only scan flops.
+
+Sign-off's size check on the top's ORFS netlist now counts 48,427 logic cells
+(52,911 cells, 14,398 registers) against 51,000. The largest units are:
 
 .. list-table::
    :header-rows: 1
 
    * - Block
-     - Cells, present RTL
+     - Cells
    * - receive buffer (``u_rx_buffer``)
-     - 15,426
-   * - bank queues, 8 (``u_scatter.gen_bank[*].u_queue``)
-     - 14,426
-   * - transmit input buffers, 4 (``gen_tx_input[*].u_input``)
-     - 12,976
+     - 9,901
    * - read-out (``u_readout``)
-     - 9,736
+     - 8,203
    * - capture and S0 (``u_capture``)
      - 4,176
-   * - transmit output stage and arbiter
-     - 6,055
-   * - everything else (mirror wrappers and input registers, configuration, ``rx`` pins, BIST, TAP, status)
-     - about 10,400
+   * - transmit output stage
+     - 2,632
+   * - bank queues, 8 (``u_scatter.gen_bank[*].u_queue``)
+     - about 1,800 each
 
-Flops are only a quarter of these cells. Judged from the module split, most
-of the rest is selection logic on 608-bit frames and 512-bit beats: the
-buffer's head select from eight entries, the queues' slot selects, the skid
-muxes of the input buffers and the read-out's unrotation and output stage.
-No change has been chosen yet. The top's figures are from synthesis only, and
-no hold buffers are counted.
+The top's figures are from synthesis only, and no hold buffers are counted.
+
+The placed top (runs/denc_place.rst) misses setup with a WNS of -951 ps and
+a TNS of -650 ns, before timing repair. The worst path is the scatter's
+slot-order logic behind the head stage, 24 levels deep. The other misses are
+``group_ready`` (-375 ps), the ``test_mode`` reset bypass into the forced
+outputs (-267 ps), ``scan_en`` into the slices (-258 ps) and ``readout_ready``
+into the mirror (-212 ps). These are open.
 
 Clocks
 ------
@@ -678,11 +676,9 @@ ordered by clock-gate branch first and then by placement, hold at most 400
 flops and are balanced within 2% at each level. A lockup latch (DLLx1) sits at
 every change of branch and at the end of every slice chain, where it leaves
 the slice. No chain ends on a synchronizer's first stage. Until stitching the
-RTL ties the slice ``scan_out`` and the top's bits 175:128 to 0. The top's
-synthesis has 19,251 flops of the scanned type (DFFHQNx1) outside the slices,
-a few dozen of them on ``tck``. That is within a few dozen of the 19,200 flops
-that 48 chains of 400 can hold, so the top needs more chains and the scan
-port count will change. This is open, together with the top's size.
+RTL ties the slice ``scan_out`` and the top's bits 175:128 to 0. The placed
+top has 14,228 scan flops (``SDFHx1``) outside the slices, with its 12 ``tck``
+flops left out, so 48 chains hold about 297 flops each.
 
 MBIST is written in RTL. One March C- engine in each slice runs its eight lane
 macros in parallel, and one at the top runs the sixteen mirror macros, all at
@@ -716,7 +712,7 @@ the data flow sets the shape:
   macro and to the compare without crossing another lane.
 - The eight lanes meet at the concave corner. The crossbar and carry merge lie
   in the band along both notch edges, and the group FIFO sits at the notch
-  side edge beside the ``group_*`` pins, facing the top's input buffers.
+  side edge beside the ``group_*`` pins, facing the top's arbiter.
 - ``clk`` and ``rst_n`` enter at the concave corner, near the die centre.
   Scan pins are on the outer vertical edge on M6 only, because the macro stack
   blocks M4 there.
@@ -724,7 +720,7 @@ the data flow sets the shape:
   place its mirror macros in it.
 
 The slice outline is W = 155.52 um with a notch of 86.40 um
-(doc/floorplan.rst). The top die is then about 334 um square: two slices, the
+(doc/floorplan.rst). The top die is then 333.72 um square: two slices, the
 12 um channel and about 5 um of margin on each side. Each slice is turned so
 that its notch faces the die centre:
 

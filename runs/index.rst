@@ -48,3 +48,23 @@ slack with ideal clocks until a clock tree exists. Areas include macros.
      - not run
      - 8,255
      - denc_slice_place.rst
+   * - top, first placement on the placed slice's views
+     - ``denc``
+     - detailed placement
+     - -1572.2
+     - -2065.5
+     - -4.95
+     - not routed
+     - not run
+     - 118,506 (core)
+     - denc_place.rst
+   * - top, registered scatter head and fan-out trees
+     - ``denc``
+     - detailed placement
+     - -951
+     - -650
+     - -4.51
+     - global route stopped unconverged
+     - not run
+     - 10,438 cells, 11,175 memories
+     - denc_place.rst

@@ -25,12 +25,13 @@ clock tree, routing, GDS and the full sign-off run have not been done yet.
 | Receive, same two lanes every beat | (measured) | 7.42 slots a clock | bench run `rx_conflicts` |
 | Mutants caught, top / slice | 26 of 30, 14 of 20 control | 27 / 26 of 30 | `make bench` (runs/bench.rst) |
 | Slice cells (synthesis) | 78,000 (1.5 x 52,000 planned) | 30,053 (27,711 logic) | runs/denc_slice_synth.rst |
-| Top logic cells (synthesis) | 51,000 (1.5 x 34,000 planned) | 48,476 | runs/denc_synth.rst |
+| Top logic cells (synthesis) | 51,000 (1.5 x 34,000 planned) | 48,427 (signoff `size`, 14,398 registers) | runs/denc_synth.rst |
 | Compare lanes a slice (`LANES`) | 8 or 4 | 8 | runs/denc_slice_synth.rst |
 | Slice outline W, notch | multiples of 8.64 um | 155.52 um, 86.40 um | doc/floorplan.rst |
 | Slice utilization over the L | 52% | 49.4% placed | runs/denc_slice_place.rst |
 | Slice placed WNS at SS | at least -44 ps (placement) | +2.2 ps | runs/denc_slice_place.rst |
-| Top placed WNS at SS | at least -44 ps (placement) | open | runs/denc_place.rst |
+| Top die | about 310 um in the plan | 333.72 x 333.72 um | doc/floorplan_top.rst |
+| Top placed WNS at SS | at least -44 ps (placement) | -951 ps, not met | runs/denc_place.rst |
 | Every mode signed off at both levels | SIGNOFF PASS | not run | signoff/pending |
 
 ## Using it
