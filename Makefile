@@ -17,6 +17,7 @@ include $(wildcard flow/common/scan.mk)
 include $(wildcard murphi/model.mk)
 include $(wildcard scripts/checks.mk)
 include $(wildcard scripts/own_checks.mk)
+include $(wildcard scripts/equivalence.mk)
 include $(wildcard sim/sim.mk)
 include $(wildcard flow/handoff/handoff.mk)
 

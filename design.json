@@ -28,6 +28,7 @@
     "rtl/top/denc_tap.sv",
     "rtl/top/denc_test_bridge.sv",
     "rtl/top/denc_tx_arbiter.sv",
+    "rtl/top/denc_tx_pair.sv",
     "rtl/top/denc_tx_select.sv",
     "rtl/top/denc_tx_output.sv"
   ],
