@@ -269,6 +269,18 @@ is a register and a skid, and ``tx_ready`` drives its load enables directly.
 It holds its data inverted, because the scan flops have only a QN output and
 an inverter a bit would otherwise follow them.
 
+The granted frame is selected in two levels. Each side's slices are joined
+first, the west pair (``u_pair_west``) taking ``u_slice0`` and ``u_slice2`` and
+the east pair (``u_pair_east``) taking ``u_slice1`` and ``u_slice3``. An OR of
+the two pair outputs then acts as the final 2:1, because a pair whose slices
+are not granted gives zero and the grant is one-hot. Each pair is a module of
+its own (``denc_tx_pair``, an AND-OR of 616 bits), and synthesis keeps it, so
+the floorplan finds its cells under ``u_tx_arbiter/u_select/u_pair_west`` and
+``u_tx_arbiter/u_select/u_pair_east``. The bus of an eastern slice then stays
+on the east side of the central square. The select has no register, and
+``make equiv-tx-select`` proves it equal to the one-hot AND-OR over all four
+slices that it replaced, alone and inside the arbiter.
+
 The frame of a full group passes these registers between the beat that
 completes it and the ``tx`` port:
 
