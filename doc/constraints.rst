@@ -155,15 +155,30 @@ ports                             dir    delay    slice    top's part
   slices and the ``cap_ready`` pin from the centre. The slice registers it
   at S1.
 - ``rst_n`` comes from the top's reset synchronizer and ``bist_start`` from
-  the start synchronizer, both near the west edge, so the top needs most
-  of the period to reach the far slices. ``bist_start`` had 533 ps until
-  slice run R2, whose sign-off missed setup at SS by 28.7 ps inside the
-  slice (the start gating fans out to the result registers, which the
-  tree clocks 42 ps before the reference pin); it now has 444 ps, which
-  still leaves the top over 200 ps more than its clock-to-output and a
-  repeated wire of 200 um need. The slice registers ``rst_n`` at
-  its pin. ``slice_id`` is a tie and is timed as a register output, so the
-  index bits that it feeds need no exception.
+  the start synchronizer, both west of the die's centre, so the top needs
+  most of the period to reach the far slices. The slice registers
+  ``rst_n`` at its pin. ``bist_start`` is not registered. It clears the
+  BIST sequencer and the result registers in the same clock, so both ends
+  of its wire count.
+- ``bist_start`` had 533 ps until slice run R2, whose sign-off missed setup
+  at SS by 28.7 ps inside the slice (the start gating fans out to the
+  result registers, which the tree clocks 42 ps before the reference pin),
+  and it has 444 ps since. Run R5 still missed by 18.4 ps. Its BIST pins
+  stood at the foot of the notch side edge, the result registers followed
+  their output pins there, and the sequencer stood by the lane memories,
+  so the wire ran 107 um from the pin to the sequencer and the same
+  distance back down to the results. From run R6 the BIST pins stand at
+  the concave corner, beside the sequencer, and the budget stays.
+- That lengthens the top's part. The start synchronizer of top run 15 (at
+  x = 76.7, y = 177.4 um) is then 284 um from the farthest slice pin,
+  ``u_slice1/bist_start``, where the pin at the foot was 202 um away. At
+  SS the top needs 76 ps of clock-to-output, 19 ps for the inverter behind
+  it and 227 ps for the repeated wire at 0.8 ps/um, so 322 ps of its
+  444 ps if the synchronizer is clocked at the slices' mean arrival. Run
+  15 clocked it about 80 ps after that mean, which would leave the top
+  about 40 ps, so the synchronizer must stay on a branch near the mean.
+- ``slice_id`` is a tie and is timed as a register output, so the index
+  bits that it feeds need no exception.
 - Configuration registers sit with the receive logic near the centre.
 - ``group_ready`` leaves a register of the top's arbiter, which decides
   one clock ahead. The top's part is its clock-to-output (about 50 ps) and

@@ -395,6 +395,7 @@ set interfaces {
   configuration {notch_side {M4 M6}}
   bist          {notch_side {M4 M6}}
   clock_reset   {notch_side {M4 M6}}
+  test_control  {notch_side {M4 M6}}
   scan          {outer_east {M6}}
 }
 
@@ -417,7 +418,10 @@ proc interface_of {name} {
   if {$name in {clk rst_n} || [string match slice_id* $name]} {
     return clock_reset
   }
-  if {$name in {scan_en test_mode} || [string match scan_in* $name] || [string match scan_out* $name]} {
+  if {$name in {scan_en test_mode}} {
+    return test_control
+  }
+  if {[string match scan_in* $name] || [string match scan_out* $name]} {
     return scan
   }
   return ""
@@ -488,6 +492,37 @@ foreach {interface rule} $interfaces {
     "$count ports on the $edge edge, layers $layers[expr {[llength $problems] ? ", wrong: [lrange $problems 0 4]" : ""}]"
 }
 result pins_all [expr {[llength $unclaimed] == 0}] "[llength $unclaimed] ports outside every interface [lrange $unclaimed 0 4]"
+
+# M6 pins must hold a whole wire on a track of the top in every
+# orientation: on their own track, and on the track that lies the mirrored
+# shift above it in a copy mirrored about x.
+set m6 [$tech findLayer M6]
+set m6_tracks [[$block findTrackGrid $m6] getGridY]
+set m6_offset [lindex $m6_tracks 0]
+set m6_pitch [expr {[lindex $m6_tracks 1] - $m6_offset}]
+set m6_half [expr {[$m6 getWidth] / 2}]
+set shift [ord::microns_to_dbu $mirrored_m6_shift]
+set short_pins {}
+set m6_pins 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      if {[$box getTechLayer] ne $m6} {
+        continue
+      }
+      incr m6_pins
+      set track [expr {[$box yMin] + $m6_half}]
+      if {($track - $m6_offset) % $m6_pitch != 0 || [$box yMax] < $track + $shift + $m6_half} {
+        lappend short_pins [format "%s at y %.3f to %.3f" [$bterm getName] [um [$box yMin]] [um [$box yMax]]]
+      }
+    }
+  }
+}
+result pins_m6_tracks [expr {$m6_pins > 0 && [llength $short_pins] == 0}] \
+  "[expr {$m6_pins - [llength $short_pins]}] of $m6_pins M6 pins hold a wire on their track and [um $shift] um above it[expr {[llength $short_pins] ? ", not: [lrange $short_pins 0 4]" : ""}]"
 
 # The clock and reset enter at the concave corner.
 set corner_reach [ord::microns_to_dbu 5.0]

@@ -25,28 +25,46 @@ proc bus_slice {pattern first last} {
   return [lrange [ports $pattern] $first $last]
 }
 
-# Track centres of a layer, across the edge, that keep clear of the
-# power straps of that layer.
-proc free_tracks {layer_name low high} {
+# How far a pin shape reaches below and above its track centre, across the
+# edge. M6 pins reach up by the shift of a copy mirrored about x.
+proc pin_reach {layer} {
+  global mirrored_shift
+  set half_width [expr {[$layer getWidth] / 2}]
+  if {[$layer getName] eq "M6"} {
+    return [list $half_width [expr {$half_width + $mirrored_shift}]]
+  }
+  return [list $half_width $half_width]
+}
+
+# Spacing that the technology asks around a pin shape of that width.
+proc pin_spacing {layer} {
+  global pin_length
+  lassign [pin_reach $layer] below above
+  return [$layer getSpacing [expr {$below + $above}] $pin_length]
+}
+
+# Track centres of a layer, across the edge, whose pin shapes keep their
+# spacing to the power straps of that layer.
+proc free_tracks {layer low high} {
   global strap_bands
-  set layer [[ord::get_db_tech] findLayer $layer_name]
   set grid [[ord::get_db_block] findTrackGrid $layer]
   if {[$layer getDirection] == "VERTICAL"} {
     set tracks [$grid getGridX]
   } else {
     set tracks [$grid getGridY]
   }
-  set keepout [expr {[$layer getSpacing] + [$layer getWidth]}]
+  lassign [pin_reach $layer] below above
+  set spacing [pin_spacing $layer]
   set free {}
   foreach track $tracks {
     if {$track < $low || $track > $high} {
       continue
     }
     set blocked 0
-    if {[dict exists $strap_bands $layer_name]} {
-      foreach band [dict get $strap_bands $layer_name] {
+    if {[dict exists $strap_bands [$layer getName]]} {
+      foreach band [dict get $strap_bands [$layer getName]] {
         lassign $band band_low band_high
-        if {$track > $band_low - $keepout && $track < $band_high + $keepout} {
+        if {$track + $above + $spacing > $band_low && $track - $below - $spacing < $band_high} {
           set blocked 1
           break
         }
@@ -60,7 +78,8 @@ proc free_tracks {layer_name low high} {
 }
 
 # Pins along one edge, alternating over the layers and spread evenly over
-# the span. The shape starts on the edge and points into the L.
+# the span. The shape starts on the edge and points into the L. Pins of one
+# layer stand as many tracks apart as their width and spacing need.
 proc place_edge {names edge position low high layers} {
   global pin_length
   set block [ord::get_db_block]
@@ -73,11 +92,14 @@ proc place_edge {names edge position low high layers} {
     for {set pin $index} {$pin < [llength $names]} {incr pin $layer_count} {
       lappend share [lindex $names $pin]
     }
-    set tracks [free_tracks $layer_name $low $high]
-    if {[llength $tracks] < [llength $share]} {
-      error "$edge edge: [llength $share] pins on $layer_name, [llength $tracks] free tracks"
+    lassign [pin_reach $layer] below above
+    set separation [expr {int(ceil(double($below + $above + [pin_spacing $layer]) / [$layer getPitch]))}]
+    set tracks [free_tracks $layer $low $high]
+    if {[llength $tracks] < $separation * [llength $share]} {
+      error "$edge edge: [llength $share] pins on $layer_name need [expr {$separation * [llength $share]}] free tracks, [llength $tracks] found"
     }
-    set half_width [expr {[$layer getWidth] / 2}]
+    puts [format "%s edge: %d pins on %s, %d free tracks, %d tracks a pin" $edge [llength $share] \
+      $layer_name [llength $tracks] $separation]
     set step [expr {double([llength $tracks]) / [llength $share]}]
     for {set pin 0} {$pin < [llength $share]} {incr pin} {
       set track [lindex $tracks [expr {int(($pin + 0.5) * $step)}]]
@@ -86,22 +108,20 @@ proc place_edge {names edge position low high layers} {
         odb::dbBPin_destroy $old
       }
       set bpin [odb::dbBPin_create $bterm]
+      set across_low [expr {$track - $below}]
+      set across_high [expr {$track + $above}]
       switch $edge {
         south {
-          set box [list [expr {$track - $half_width}] $position \
-            [expr {$track + $half_width}] [expr {$position + $pin_length}]]
+          set box [list $across_low $position $across_high [expr {$position + $pin_length}]]
         }
         north {
-          set box [list [expr {$track - $half_width}] [expr {$position - $pin_length}] \
-            [expr {$track + $half_width}] $position]
+          set box [list $across_low [expr {$position - $pin_length}] $across_high $position]
         }
         west {
-          set box [list $position [expr {$track - $half_width}] \
-            [expr {$position + $pin_length}] [expr {$track + $half_width}]]
+          set box [list $position $across_low [expr {$position + $pin_length}] $across_high]
         }
         east {
-          set box [list [expr {$position - $pin_length}] [expr {$track - $half_width}] \
-            $position [expr {$track + $half_width}]]
+          set box [list [expr {$position - $pin_length}] $across_low $position $across_high]
         }
       }
       odb::dbBox_create $bpin $layer {*}$box
@@ -111,14 +131,17 @@ proc place_edge {names edge position low high layers} {
 }
 
 # STRAP BANDS
-# The grid is built later from the same settings; pins on M5 and M6 must
-# not land under a strap pair.
+# The grid is built later from the same settings. pdngen puts the centre of
+# a pair's first strap one offset from the core's edge, and the core starts
+# a row above the die on the y axis.
+set core [$block getCoreArea]
 set strap_bands [dict create]
-foreach {layer_name width spacing} {M5 0.12 0.072 M6 0.288 0.096} {
+foreach {layer_name width spacing origin} [list M5 0.12 0.072 [$core xMin] M6 0.288 0.096 [$core yMin]] {
   set bands {}
-  for {set start $strap_offset} {$start < $slice_width} {set start [expr {$start + $strap_pitch}]} {
-    lappend bands [list [ord::microns_to_dbu [expr {$start - $width}]] \
-      [ord::microns_to_dbu [expr {$start + 2 * $width + $spacing}]]]
+  set first [expr {[ord::dbu_to_microns $origin] + $strap_offset}]
+  for {set centre $first} {$centre < $slice_width} {set centre [expr {$centre + $strap_pitch}]} {
+    lappend bands [list [ord::microns_to_dbu [expr {$centre - $width / 2}]] \
+      [ord::microns_to_dbu [expr {$centre + 1.5 * $width + $spacing}]]]
   }
   dict set strap_bands $layer_name $bands
 }
@@ -127,6 +150,14 @@ set pin_length [ord::microns_to_dbu 0.192]
 set width [ord::microns_to_dbu $slice_width]
 set notch [ord::microns_to_dbu $notch_side]
 set margin [ord::microns_to_dbu 0.864]
+
+# M6 PINS OF MIRRORED COPIES
+# In a copy mirrored about x (MX, R180) the top's M6 tracks lie 24 nm above
+# the slice's own, because the top narrows its channel to keep M4 on track.
+# Every M6 pin therefore reaches 24 nm further up than a wire, so that it
+# holds a whole wire on a track of the top in every orientation. At that
+# width the pins need the wide-metal spacing, two tracks a pin.
+set mirrored_shift [ord::microns_to_dbu $mirrored_m6_shift]
 
 # CAPTURE LAYERS
 # The top mirrors two of the slices about a vertical axis, and its track
@@ -157,13 +188,20 @@ set stack_edge [expr {$stack_x - [ord::microns_to_dbu $macro_halo] - $margin}]
 set names [bus_slice cap_data* 256 511]
 place_edge $names south 0 [expr {$notch + $margin}] $stack_edge $capture_layers
 
-# CLOCK, RESET, CONFIGURATION, GROUPS AND BIST
-# Notch side edge, from the concave corner down. The configuration pins sit
-# next to the capture controls because cap_first loads the compare mask;
-# below them the group pins face the FIFO, and the BIST pins come last.
-set names [list clk rst_n cfg_keyframe {*}[ports cfg_compare_mask*] {*}[ports slice_id*]]
+# CLOCK, RESET, BIST, CONFIGURATION, GROUPS AND TEST CONTROLS
+# Notch side edge, from the concave corner down. The BIST pins stand next
+# to the clock and reset, beside the BIST sequencer, because bist_start
+# also clears the result registers: with the BIST pins at the foot of the
+# edge in run R5, its wire ran 107 um up to the sequencer and back down to
+# the results, and missed setup by 18.4 ps. The configuration pins follow,
+# next to the capture controls, because cap_first loads the compare mask.
+# The group pins face the FIFO, and scan_en and test_mode come last, on
+# the horizontal channel of the top, which brings them from the die edge.
+set names [list clk rst_n bist_start bist_done bist_fail {*}[ports bist_fail_lane*] \
+  {*}[ports bist_fail_address*]]
+lappend names cfg_keyframe {*}[ports cfg_compare_mask*] {*}[ports slice_id*]
 lappend names group_valid group_last group_ready {*}[ports group_mask*] {*}[ports group_data*]
-lappend names bist_start bist_done bist_fail {*}[ports bist_fail_lane*] {*}[ports bist_fail_address*]
+lappend names scan_en test_mode
 place_edge [lreverse $names] west $notch $margin [expr {$notch - $margin}] {M4 M6}
 
 # SCAN
@@ -172,8 +210,6 @@ set names {}
 foreach scan_in [ports scan_in*] scan_out [ports scan_out*] {
   lappend names $scan_in $scan_out
 }
-set middle [expr {[llength $names] / 2}]
-set names [linsert $names $middle scan_en test_mode]
 place_edge $names east $width $margin [expr {$width - $margin}] {M6}
 
 # Every port must now have exactly one pin.

@@ -8,6 +8,12 @@ set target_utilization 52.0             ;# percent of the L after tree and repai
 set utilization_below 6.0               ;# points, for the tree and repair still to come
 set utilization_above 2.0               ;# points
 
+# PINS
+# The top's M6 tracks lie this far above the slice's own in a copy mirrored
+# about x, whose channel the top narrows to 11.976 um (Slice floorplan,
+# section Pins).
+set mirrored_m6_shift 0.024
+
 # ROUTING
 set min_routing_layer M2
 set max_routing_layer M6
