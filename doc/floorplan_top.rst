@@ -278,3 +278,36 @@ ideal clocks, so every figure that rests on its views is an estimate. Before
 the slice had a placed database, the script wrote an estimated outline
 (W = 146.88 um, N = 86.40 um) with the pins on the same edges and fixed
 arc values.
+
+Checks
+------
+
+Our own pin check covers what the router needs of the pins at the top.
+It is not in ``make signoff`` yet.
+
+``make own-pin-tracks`` runs ``scripts/check_pin_tracks.tcl`` on any top
+database from the pin stage on (``OWN_PIN_DATABASE``, the final database
+by default). It first holds the track grid of each pin layer to the kit's
+``make_tracks.tcl``. A slice pin, taken in die coordinates, passes when
+one track holds a whole wire of the layer's minimum width inside it and
+the pin is at least the layer's minimum length along the track. A die
+pin passes when its centre line lies on a track. Supply pins are left
+out, because the grid's via stacks join them. The script prints a count
+for each slice, layer and edge (the edge named in the slice's own frame)
+and for each die edge and layer, then lists every pin off track, and
+fails if there is one. ``make own-pin-tracks-bad`` moves ``u_slice3``
+24 nm north and the pin of ``tx_valid`` 24 nm east
+(``tests/cases/pin_off_track.tcl``) and passes only if the check then
+finds the M4 pins of ``u_slice3`` and that die pin off track.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Run 15 (slice run R4's abstract)
+   * - pin tracks, final database
+     - fail: 832 slice pins off track, all on M6 in ``u_slice0`` and
+       ``u_slice1`` (350 on the notch side edge and 66 on the outer
+       vertical edge of each), and the 128 M6 die scan pins across from
+       them, each 24 nm from the nearest track; every M3 and M4 pin and
+       every other die pin on track

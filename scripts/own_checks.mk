@@ -19,7 +19,8 @@ OWN_CORNERS := SS FF
 OWN_OPENROAD = openroad -exit -no_init -no_splash -threads $(OWN_THREADS)
 
 .PHONY: own-checks own-checks-bad own-vt own-floorplan own-ir own-flat-timing \
-  own-vt-bad own-floorplan-bad own-floorplan-top-bad own-ir-bad own-flat-timing-bad
+  own-vt-bad own-floorplan-bad own-floorplan-top-bad own-ir-bad own-flat-timing-bad \
+  own-pin-tracks own-pin-tracks-bad
 own-checks: own-vt own-floorplan own-ir own-flat-timing
 own-checks-bad: own-vt-bad own-floorplan-bad own-floorplan-top-bad own-ir-bad own-flat-timing-bad
 
@@ -58,6 +59,14 @@ own-ir: | $(OWN_BUILD)
 	  IR_SLICE_POWER=$(OWN_BUILD)/ir/denc_slice_shift_power.txt $(OWN_OPENROAD) \
 	  $(DENC_ROOT)/scripts/ir_shift.tcl || status=1; \
 	exit $$status
+
+# PIN TRACKS
+# Slice pins and die pins must give access on the top's tracks. Any top
+# database from the pin stage on will do.
+OWN_PIN_DATABASE ?= $(OWN_TOP_DATABASE)
+
+own-pin-tracks: | $(OWN_BUILD)
+	CHECK_DATABASE=$(OWN_PIN_DATABASE) $(OWN_OPENROAD) $(DENC_ROOT)/scripts/check_pin_tracks.tcl
 
 # FLAT TIMING
 # Run-time copies of the kit's SEQ views with the when condition of the
@@ -131,3 +140,13 @@ own-flat-timing-bad: $(OWN_SEQ) | $(OWN_TESTS)
 	  FLAT_SLICE_OUT=$(OWN_TESTS)/flat_missing FLAT_TOP_OUT=$(OWN_TOP_SIGNOFF) \
 	  FLAT_REPORT=$(OWN_TESTS)/flat_missing.rpt $(OWN_FLAT) > $(OWN_TESTS)/flat_missing.log 2>&1
 	grep -q '^FAIL  inputs' $(OWN_TESTS)/flat_missing.log
+
+# The pin check must fail on a top whose north-east slice stands 24 nm
+# north and whose tx_valid pin stands 24 nm east.
+own-pin-tracks-bad: | $(OWN_BUILD) $(OWN_TESTS)
+	CHECK_DATABASE=$(OWN_BAD_TOP) BAD_DATABASE=$(OWN_TESTS)/pin_off_track.odb $(OWN_OPENROAD) \
+	  $(DENC_ROOT)/tests/cases/pin_off_track.tcl
+	! CHECK_DATABASE=$(OWN_TESTS)/pin_off_track.odb $(OWN_OPENROAD) \
+	  $(DENC_ROOT)/scripts/check_pin_tracks.tcl > $(OWN_TESTS)/pin_off_track.log 2>&1
+	grep -q '^FAIL  u_slice3 M4 notch_side' $(OWN_TESTS)/pin_off_track.log
+	grep -q '^OFF   die/tx_valid M7 north' $(OWN_TESTS)/pin_off_track.log
