@@ -282,8 +282,8 @@ arc values.
 Checks
 ------
 
-Our own pin check covers what the router needs of the pins at the top.
-It is not in ``make signoff`` yet.
+Two of our own scripts cover what the placers and sign-off read wrongly
+at the top. Neither is in ``make signoff`` yet.
 
 ``make own-pin-tracks`` runs ``scripts/check_pin_tracks.tcl`` on any top
 database from the pin stage on (``OWN_PIN_DATABASE``, the final database
@@ -300,6 +300,25 @@ fails if there is one. ``make own-pin-tracks-bad`` moves ``u_slice3``
 (``tests/cases/pin_off_track.tcl``) and passes only if the check then
 finds the M4 pins of ``u_slice3`` and that die pin off track.
 
+``make own-overlaps`` runs ``scripts/check_overlap_lists.tcl`` on the top's
+sign-off output. Sign-off's ``placement:legal`` and ``macros:overlap``
+items read each slice as its bounding box, so they list the cells, fill
+and memories in the notches. The script reads every line of
+``placement/legal.log`` and accepts an entry only if it is a slice and an
+instance whose box overlaps the slice's bounding box and no rectangle of
+its L, judged on the database that the run exported
+(``layout/final.odb``). Any other entry, or a line it cannot read, fails
+the check. The macro check prints only its count and five pairs, so the
+script rebuilds its list from the database as every two instances with
+overlapping boxes of which one is a block, judges each pair in the same
+way, and fails unless the count and the five pairs agree with sign-off's
+(from ``report.json``, or from the console log named by
+``OWN_OVERLAP_REPORT`` when the run wrote no report). ``make
+own-overlaps-bad`` moves a memory onto an arm of ``u_slice3`` and writes a
+placement log with an entry of two top cells and a line that cannot be
+read (``tests/cases/overlap_bad.tcl``). It passes only if the check fails
+on each of them and on the missing report.
+
 .. list-table::
    :header-rows: 1
 
@@ -311,3 +330,11 @@ finds the M4 pins of ``u_slice3`` and that die pin off track.
        vertical edge of each), and the 128 M6 die scan pins across from
        them, each 24 nm from the nearest track; every M3 and M4 pin and
        every other die pin on track
+   * - placement overlaps, sign-off output
+     - pass: 7,907 overlap and 7,907 padding entries, every one a slice
+       with a cell, tap or fill cell in its notch
+   * - macro overlaps, sign-off output
+     - pass: 359,082 pairs rebuilt, as many as sign-off counted, with its
+       five named pairs among them; every one a slice with an instance in
+       its notch (16 memories, 53,840 cells, 298,287 fill cells, 6,879
+       taps and 60 tie cells)

@@ -20,7 +20,7 @@ OWN_OPENROAD = openroad -exit -no_init -no_splash -threads $(OWN_THREADS)
 
 .PHONY: own-checks own-checks-bad own-vt own-floorplan own-ir own-flat-timing \
   own-vt-bad own-floorplan-bad own-floorplan-top-bad own-ir-bad own-flat-timing-bad \
-  own-pin-tracks own-pin-tracks-bad
+  own-pin-tracks own-pin-tracks-bad own-overlaps own-overlaps-bad
 own-checks: own-vt own-floorplan own-ir own-flat-timing
 own-checks-bad: own-vt-bad own-floorplan-bad own-floorplan-top-bad own-ir-bad own-flat-timing-bad
 
@@ -67,6 +67,18 @@ OWN_PIN_DATABASE ?= $(OWN_TOP_DATABASE)
 
 own-pin-tracks: | $(OWN_BUILD)
 	CHECK_DATABASE=$(OWN_PIN_DATABASE) $(OWN_OPENROAD) $(DENC_ROOT)/scripts/check_pin_tracks.tcl
+
+# OVERLAP LISTS
+# Sign-off's placement and macro checks read each slice as its bounding
+# box. Every entry of their lists must be a slice and an instance in its
+# notch, judged on the database that the sign-off run exported.
+OWN_OVERLAP_DATABASE ?= $(OWN_TOP_SIGNOFF)/layout/final.odb
+OWN_OVERLAP_REPORT ?= $(OWN_TOP_SIGNOFF)/report.json
+
+own-overlaps: | $(OWN_BUILD)
+	CHECK_DATABASE=$(OWN_OVERLAP_DATABASE) OVERLAP_LEGAL_LOG=$(OWN_TOP_SIGNOFF)/placement/legal.log \
+	  OVERLAP_MACROS_REPORT=$(OWN_OVERLAP_REPORT) $(OWN_OPENROAD) \
+	  $(DENC_ROOT)/scripts/check_overlap_lists.tcl
 
 # FLAT TIMING
 # Run-time copies of the kit's SEQ views with the when condition of the
@@ -150,3 +162,18 @@ own-pin-tracks-bad: | $(OWN_BUILD) $(OWN_TESTS)
 	  $(DENC_ROOT)/scripts/check_pin_tracks.tcl > $(OWN_TESTS)/pin_off_track.log 2>&1
 	grep -q '^FAIL  u_slice3 M4 notch_side' $(OWN_TESTS)/pin_off_track.log
 	grep -q '^OFF   die/tx_valid M7 north' $(OWN_TESTS)/pin_off_track.log
+
+# The overlap check must fail on a top with a memory on a slice's L, a
+# placement log with an entry of two top cells and a line it cannot read,
+# and no macro report.
+own-overlaps-bad: | $(OWN_BUILD) $(OWN_TESTS)
+	rm -f $(OWN_TESTS)/overlap_missing.json
+	CHECK_DATABASE=$(OWN_BAD_TOP) BAD_DATABASE=$(OWN_TESTS)/overlap_bad.odb \
+	  BAD_LOG=$(OWN_TESTS)/overlap_bad_legal.log $(OWN_OPENROAD) $(DENC_ROOT)/tests/cases/overlap_bad.tcl
+	! CHECK_DATABASE=$(OWN_TESTS)/overlap_bad.odb OVERLAP_LEGAL_LOG=$(OWN_TESTS)/overlap_bad_legal.log \
+	  OVERLAP_MACROS_REPORT=$(OWN_TESTS)/overlap_missing.json $(OWN_OPENROAD) \
+	  $(DENC_ROOT)/scripts/check_overlap_lists.tcl > $(OWN_TESTS)/overlap_bad.log 2>&1
+	grep -q '^UNREAD legal line 4' $(OWN_TESTS)/overlap_bad.log
+	grep -q '^OTHER legal: .* overlaps ' $(OWN_TESTS)/overlap_bad.log
+	grep -q '^OTHER macros: .*u_slice3' $(OWN_TESTS)/overlap_bad.log
+	grep -q '^FAIL  macros_report: .*cannot be read' $(OWN_TESTS)/overlap_bad.log
