@@ -41,8 +41,12 @@ global_route -end_incremental -congestion_report_file $reports/9_congestion_repa
 # The first repair times the nets that it changes on straight estimates,
 # which cross the notch. Routed round it, the cap_accept fan-out to the
 # lanes' read_address lost 18 ps in the first global route of run R5, so
-# the repair runs once more on the routed wires of those nets.
+# the repair runs once more on the routed wires of those nets. Slew is
+# repaired again as well: in the first try of run R6 the BIST select of
+# lane 3's memory inputs (40 loads, 40 um from its AND2) ended at 338 ps
+# against 320, with 30 pins over the limit.
 estimate_parasitics -global_routing
+repair_design -slew_margin 15 -cap_margin 10
 repair_timing -setup -setup_margin 15 -repair_tns 100 -skip_gate_cloning
 repair_timing -hold -hold_margin 10
 global_route -start_incremental
