@@ -21,8 +21,8 @@ size in ``flow/denc_slice/settings.tcl``, and ``make slice-place`` runs them.
      - 16,722 um2
    * - rows
      - 542 of 0.27 um, cut back to x = N below y = N + 0.27 um
-   * - utilization over the L, placed
-     - 49.4% (target 52% after the tree and repair)
+   * - utilization over the L
+     - 50.1% placed and 52.7% after global route in run R6 (target 52%)
 
 Outline
 -------
@@ -120,29 +120,96 @@ spread evenly, and sit on the layer's tracks clear of the M5 and M6 straps.
      - Pins, in order
      - Span (um)
    * - notch top (y = N, x < N)
-     - M3, M5
+     - M3
      - ``cap_data[255:0]`` lane 0 first from the west, then ``cap_valid``,
        ``cap_first``, ``cap_last``, ``cap_accept``, ``cap_ready``
-     - x = 1.1 to 85.3
+     - x = 1.0 to 85.4
    * - inner horizontal (y = 0, x > N)
-     - M3, M5
+     - M3
      - ``cap_data[511:256]`` from the west
-     - x = 87.5 to 154.4
+     - x = 87.4 to 143.9
    * - notch side (x = N, y < N)
      - M4, M6
-     - from the concave corner down: ``clk``, ``rst_n``, ``cfg_keyframe``,
-       ``cfg_compare_mask``, ``slice_id``, ``group_*``, ``bist_*``
-     - y = 85.5 to 1.0
+     - from the concave corner down: ``clk``, ``rst_n``, ``bist_*``,
+       ``cfg_keyframe``, ``cfg_compare_mask``, ``slice_id``, ``group_*``,
+       ``scan_en``, ``test_mode``
+     - y = 85.4 to 1.0
    * - outer vertical (x = W)
      - M6
-     - ``scan_in[k]`` and ``scan_out[k]`` in pairs, ``scan_en`` and
-       ``test_mode`` in the middle
-     - y = 1.7 to 152.7
+     - ``scan_in[k]`` and ``scan_out[k]`` in pairs
+     - y = 1.8 to 152.9
 
-The configuration pins sit at the corner next to the capture controls,
-because ``cap_first`` loads the compare mask. With them at the foot of the
-side edge, the placer pulled the mask register 80 um away from
-``cap_first`` (runs/denc_slice_place.rst).
+The BIST pins stand at the concave corner because ``bist_start`` clears both
+the BIST sequencer, which sits by the lane memories, and the result
+registers, which follow their output pins. With the BIST pins at the foot of
+the side edge in run R5, the wire ran 107 um from the pin up to the sequencer
+and back down to the results, and missed setup by 18.4 ps. The configuration
+pins sit next to the capture controls, because ``cap_first`` loads the compare
+mask. With them at the foot of the side edge, the placer pulled the mask
+register 80 um away from ``cap_first`` (runs/denc_slice_place.rst).
+``scan_en`` and ``test_mode`` stand at the foot of the side edge, on the
+top's horizontal channel, which brings them from the die's west edge without
+crossing a slice.
+
+M6 pins of mirrored copies
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top places ``u_slice3`` in R0 at (x0, y0), ``u_slice2`` in MY,
+``u_slice1`` in MX and ``u_slice0`` in R180. A slice shape at height y
+lands at y0 + y in R0 and MY, and at y0 + W - y in MX and R180. Both y0 and W
+are multiples of 8.64 um and so of every track pitch up to M6, so R0 and MY
+keep every layer on the top's tracks. In a copy mirrored about x, a track at
+offset o lands on a top track only when y0 + W equals 2o modulo the pitch.
+The top narrows its horizontal channel from 12 um until that holds for M4
+(o = 12 nm, pitch 48 nm), which gives 11.976 um and y0 + W = 160.824 um for
+the southern copies. For M6 (o = 16 nm, pitch 64 nm) y0 + W is then 56 nm
+modulo 64, so the top's M6 tracks lie at 56 - 16 = 40 nm modulo 64 in the
+slice's frame, 24 nm above the slice's own tracks at 16 nm. Top run 11's
+detailed route found the southern copies' M6 pins 24 nm off track
+(DRT-0418).
+
+Every M6 pin is therefore drawn from 16 nm below its track to 40 nm above
+it. It holds a whole 32 nm wire both on its own track and on the track
+24 nm above. Reaching 40 nm down instead would need 72 nm.
+
+- At 56 nm the pin is wider than 0.033 um, so the technology LEF's spacing
+  table asks 0.072 um to every other M6 shape. Two M6 pins must stand
+  0.128 um apart, two tracks, and keep 0.072 um from the strap pairs. A
+  64 nm pin would also break M6.W.3, which forbids even multiples of the
+  minimum width.
+- The notch side edge has 351 M6 pins and 1,053 free tracks, and the outer
+  edge has 64 and 1,917 (run R6), so both keep more than the two tracks a
+  pin.
+- The strap bands are taken from the grid's own placement, which centres a
+  pair's first strap one offset from the core's edge, 0.27 um above the die
+  edge on y.
+
+Which top track each pin holds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Copy
+     - Orientation
+     - Top track, slice frame
+     - Top track, die frame
+   * - ``u_slice3``, ``u_slice2``
+     - R0, MY
+     - the pin's own track, its lower 32 nm
+     - 16 nm above the pin's lower edge
+   * - ``u_slice1``, ``u_slice0``
+     - MX, R180
+     - 24 nm above the pin's own track, its upper 32 nm
+     - 16 nm above the pin's lower edge
+
+In die coordinates every M6 pin holds the top's track 16 nm above its lower
+edge, which is 12 nm below its centre. A die pin across from a slice pin
+(the top's chain ports) must stand on that track and not at the slice pin's
+centre. The shift of 24 nm is ``mirrored_m6_shift`` in ``settings.tcl``. It
+holds only while the top's horizontal channel is 11.976 um, or differs from
+it by a multiple of 64 nm. Placed as in top run 15, every one of the 415 M6
+pins of run R6 holds exactly one whole top track in each of the four copies,
+where run R5's pins held one in R0 and MY and none in MX and R180.
 
 Over the slice the top routes on M7 only. At this W the loads of the plan's
 M7 table become:
@@ -211,6 +278,9 @@ placed database (any other with ``SLICE_CHECKED``). It fails when:
 - a port is on the wrong edge or layer, under a strap of its layer, or outside
   every interface, or ``clk`` and ``rst_n`` lie more than 5 um from the
   concave corner;
+- an M6 pin does not hold a whole wire on its own track and on the track
+  ``mirrored_m6_shift`` above it (run R5's placed database fails this, and
+  the side of ``scan_en`` and ``test_mode``);
 - a lane macro is not in R0, not fixed, off its grid, off its edge, or within
   its halo of the notch;
 - the flow's routing limit is not M6, or a pin, strap or wire lies above it;
