@@ -279,7 +279,8 @@ the floorplan finds its cells under ``u_tx_arbiter/u_select/u_pair_west`` and
 ``u_tx_arbiter/u_select/u_pair_east``. The bus of an eastern slice then stays
 on the east side of the central square. The select has no register, and
 ``make equiv-tx-select`` proves it equal to the one-hot AND-OR over all four
-slices that it replaced, alone and inside the arbiter.
+slices that it replaced, alone, inside the arbiter and in the whole top with
+the slices, memories and clock gates as boxes.
 
 The frame of a full group passes these registers between the beat that
 completes it and the ``tx`` port:
