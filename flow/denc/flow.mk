@@ -7,6 +7,7 @@ TOP_SDC ?= $(TOP_ROOT)/sdc/denc/flow.sdc
 TOP_NETLIST := $(TOP_BUILD)/synth.v
 TOP_VIEWS := $(TOP_BUILD)/slice_views
 TOP_THREADS ?= 4
+TOP_SOUTHERN_ROW_DROP ?= 0
 
 # SLICE VIEWS
 # Made from the slice's final database. Until there is one, the latest
@@ -102,7 +103,7 @@ TOP_STAGES := 1_floorplan 2_macros 3_pins 4_grid 5_scan 6_global_place 7_repair_
 TOP_COMMON := $(TOP_ROOT)/flow/common/kit.tcl $(TOP_FLOW)/settings.tcl $(TOP_FLOW)/frame.tcl $(TOP_SDC)
 TOP_TIMING_VIEWS := $(TOP_VIEWS)/denc_slice_ss.lib $(TOP_VIEWS)/denc_slice_ff.lib
 TOP_RUN = cd $(TOP_BUILD) && DENC_ROOT=$(TOP_ROOT) TOP_BUILD=$(TOP_BUILD) TOP_VIEWS=$(TOP_VIEWS) \
-  TOP_SDC=$(TOP_SDC) TOP_NETLIST=$(TOP_NETLIST) TMPDIR=/tmp \
+  TOP_SDC=$(TOP_SDC) TOP_NETLIST=$(TOP_NETLIST) TOP_SOUTHERN_ROW_DROP=$(TOP_SOUTHERN_ROW_DROP) TMPDIR=/tmp \
   openroad -exit -no_init -threads $(TOP_THREADS)
 
 $(TOP_BUILD)/1_floorplan.odb: $(TOP_NETLIST) $(TOP_VIEWS)/denc_slice.lef $(TOP_FLOW)/floorplan.tcl $(TOP_COMMON)
@@ -142,6 +143,22 @@ $(TOP_ROOT)/runs/denc_place.png: $(TOP_BUILD)/8_detail_place.odb $(TOP_FLOW)/pic
 
 .PHONY: top-picture
 top-picture: $(TOP_ROOT)/runs/denc_place.png
+
+# BAND LOADS
+# Routing load by band and layer, from a quick route of the placement and
+# from the flow's global route.
+$(TOP_BUILD)/8_quick_route.odb: $(TOP_BUILD)/8_detail_place.odb $(TOP_FLOW)/quick_route.tcl
+	$(TOP_RUN) -log $(TOP_BUILD)/logs/8_quick_route.log $(TOP_FLOW)/quick_route.tcl
+top_band_load = set -o pipefail; BAND_DB=$(1) openroad -python -exit $(TOP_FLOW)/band_load.py 2> $(2).log | \
+  sed -n -e '/^swig/d' -e '/ guides, routing cells /,$$p' > $(2).new && mv $(2).new $(2)
+
+$(TOP_BUILD)/reports/place_band_load.rpt: $(TOP_BUILD)/8_quick_route.odb $(TOP_FLOW)/band_load.py
+	$(call top_band_load,$<,$@)
+$(TOP_BUILD)/reports/route_band_load.rpt: $(TOP_BUILD)/10_global_route.odb $(TOP_FLOW)/band_load.py
+	$(call top_band_load,$<,$@)
+
+.PHONY: top-band-load
+top-band-load: $(TOP_BUILD)/reports/place_band_load.rpt
 
 # BACK END
 # The tree reads the slices' insertion delay from their views at both

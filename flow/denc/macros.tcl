@@ -57,6 +57,7 @@ for {set group 0} {$group < 4} {incr group} {
     set y [on_grid [expr {$bottom + $macro_halo}] $macro_grid_y up]
   } else {
     set y [on_grid [expr {$top - $macro_halo - $macro_height}] $macro_grid_y down]
+    set y [expr {$y - $southern_row_drop * $strap_pitch}]
   }
   for {set slot 0} {$slot < 4} {incr slot} {
     lassign [lindex $memories [expr {4 * $group + $slot}]] number inst

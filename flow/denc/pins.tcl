@@ -25,8 +25,9 @@ proc bits {pattern first count} {
   return [lrange [ports $pattern] $first [expr {$first + $count - 1}]]
 }
 
-# Centre of the slice pin that a port drives or reads directly, or nothing.
-proc slice_pin_centre {name} {
+# Box in die coordinates of the slice pin that a port drives or reads
+# directly, or nothing.
+proc slice_pin_box {name} {
   set net [[[ord::get_db_block] findBTerm $name] getNet]
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
@@ -34,8 +35,7 @@ proc slice_pin_centre {name} {
       continue
     }
     set box [lindex [[lindex [[$iterm getMTerm] getMPins] 0] getGeometry] 0]
-    lassign [transformed $inst [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]] x1 y1 x2 y2
-    return [list [expr {($x1 + $x2) / 2}] [expr {($y1 + $y2) / 2}]]
+    return [transformed $inst [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]
   }
   return {}
 }
@@ -46,8 +46,8 @@ proc by_slice_pin {names axis} {
   set keyed {}
   set index 0
   foreach name $names {
-    set centre [slice_pin_centre $name]
-    set key [expr {[llength $centre] ? [lindex $centre $axis] : $index}]
+    set box [slice_pin_box $name]
+    set key [expr {[llength $box] ? ([lindex $box $axis] + [lindex $box [expr {$axis + 2}]]) / 2 : $index}]
     lappend keyed [list $name $key]
     incr index
   }
@@ -211,21 +211,35 @@ place_edge $names east $channel_low $channel_high {M4 M6}
 
 # SLICE CHAINS
 # Each slice's chains leave from its outer edge on M6. Their ports stand
-# on the die edge straight across from the slice pins.
+# on the die edge straight across from the slice pins, on the die's track
+# that the slice pin covers. A mirrored slice's pin is drawn tall enough to
+# cover a track in either orientation, so its centre lies off both, and a
+# die pin at that centre would be off the grid.
 set length [ord::microns_to_dbu $pin_length]
 set m6 [$tech findLayer M6]
 set half_width [expr {[$m6 getWidth] / 2}]
+set m6_tracks [[$block findTrackGrid $m6] getGridY]
+set off_track {}
 foreach name [concat [ports scan_in*] [ports scan_out*]] {
   if {[llength [[$block findBTerm $name] getBPins]] > 0} {
     continue
   }
-  lassign [slice_pin_centre $name] x y
-  if {$x < $side / 2} {
+  lassign [slice_pin_box $name] x1 y1 x2 y2
+  set index [lsearch -integer -sorted -bisect $m6_tracks [expr {$y2 - $half_width}]]
+  set y [lindex $m6_tracks $index]
+  if {$index < 0 || $y - $half_width < $y1} {
+    lappend off_track $name
+    continue
+  }
+  if {$x1 < $side / 2} {
     set box [list 0 [expr {$y - $half_width}] $length [expr {$y + $half_width}]]
   } else {
     set box [list [expr {$side - $length}] [expr {$y - $half_width}] $side [expr {$y + $half_width}]]
   }
   place_one $name $m6 $box
+}
+if {[llength $off_track] > 0} {
+  error "[llength $off_track] slice chain pins cover no M6 track of the top, first [lindex $off_track 0]"
 }
 
 # Every port must now have exactly one pin.

@@ -22,52 +22,25 @@ remove_buffers
 # routes of run 6 sent those nets sideways over the slices, where no
 # horizontal track is free (14,207 of the overflow in a trial on the tree
 # database, and cap_data alone in 25,764 congested cells).
-set port_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set port_buffer [[ord::get_db] findMaster $landing_buffer]
 
-# A pin over a slice gets its buffer where its M7 wire lands: in the first
-# row straight across the slice from the pin, toward the die centre. From
-# there on the net is an ordinary one that repair can buffer. Run 11 stood
-# the buffer beside its register, and the northern slices' capture inputs
-# crossed the square on one do-not-touch wire of about 260 um (-332.6 ps
-# on route estimates). A row beside that line would need a horizontal run
-# over the slice, where there is none: run 13 took rows up to 20 um aside
-# and overflowed 4,115 gcells at the notch corners.
-proc landing_site {pin_box} {
-  global block port_buffer rows
-  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-  set die_middle [expr {([[$block getDieArea] yMin] + [[$block getDieArea] yMax]) / 2}]
-  set best ""
-  set width [$port_buffer getWidth]
-  foreach row $rows {
-    lassign $row x_min y_min x_max y_max
-    set distance [expr {$pin_y < $die_middle ? $y_min - $pin_y : $pin_y - $y_max}]
-    if {$distance < 0 || $pin_x < $x_min || $pin_x > $x_max - $width} {
-      continue
-    }
-    if {$best eq "" || $distance < [lindex $best 0]} {
-      set best [list $distance $pin_x $y_min]
-    }
+# A pin over a slice gets its buffer at the pin's x in the landing rows
+# across the slice, which global placement kept free. Buffers are wider
+# than the pin pitch, so they are dealt out over the rows pin by pin, and
+# fixed there. Run 15 had one landing row and left 501 buffers 2 to 10 um
+# along it, each wire with a sideways run over the slice.
+set plan [landing_plan]
+set landing [dict create]
+dict for {key column} $plan {
+  foreach bterm [lindex $column 3] {
+    dict set landing [$bterm getName] $key
   }
-  if {$best eq ""} {
-    error "no row across the slice from the pin at $pin_x $pin_y"
-  }
-  return [lrange $best 1 2]
-}
-set slice_spans {}
-foreach entry [slice_instances] {
-  set slice_box [[lindex $entry 1] getBBox]
-  lappend slice_spans [$slice_box xMin] [$slice_box xMax]
-}
-set rows {}
-foreach row [$block getRows] {
-  set box [$row getBBox]
-  lappend rows [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
 set core [$block getCoreArea]
 set over_slice_level [[[ord::get_db_tech] findLayer $over_slice_layer] getRoutingLevel]
 set buffered_ports 0
 set kept_wires 0
+set landed [dict create]
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
   set net [$bterm getNet]
@@ -89,18 +62,10 @@ foreach bterm [$block getBTerms] {
   set input [expr {[$bterm getIoType] eq "INPUT"}]
   set bpin_box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
   set over_slice [expr {[[$bpin_box getTechLayer] getRoutingLevel] == $over_slice_level}]
-  set pin_x [expr {([$bpin_box xMin] + [$bpin_box xMax]) / 2}]
-  set beyond_slice 0
-  foreach {low high} $slice_spans {
-    if {$pin_x >= $low && $pin_x <= $high} {
-      set beyond_slice 1
-    }
-  }
-  # Place: across the slice for a pin over a slice, beside the cells for
+
+  # Place: in the landing rows for a pin over a slice, beside the cells for
   # an M7 pin in a channel mouth, else at the pin.
-  if {$over_slice && $beyond_slice} {
-    lassign [landing_site $bpin_box] x y
-  } elseif {$over_slice} {
+  if {$over_slice && ![dict exists $landing $name]} {
     set sum_x 0
     set sum_y 0
     foreach iterm $cells {
@@ -128,8 +93,12 @@ foreach bterm [$block getBTerms] {
     [$buffer findITerm A] connect $net
     [$buffer findITerm Y] connect $port_net
   }
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
+  if {[dict exists $landing $name]} {
+    dict lappend landed [dict get $landing $name] [list $buffer [pin_centre_x $bterm]]
+  } else {
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+  }
   incr buffered_ports
   if {$over_slice} {
     $port_net setDoNotTouch 1
@@ -138,14 +107,39 @@ foreach bterm [$block getBTerms] {
 }
 puts "port buffers: $buffered_ports, $kept_wires of them at the far end of a wire over a slice"
 
+# Buffers into their rows, rows open again
+dict for {key column} $plan {
+  lassign $column edge low high ports rows levels
+  set displacements [deal_out $levels [dict get $landed $key]]
+  set far 0
+  foreach value $displacements {
+    if {$value > [ord::microns_to_dbu 1.0]} {
+      incr far
+    }
+  }
+  puts [format "landing rows %-16s %4d buffers in %d rows, displacement mean %.2f um, largest %.2f um, %d over 1 um" \
+    $key [llength $displacements] $rows \
+    [ord::dbu_to_microns [expr {[tcl::mathop::+ {*}$displacements] / [llength $displacements]}]] \
+    [ord::dbu_to_microns [tcl::mathfunc::max {*}$displacements]] $far]
+  set box [landing_box $low $high $levels]
+  foreach blockage [$block getBlockages] {
+    set bbox [$blockage getBBox]
+    if {[list [$bbox xMin] [$bbox yMin] [$bbox xMax] [$bbox yMax]] eq $box} {
+      odb::dbBlockage_destroy $blockage
+    }
+  }
+}
+
 # FANOUT TREES
 # Loads are split at the median of the longer side of their box until a
 # group has at most fanout_limit of them; each group gets a buffer at its
 # centre, and the buffers are grouped the same way until the driver sees
-# few enough. Slice pins stay on the root net: the slices' scan_en pins
-# face the die margins, and grouped with the top's flops they were fed
-# from buffers in the notches, across the slices (run 14, 363 gcells of
-# overflow on three tree nets).
+# few enough. Macro pins join the tree where they lie in the central
+# square (the memories, and slice pins on a notch edge). A slice pin that
+# faces a die margin stays on the root net: grouped with the top's flops,
+# the outer-edge scan_en pins of run 14 were fed from buffers in the
+# notches, across the slices (363 gcells of overflow on three tree nets).
+lassign [central_square] square_low square_high
 set fanout_limit 24
 set wide_net 64
 set tree_buffer [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
@@ -165,13 +159,13 @@ proc split_loads {loads limit} {
 }
 
 proc build_tree {net} {
-  global block fanout_limit tree_buffer
+  global block fanout_limit tree_buffer square_low square_high
   set name [$net getName]
   set level 0
   while 1 {
     set loads {}
     foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal] || [[[$iterm getInst] getMaster] isBlock]} {
+      if {[$iterm isOutputSignal]} {
         continue
       }
       lassign [$iterm getAvgXY] found x y
@@ -179,6 +173,10 @@ proc build_tree {net} {
         set box [[$iterm getInst] getBBox]
         set x [expr {([$box xMin] + [$box xMax]) / 2}]
         set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      }
+      if {[[[$iterm getInst] getMaster] isBlock] &&
+          ($x < $square_low || $x > $square_high || $y < $square_low || $y > $square_high)} {
+        continue
       }
       lappend loads [list $x $y $iterm]
     }
@@ -232,6 +230,12 @@ foreach net $wide {
 # placement estimate prices them on the lower layers, and global route
 # times them on M7.
 estimate_parasitics -placement
+
+# The slices' pins carry no slew limit in their views, so a long net into
+# one was left unrepaired: run 16's first placement had 617 ps at
+# u_slice1/group_ready and up to 366 ps at capture pins. The cells' own
+# limit is set on the whole design for this repair.
+set_max_transition 320 [current_design]
 
 # A net of more than 100 um gets repeaters here, because the top has no
 # repair after global route: run 14 missed setup by 316 ps on the route

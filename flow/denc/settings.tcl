@@ -14,6 +14,9 @@ set mirror_master fakeram_256x64
 set macro_halo 0.54                     ;# rows to the other three sides
 set macro_grid_x 0.432                  ;# site width and M5 pitch
 set macro_grid_y 2.16                   ;# row height and M4 pitch
+# Strap pitches by which the southern row stands lower than the channel
+# allows, which widens the middle band and narrows the south band.
+set southern_row_drop [expr {[info exists ::env(TOP_SOUTHERN_ROW_DROP)] ? $::env(TOP_SOUTHERN_ROW_DROP) : 0}]
 
 # ROUTING
 set min_routing_layer M2
@@ -54,6 +57,15 @@ set strap_pitch 10.8                    ;# pair to pair
 set mesh_width 2.0                      ;# M9 pair midway between regular pairs, the kit's widest
 set mesh_spacing 1.0                    ;# wide-metal spacing at 2.0 um
 set rail_strap_width 0.2                ;# M8, over every rail
+
+# LANDING ROWS
+set landing_buffer BUFx4_ASAP7_75t_L    ;# port buffer of every pin over a slice
+set landing_fill 0.95                   ;# buffer width over row length, at most
+set landing_registers {u_capture/s0_data*}  ;# stand straight across from their pins
+set register_fill 0.75                  ;# leaves room for their hold buffers
+
+# TRANSMIT SELECT
+set east_pair u_tx_arbiter/u_select/u_pair_east
 
 # PLACEMENT
 set place_density 0.56                  ;# 0.62 until run 9, whose centre overflowed between the memories
