@@ -81,8 +81,18 @@ M5:
   channel 11.970 um.
 - Mirrored in y (MX, R180), the notch side edge carries M4 and M6. M4
   (offset 0.012 um, pitch 0.048 um) is aligned, which makes the
-  horizontal channel 11.976 um. The M6 pins of the southern slices then
-  lie off their tracks, and the router reaches them off track.
+  horizontal channel 11.976 um.
+
+M6 cannot be aligned as well, and a mirror in y moves an M6 pin 24 nm off
+the die's tracks. The slice therefore draws every M6 pin 0.056 um tall,
+24 nm taller than a wire, so that in each of the four orientations one of
+the top's M6 tracks holds a whole wire inside the pin. The centre of such
+a pin lies 12 nm off that track. A die pin placed across from a slice pin
+(the slice chains on the outer edges) is put on the track that the slice
+pin covers, which ``pins.tcl`` takes from the pin shape in the slice
+abstract and the instance's orientation. The stage stops if a slice pin
+covers no track, as every M6 pin of the southern slices did on the
+abstract of slice run R4 (128 chain pins).
 
 Slices as placed blocks
 -----------------------
@@ -115,6 +125,14 @@ The sixteen ``fakeram_256x64`` (16.72 x 42.0 um, pins on the west edge on
 M4) stand in two rows of eight along the horizontal channel, the northern
 row 2.16 um above it and the southern row 2.16 um below. They are found by
 master and numbered 2k + h from the bank and half indices in their path.
+
+The southern row can stand lower by whole strap pitches
+(``TOP_SOUTHERN_ROW_DROP``, 0 by default), which keeps the rails' polarity
+and the strap pairs in the memory channels. One pitch (10.8 um) widens the
+band between the rows from 16.3 to 27.1 um and narrows the south band from
+42.2 to 31.4 um. Run 16b placed it so (Top clock tree and routing, Runs 16 and
+16b), and the default changes once its global route shows the south band
+with room.
 
 .. list-table::
    :header-rows: 1
@@ -192,7 +210,7 @@ Pins
      - M4, M6
    * - ``scan_in``/``scan_out`` of slice s (32s to 32s + 31)
      - west for slices 0 and 2, east for 1 and 3
-     - straight across from the slice pin
+     - straight across from the slice pin, on the M6 track that it covers
      - M6
 
 A notch column is the width of a slice's notch next to the vertical
@@ -245,22 +263,129 @@ Global placement is timing and routability driven at a target density
 of 0.56. Before repair_design every buffer is removed. Each port that
 switches then gets a buffer of its own:
 
-- A pin on M7 over a slice has its buffer in the first row straight across
-  the slice from the pin, toward the die centre, where its M7 wire lands.
-  The wire between pin and buffer is do-not-touch, because a repeater on
-  it would stand in the nearest rows and send the wire sideways over the
-  slice. From the buffer on, the net is an ordinary one.
+- A pin on M7 over a slice has its buffer at the pin's x in the landing
+  rows, the first rows straight across the slice from the pin, where its
+  M7 wire lands. The wire between pin and buffer is do-not-touch, because
+  a repeater on it would stand in the nearest rows and send the wire
+  sideways over the slice. From the buffer on, the net is an ordinary one.
 - An M7 pin in a channel mouth has its buffer beside the cells it feeds,
   and every other pin has it at the pin.
 
 Each net of more than 64 loads that reaches no clock pin gets a fanout
 tree: its loads are split at the median of the longer side of their box
 into groups of at most 24, with a buffer at each group's centre, level by
-level. Slice pins stay on the root, because the slices' ``scan_en`` pins
-face the die margins and a tree buffer in a notch would feed them across
-the slice. repair_design then buffers every net longer than 100 um, since
-the top has no repair after global route. Detailed placement may move a
-cell 80 um, which brings a repeater left over a slice to the nearest row.
+level. Macro pins in the central square join the tree like cells. A slice
+pin that faces a die margin would stay on the root, because a tree buffer
+in a notch would feed it across the slice. Since slice run R6 no such pin
+is left: the slices' ``scan_en`` and ``test_mode`` pins sit on their notch
+side edges next to the horizontal channel. repair_design then buffers
+every net longer than 100 um, since the top has no repair after global
+route. Detailed placement may move a cell 80 um, which brings a repeater
+left over a slice to the nearest row.
+
+Landing rows
+~~~~~~~~~~~~
+
+A port buffer (``BUFx4``, 0.378 um) is about three pin pitches wide, so
+one row cannot hold the buffers of a column at their pins' x. Each column
+therefore gets as many landing rows as its buffers need at no more than
+95% of the row, and pin i of the column (in x order) lands in row i mod n.
+The rows are kept free by a placement blockage until the buffers are
+placed and fixed, and each row is then packed so that every buffer stands
+as near its pin's x as the order allows. A landing row holds 85.4 um of
+sites in a notch column and 68.7 um in an arm, after its taps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Column
+     - Pins
+     - Buffer width (um)
+     - Rows
+     - Fill
+   * - northern notch column (transmit or receive)
+     - 620, 621
+     - 234.4, 234.7
+     - 3
+     - 92%
+   * - southern notch column (capture lanes 0 to 3 of two slices, read-out)
+     - 769
+     - 290.7
+     - 4
+     - 85%
+   * - southern capture column, landing in a horizontal channel arm
+     - 512
+     - 193.5
+     - 3
+     - 94%
+
+Three rows would leave the southern notch columns 113% full, so about 91
+buffers would land away from their pins' x.
+
+Each S0 capture register (``u_capture/s0_data``) stands straight across
+from its pin, in the rows behind the landing rows, dealt out the same way
+at 75% of the row so that its hold buffers find room. It is placed and
+fixed before global placement. The 512 capture pins of a southern notch
+column take 16 or 17 rows there, and the 512 of a capture column 14 rows
+of its arm. The northern slices' lanes 0 to 3 are therefore registered in
+the south band, and their wire across the square starts from a flop, with
+the slice's budget for the rest (Timing constraints, Capture inputs across
+the square).
+
+Transmit select
+~~~~~~~~~~~~~~~
+
+The select joins the slices of each side first (``u_pair_west`` for
+slices 0 and 2, ``u_pair_east`` for 1 and 3) and ORs the two pairs. The
+east pair (752 cells, 101 um2 after synthesis) is fenced into the rows
+between the easternmost northern memory and the notch side edge of
+``u_slice3`` (7.24 x 41.85 um), where the group pins of ``u_slice3`` end
+and the bus of ``u_slice1`` arrives up the east end of the square. The
+placer cannot take a fence inside a block's bounding box, which covers
+the notch, so the rows are kept empty by a blockage during global
+placement, and the fence is made and filled after it.
+
+Bands
+~~~~~
+
+The memory rows cut the central square into a north band, a middle band
+and a south band. Their fill at placement, cells without taps over rows,
+with the transmit select's part:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Band
+     - Run 16
+     - Run 16b (southern row 10.8 um lower)
+     - Select, run 16 / 16b (um2)
+   * - north band
+     - 59.6%
+     - 58.1%
+     - 116 / 122
+   * - northern memory row and its gaps
+     - 52.3%
+     - 51.9%
+     - 153 / 157
+   * - middle band
+     - 40.0%
+     - 42.8%
+     - 100 / 144
+   * - southern memory row and its gaps
+     - 44.1%
+     - 37.6%
+     - 100 / 53
+   * - south band
+     - 42.7%
+     - 44.0%
+     - 31 / 24
+
+The east pair's fenced cells (90 um2) stand in the northern memory row's
+east gap. Cells that repair added later under its name (about 30 um2)
+lie outside the fence, south of it. The north band holds the final OR
+(about 90 um2) and 30 um2 of the west pair, whose cells follow the group
+pins of slices 0 and 2 down the west side of the square. In run 15 the
+select put 196 um2 in the north band and 207 um2 in the south band.
 
 Slice abstract
 --------------

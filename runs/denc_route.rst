@@ -35,6 +35,296 @@ tree we wrote views from the slice's clock-tree database
 figure here rests on those views and on placement or route estimates, so
 all are estimates.
 
+Runs 16 and 16b
+---------------
+
+Both runs place the RTL with the transmit select in two pairs, on the
+abstract of slice run R6 (every M6 pin 0.056 um tall, ``scan_en`` and
+``test_mode`` on the notch side edge), written from R6's grid database,
+with a slow view of R6's placed database. That view has ideal clocks
+inside the slice, so every timing figure here is an estimate. Both runs
+carry changes 1, 2 and 4 of the top floorplan review: die chain pins on
+the track that their slice pin covers, port buffers and S0 registers
+straight across from their pins in landing rows, and the east pair fenced
+beside the northern memories. Run 16b also moves the southern memory row
+one strap pitch (10.8 um) lower (``TOP_SOUTHERN_ROW_DROP=1``). Each ran on
+3 threads, run 16 in ``build/denc`` and run 16b in ``build/top_r16b``,
+through detailed placement. The tree and global route wait for R6's final
+views.
+
+Pins
+~~~~
+
+On R6's abstract ``scripts/check_pin_tracks.tcl`` finds no slice pin and
+no die pin off track on either run's pin database (``reports/pin_tracks.log``)::
+
+    PASS  u_slice0 M6 notch_side: 0 of 351 pins off track
+    PASS  u_slice0 M6 outer_vertical: 0 of 64 pins off track
+    PASS  die M6 west: 0 of 156 pins off track
+    off track: 0 slice pins, 0 die pins
+
+On R4's abstract (``build/top_scratch_r4``) the pin stage stops, as it
+must::
+
+    Error: pins.tcl, 243 128 slice chain pins cover no M6 track of the top, first scan_in[0]
+
+In the quick route below, no net that reaches a slice's ``scan_en`` or
+``test_mode`` pin has a guide over a slice's L, against 360 gcells of
+overflow on those nets in run 15.
+
+Landing rows
+~~~~~~~~~~~~
+
+The landing rows are sized in the floorplan notes (Top floorplan, Landing
+rows): three in the northern notch columns and the arms, four in the
+southern notch columns. Buffer displacement from the pin's x, by column,
+on the placed databases (``report_landing`` in ``8_detail_place.log``)::
+
+    column            pins mean um  max um  over 1 registers mean um  max um
+    north/2/notch      620    0.44    1.64      35
+    north/3/notch      621    0.41    1.33      15
+    south/0/capture    512    0.45    1.24      15       512    0.04    0.68
+    south/0/notch      769    0.25    0.98       0       512    0.04    0.69
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port buffers over a slice (3,803)
+     - Run 15, placed
+     - Runs 16 and 16b, placed
+   * - mean displacement by column
+     - 0.57 to 1.18 um
+     - 0.23 to 0.46 um
+   * - largest
+     - 2.98 um
+     - 1.64 um
+   * - more than 1 um from the pin
+     - 1,473
+     - 84
+   * - S0 registers more than 1 um from their pin (of 2,048)
+     - 1,840
+     - 1 (run 16, 2.81 um after legalization), 0 (run 16b)
+
+The run 15 figures are taken on its placed database with the same
+report. Its buffers moved further in the tree stage's legalization (501
+of them 2 to 10 um, the top floorplan review), which the fixed buffers of
+runs 16 and 16b do not.
+
+Bands
+~~~~~
+
+Cell area over row area, without taps, by band of the central square
+(``report_bands``), with the transmit select's part:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Band
+     - Run 15, placed
+     - Run 16
+     - Run 16b
+     - Select, run 16 / 16b (um2)
+   * - north band
+     - 61.5%
+     - 59.6%
+     - 58.1%
+     - 116 / 122
+   * - northern memory row and its gaps
+     - 50.4%
+     - 52.3%
+     - 51.9%
+     - 153 / 157
+   * - middle band
+     - 56.8% (16.3 um)
+     - 40.0% (16.3 um)
+     - 42.8% (27.1 um)
+     - 100 / 144
+   * - southern memory row and its gaps
+     - 49.7%
+     - 44.1%
+     - 37.6%
+     - 100 / 53
+   * - south band
+     - 31.1% (42.2 um)
+     - 42.7% (42.2 um)
+     - 44.0% (31.4 um)
+     - 31 / 24
+   * - west and east arms
+     - 41.0%, 43.5%
+     - 39.4%, 37.2%
+     - 41.9%, 37.2%
+     - 15 / 18
+
+The S0 registers of the northern lanes 0 to 3 left the north band (210
+um2 in run 15) for the south band. The east pair's 616 fenced cells (90
+um2) stand in the gap beside the northern memories, and about 30 um2 that
+repair added under its name lie south of the fence. In run 16 the
+middle band cannot hold the scatter: 455 um2 of it lands in the south
+band and 622 um2 in the north band. In run 16b the middle band holds
+1,328 um2 of the scatter and the south band 71 um2.
+
+A quick route (CUGR, ``quick_route.tcl``, clock routed as a signal) of
+each placement was read by ``band_load.py``, guides over tracks in each
+band (``reports/place_band_load.rpt``). The router's figures differ from
+FastRoute's, so only the two runs compare:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Band, run
+     - M2
+     - M3
+     - M4
+     - M5
+     - M6
+     - M7
+   * - north band, 16
+     - 26.2%
+     - 72.4%
+     - 92.0%
+     - 53.7%
+     - 74.2%
+     - 36.6%
+   * - north band, 16b
+     - 25.8%
+     - 70.8%
+     - 91.1%
+     - 52.7%
+     - 73.2%
+     - 35.9%
+   * - middle band, 16
+     - 19.9%
+     - 64.6%
+     - 113.5%
+     - 71.9%
+     - 97.6%
+     - 58.6%
+   * - middle band, 16b
+     - 20.7%
+     - 66.5%
+     - 101.7%
+     - 64.7%
+     - 86.7%
+     - 50.3%
+   * - southern memory row, 16
+     - 14.1%
+     - 76.3%
+     - 52.5%
+     - 62.2%
+     - 39.5%
+     - 58.2%
+   * - southern memory row, 16b
+     - 12.8%
+     - 65.6%
+     - 38.5%
+     - 48.6%
+     - 28.5%
+     - 40.7%
+   * - south band, 16
+     - 20.9%
+     - 53.2%
+     - 82.0%
+     - 41.2%
+     - 67.6%
+     - 25.7%
+   * - south band, 16b
+     - 21.7%
+     - 54.3%
+     - 86.4%
+     - 40.8%
+     - 71.9%
+     - 23.2%
+
+The northern memory row and the arms move by less than 3 points. CUGR's
+own total is 66,411 of wire overflow on 39,274 nets for run 16 and 59,600
+on 37,996 nets for run 16b.
+
+Timing
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Func, SS, placement estimates
+     - Run 16
+     - Run 16b
+   * - first placement, worst setup
+     - -57.3 ps
+     - -63.8 ps
+   * - after the slew limit on slice pins, worst setup (1 endpoint)
+     - -24.0 ps
+     - -7.6 ps
+   * - read-out pins (``readout_data``)
+     - +178.6 ps
+     - +205.8 ps
+   * - memory read data into registers
+     - +268.8 ps
+     - +265.3 ps
+   * - S0 to the northern slices' capture pins
+     - +219.8 ps
+     - +215.8 ps
+   * - through the east pair
+     - +111.6 ps
+     - +72.7 ps
+
+The one endpoint left is ``u_tx_arbiter/group_ready[1]`` into
+``u_slice1/group_ready``. The placed slice's view asks 474 ps of setup at
+that pin with its clock ideal, where R4's routed view asked 228 ps, so
+the figure will move with R6's final views.
+
+Scan-shift drop (``scripts/ir_shift.tcl``, each slice at R4's 23.40 mW)
+passes on both placed databases: 1.91% on VDD and 1.78% on VSS for run
+16, 1.77% and 1.78% for run 16b, against 2.0%. The worst VDD point in
+both is the cluster of receive-buffer clock gates at x = 88 um in the
+north band, each still carrying its whole gated clock before the tree.
+The grid stage's ``check_power_grid`` passed on both, so the lower row
+leaves every rail fed.
+
+Faults on the way
+~~~~~~~~~~~~~~~~~
+
+- A fence for the east pair stopped the global placer::
+
+      [ERROR GPL-0304] RePlAce diverged at initial iteration with steplength being nan.
+
+  The placer counts every fixed block over a fence, and the bounding box
+  of ``u_slice3`` covers the whole notch. The fence rows are now kept
+  empty by a blockage during placement, and the fence is made after it.
+- ``check_placement`` stops on a database with a fence
+  (``vector::_M_range_check: __n (which is 738) >= this->size() (which is
+  685)``). The fence is removed after the final legalization, once its
+  616 cells are seen inside it.
+- Repair resizes fixed port buffers and S0 registers in place
+  (``s0_data[1652]`` overlapped its neighbour, ``DPL-0033``). Before each
+  legalization only a landed cell that overlaps its neighbour is released.
+- The first placement left 617 ps of slew on ``u_slice1/group_ready`` and
+  up to 366 ps on capture pins, because the slice's view has no slew limit
+  on its pins and repair_design saw none. The cells' own limit (320 ps)
+  is set on the design for repair_design, which took the worst setup from
+  -57.3 to -24.0 ps (run 16) and from -63.8 to -7.6 ps (run 16b).
+
+Choice
+~~~~~~
+
+Run 16b goes on. Its middle band is lower on every layer above M2 (M4
+from 113.5% to 101.7%, M6 from 97.6% to 86.7%), the southern memory row
+drops by 10 to 17 points, and the north band by 1 to 2. The south band
+rises by 1 to 4 points on M3, M4 and M6 and stays below 87%. Read-out
+timing holds (+205.8 ps at the pins, the northern read data 3.5 ps
+slower), the scan-shift drop passes, and the scatter sits in the middle
+band. Its memory clock branch and hold are not judged yet.
+
+Not checked
+~~~~~~~~~~~
+
+- No tree, FastRoute global route or detailed route has run on either
+  placement. The band loads come from CUGR.
+- The southern memories' clock branch and their hold lead in run 16b
+  need the tree (the clock-tree stage builds one branch a notch row).
+- Every timing figure rests on the placed slice's view of R6.
+- The scan-shift drop takes the slices at R4's shift power, since R6 has
+  no power figure yet.
+
 Clock tree
 ----------
 
