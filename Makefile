@@ -135,7 +135,8 @@ signoff-chains: signoff-top-build
 
 signoff-own-checks: signoff-top-build
 	$(call signoff_step,own_checks,$(call signoff_inputs,$(SIGNOFF_FINALS)) && \
-	  $(MAKE) -j1 own-vt own-floorplan own-ir own-vt-bad own-floorplan-bad own-floorplan-top-bad own-ir-bad)
+	  $(MAKE) -j1 own-vt own-floorplan own-ir own-pin-tracks own-vt-bad own-floorplan-bad own-floorplan-top-bad \
+	  own-ir-bad own-pin-tracks-bad)
 
 signoff-simulations: signoff-top-build
 	$(call signoff_step,simulations,$(call signoff_inputs,$(SLICE_BUILD)/final.v $(TOP_BUILD)/final.v) && \
@@ -144,7 +145,7 @@ signoff-simulations: signoff-top-build
 signoff-flat-timing: signoff-denc signoff-denc-slice
 	$(call signoff_step,flat_timing,$(call signoff_inputs,build/signoff/denc_slice/report.json \
 	  build/signoff/denc/report.json) && \
-	  $(MAKE) -j1 own-flat-timing own-flat-timing-bad)
+	  $(MAKE) -j1 own-flat-timing own-flat-timing-bad own-overlaps own-overlaps-bad)
 
 # HAND-OFF
 signoff-handoff: signoff-denc signoff-denc-slice

@@ -73,13 +73,13 @@ Steps
      - ``make slice-check-floorplan top-check-chains`` on both final databases
      - ``top_build``
    * - ``own_checks``
-     - ``make own-vt own-floorplan own-ir`` and their bad-input tests
+     - ``make own-vt own-floorplan own-ir own-pin-tracks`` and their bad-input tests
      - ``top_build``
    * - ``simulations``
      - ``make -j3 sim``
      - ``top_build``
    * - ``flat_timing``
-     - ``make own-flat-timing own-flat-timing-bad``
+     - ``make own-flat-timing own-overlaps`` and their bad-input tests, which read both sign-off runs
      - ``denc``, ``denc_slice``
    * - ``handoff``
      - ``make handoff handoff-bad``
