@@ -1,17 +1,31 @@
 source $::env(DENC_ROOT)/flow/common/kit.tcl
 source $::env(DENC_ROOT)/flow/denc_slice/settings.tcl
 
-# ECO ON THE ROUTED SLICE
-# Repairs what the extracted wires show after detailed routing: slew,
-# setup at SS and hold at FF. Only new and resized cells move, and only the
-# nets whose pins changed are routed again, on the routed database. The
-# stage reads and writes the database named by ECO_INPUT and ECO_OUTPUT,
-# which default to the slice's routed and ECO databases.
+set stage_start [clock seconds]
 set build $::env(SLICE_BUILD)
 set input [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "$build/10_detail_route.odb"}]
 set output [expr {[info exists ::env(ECO_OUTPUT)] ? $::env(ECO_OUTPUT) : "$build/11_eco.odb"}]
 set reports $build/reports
-file mkdir $reports
+file mkdir $reports $build/logs
+
+# EXTRACTION OF THE ROUTED DATABASE
+# extract_parasitics rewrites the wiring of every net in the database it
+# runs on and drops the router's patch shapes (69,264 on run R5's route).
+# The route below would then meet every kept net as changed metal, so the
+# routed database is extracted in a session of its own and only its SPEF
+# is read here.
+set spef_before $build/eco_before.spef
+file delete $spef_before
+exec openroad -no_init -no_splash -threads [thread_count] << "
+read_db $input
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+write_spef $spef_before
+exit
+" > $build/logs/11_eco_extraction.log 2>@1
+if {![file exists $spef_before] || [file size $spef_before] == 0} {
+  error "ECO: no SPEF from the extraction session, see $build/logs/11_eco_extraction.log"
+}
 
 set ::clock_tree_built 1
 open_stage $input $::env(SLICE_SDC) {ss ff}
@@ -24,28 +38,24 @@ set block [ord::get_db_block]
 # count from the register that sign-off takes as nearest the mean. The
 # SPEF is then read once more, because a set_load read after it is timed
 # wrongly until it is.
-proc read_extracted {name} {
-  global kit_dir build
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
-  write_spef $build/$name.spef
+proc read_extracted {spef} {
   foreach pass {1 2} {
-    read_spef -corner ss $build/$name.spef
-    read_spef -corner ff $build/$name.spef
+    read_spef -corner ss $spef
+    read_spef -corner ff $spef
     if {$pass == 1} {
       read_sdc $::env(SLICE_SDC)
       drop_test_control_setup
     }
   }
 }
-read_extracted eco_before
+read_extracted $spef_before
 report_worst_slack -max
 report_worst_slack -min
 report_check_types -max_slew -max_capacitance -violators > $reports/11_drv_before.rpt
 
 # STATE BEFORE
-# Each cell's master and place, and each net's pins, so that the cells and
-# nets that the repair touches can be found afterwards.
+# Each cell's master and place, each net's pins and each net's wiring, so
+# that what the repair and the route change can be found afterwards.
 proc net_pins {net} {
   set pins {}
   foreach iterm [$net getITerms] {
@@ -56,16 +66,36 @@ proc net_pins {net} {
   }
   return [lsort $pins]
 }
+
+proc wire_signature {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return ""
+  }
+  return "[$wire count] [$wire length]"
+}
+
+proc signal_nets {block} {
+  set nets {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
+set before_wires [dict create]
+foreach net [signal_nets $block] {
+  dict set before_wires [$net getName] [wire_signature $net]
+}
 remove_fillers
 set before_cells [dict create]
 foreach inst [$block getInsts] {
   dict set before_cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
 }
 set before_nets [dict create]
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} {
-    continue
-  }
+foreach net [signal_nets $block] {
   dict set before_nets [$net getName] [net_pins $net]
 }
 
@@ -234,59 +264,24 @@ check_placement -verbose
 
 # NETS TO ROUTE AGAIN
 # A net is routed again when its pins changed or one of its cells is new,
-# resized or moved.
+# moved or resized. The global router's incremental update removes the
+# wires of the nets of a resized cell even where only its threshold
+# voltage changed, so those are routed again too.
 set touched [dict create]
-set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-  if {![dict exists $before_cells $name] || [dict get $before_cells $name] ne $now} {
-    lappend changed $inst
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-        dict set touched [$net getName] $net
-      }
-    }
-  }
-}
-
-# The signal nets of the cells that abut a changed cell in its row are
-# routed again too, because their pin access can change with the new
-# neighbour.
-set rows [dict create]
-foreach inst [$block getInsts] {
-  set box [$inst getBBox]
-  dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
-}
-set reach [ord::microns_to_dbu 0.5]
-set neighbours 0
-foreach inst $changed {
-  set box [$inst getBBox]
-  if {![dict exists $rows [$box yMin]]} {
+  if {[dict exists $before_cells $name] && [dict get $before_cells $name] eq $now} {
     continue
   }
-  foreach entry [dict get $rows [$box yMin]] {
-    lassign $entry x_min x_max other
-    if {$x_max < [$box xMin] - $reach || $x_min > [$box xMax] + $reach || $other eq $inst} {
-      continue
-    }
-    foreach iterm [$other getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND CLOCK}
-          && ![dict exists $touched [$net getName]]} {
-        dict set touched [$net getName] $net
-        incr neighbours
-      }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] $net
     }
   }
 }
-puts "ECO: $neighbours nets of neighbouring cells added"
-
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} {
-    continue
-  }
+foreach net [signal_nets $block] {
   set name [$net getName]
   if {![dict exists $before_nets $name] || [dict get $before_nets $name] ne [net_pins $net]} {
     dict set touched $name $net
@@ -298,10 +293,10 @@ global_route -end_incremental -congestion_report_file $reports/11_congestion.rpt
 global_connect
 
 # WIRES
-# Only the touched nets lose their wires. The router can still stop on a
-# pin that has lost its access point beside a new cell (DRT-1231), on a
-# net that was not touched, so the nets it names lose their wires as well
-# and the route runs again.
+# Only the touched nets lose their wires. Every net keeps its guides: the
+# router reads a net with wires as routed and leaves it alone in its first
+# pass, and later passes need the guides to route again a kept net that
+# ends up beside a marker.
 proc destroy_wires {nets} {
   set count 0
   foreach net $nets {
@@ -315,19 +310,20 @@ proc destroy_wires {nets} {
 }
 puts "ECO: wires of [destroy_wires [dict values $touched]] nets removed"
 
-# The router takes every net that has guides as a net to route, and the
-# global route above wrote guides for all of them. With them, R5's first
-# ECO routed every net again over the kept wires and had 731,258
-# violations at 30% of the first pass. A net that keeps its wires
-# therefore keeps no guides.
-set kept 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ni {POWER GROUND} && ![dict exists $touched [$net getName]]} {
-    $net clearGuides
-    incr kept
+# Nothing before the route may change the wires of a kept net, or the
+# router finds them as new metal (run R5's extraction in this session
+# gave 731,258 markers in the first pass).
+set disturbed {}
+foreach net [signal_nets $block] {
+  set name [$net getName]
+  if {![dict exists $touched $name] && [dict exists $before_wires $name]
+      && [dict get $before_wires $name] ne [wire_signature $net]} {
+    lappend disturbed $name
   }
 }
-puts "ECO: $kept nets keep their wires"
+if {[llength $disturbed] > 0} {
+  error "ECO: [llength $disturbed] nets that keep their wires were changed before the route: [lrange $disturbed 0 9]"
+}
 
 # FILL
 set fill_masters {}
@@ -341,9 +337,12 @@ check_placement
 global_connect
 
 # ROUTE
+# The router can stop on a pin that has lost its access point beside a
+# new cell (DRT-1231), on a net that was not touched, so the nets it names
+# lose their wires as well and the route starts again.
 set attempts 0
-while {[catch {detailed_route -output_drc $reports/11_route_drc.rpt -drc_report_iter_step 5 \
-                 -verbose 1} message]} {
+while {[catch {detailed_route -output_drc $reports/11_route_drc.rpt -drc_report_iter_step 1 \
+                 -verbose 1 -single_step_dr} message]} {
   incr attempts
   set named [dict create]
   foreach word [regexp -all -inline {[^\s(){},]+} $message] {
@@ -358,24 +357,72 @@ while {[catch {detailed_route -output_drc $reports/11_route_drc.rpt -drc_report_
       dict set named [$net getName] $net
     }
   }
-  if {$attempts > 3} {
+  if {$attempts > 3 || ![dict size $named]} {
     error "ECO route failed: $message"
   }
-  # Past two rounds, or with no net to name, every signal wire goes and the
-  # slice is routed again on its guides, as in run R4.
-  if {$attempts > 2 || ![dict size $named]} {
-    foreach net [$block getNets] {
-      if {[$net getSigType] ni {POWER GROUND}} {
-        dict set named [$net getName] $net
-      }
-    }
-  }
   puts "ECO: route stopped ($message), wires of [destroy_wires [dict values $named]] more nets removed"
+  foreach name [dict keys $named] {
+    dict set touched $name [dict get $named $name]
+  }
+}
+
+# The router's own schedule runs its first three passes over the whole
+# block, because a block with kept wires is routed incrementally there.
+# One such pass routes the touched nets. The passes after it are the
+# router's repair passes, which work only where markers are and may route
+# a kept net again beside one. Its passes that rip up every net are left
+# out, so that the kept nets stay where they are.
+set route_start [clock seconds]
+drt::step_dr 7 0 3 8 0 8 0.95 3 1
+puts "ECO: route pass 0 (touched nets) [drt::detailed_route_num_drvs] violations"
+for {set pass 1} {$pass <= 56 && [drt::detailed_route_num_drvs] > 0} {incr pass} {
+  set group [expr {($pass - 1) / 7}]
+  set offset [expr {-(($pass - 1) % 7)}]
+  set effort [lindex {8 8 8 8 8 16 32 64} $group]
+  set drc_cost [expr {8 * [lindex {1 2 4 8 16 16 32 64} $group]}]
+  set marker_cost [expr {32 * [lindex {1 1 1 2 4 4 8 16} $group]}]
+  set fixed_cost [expr {8 * [lindex {2 4 10 50 100 100 100 100} $group]}]
+  set decay [lindex {0.95 0.95 0.95 0.95 0.95 0.99 0.999 0.999} $group]
+  drt::step_dr 7 $offset $effort $drc_cost $marker_cost $fixed_cost $decay 0 0
+  puts "ECO: route pass $pass [drt::detailed_route_num_drvs] violations"
+}
+drt::step_end
+set violations [drt::detailed_route_num_drvs]
+puts "ECO: route [expr {[clock seconds] - $route_start}] s, $violations violations"
+
+# WIRES CHANGED
+set rerouted 0
+set moved 0
+set segments 0
+foreach net [signal_nets $block] {
+  set name [$net getName]
+  set now [wire_signature $net]
+  if {[dict exists $touched $name]} {
+    incr rerouted
+  } elseif {![dict exists $before_wires $name] || [dict get $before_wires $name] ne $now} {
+    incr moved
+  } else {
+    continue
+  }
+  if {$now ne ""} {
+    incr segments [lindex $now 0]
+  }
+}
+puts "ECO: $rerouted touched nets routed again, $moved kept nets changed by the route,\
+  $segments wire entries in them"
+
+if {$violations > 0} {
+  write_db $build/11_eco_unrouted.odb
+  error "ECO: $violations router violations left, database in $build/11_eco_unrouted.odb"
 }
 write_db $output
 
 # TIMING AFTER
-read_extracted eco_after
+# The database is written before this extraction, which rewrites the wires.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+write_spef $build/eco_after.spef
+read_extracted $build/eco_after.spef
 report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 \
   > $reports/11_setup_paths.rpt
 report_checks -path_delay min -group_path_count 10 -fields {slew cap fanout} -digits 1 \
@@ -386,3 +433,4 @@ report_worst_slack -max
 report_worst_slack -min
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_design_area
+puts "ECO: stage [expr {[clock seconds] - $stage_start}] s"
