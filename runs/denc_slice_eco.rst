@@ -1,0 +1,183 @@
+Slice ECO on the routed database
+================================
+
+The ECO stage (``flow/denc_slice/eco.tcl``) repairs what extraction of the
+routed slice shows: slew and capacitance, setup at SS and hold at FF, and
+the chain flops that the tree put on another gate copy than their chain
+neighbours. New and resized cells are legalized with every other cell
+locked. Only the nets whose pins changed or whose cells are new, moved or
+resized lose their wires. The router then makes one incremental pass,
+which routes those nets and reads every other net as routed, followed by
+its repair passes, which work only where markers are.
+
+Run R5's ECO never completed in three attempts. In each, the router's
+first pass was clean for its first fifth and then rose to hundreds of
+thousands of violations. We ran the new stage on a copy of R5's routed
+database in ``build/eco_trial`` with 4 threads, beside slice run R6's
+detailed route.
+
+Why R5's ECO failed
+-------------------
+
+The stage extracted the routed database in the same session that later
+routed it. ``extract_parasitics`` orders the wiring of every net in the
+database it runs on and drops the router's patch shapes on the way. We
+wrote R5's routed database out as DEF before and after an extraction, with
+nothing else done:
+
+.. list-table::
+   :header-rows: 1
+
+   * - NETS section
+     - before extraction
+     - after extraction
+   * - patch rectangles (``RECT``)
+     - 69,264
+     - 0
+   * - wire entries (``dbWire count``, all nets)
+     - 2,201,445
+     - 416,103
+   * - via references
+     - 474,732
+     - 474,732
+
+The router read every kept net as routed, as intended, and left it alone
+in its first pass. Each of those nets had lost its patches and had its wire
+ends rebuilt, and the markers rose as each quarter of the workers
+finished::
+
+    Completing 20% with 0 violations.
+    Completing 30% with 731258 violations.       (first attempt)
+    Completing 60% with 1174105 violations.      (third attempt)
+
+The guides were not the cause. The first attempt kept the global router's
+guides on every net and the third only on the 68 touched nets, and both
+reached the same count at 30% (731,258 and 731,264). The same first pass on
+an untouched copy of the database, with every guide and no extraction, had
+224 violations at 30%.
+
+The trials showed two more faults of the old stage:
+
+- ``global_route -end_incremental`` removes the wires of the nets that the
+  repair made dirty, including both nets of a cell that only changed its
+  threshold voltage. The stage found no wire left to remove on any touched
+  net (``wires of 0 nets removed``). R5's ``wires of 36 nets removed``
+  were all nets of row neighbours, which the stage had added itself.
+- The second and third attempts cleared the guides of every kept net. The
+  router never rips up a net without guides, so it could not have moved a
+  kept net away from a marker.
+
+Removing the fillers and placing them again around the new cells does no
+harm. On the untouched database it gives the same 52,112 fillers, each
+with the same master, place and orientation.
+
+Changes
+-------
+
+- The stage starts a second ``openroad`` session that extracts the routed
+  database and writes ``eco_before.spef``. The stage itself only reads that
+  SPEF, and extracts in its own session only after ``11_eco.odb`` has been
+  written.
+- Every net keeps its guides.
+- The nets of row neighbours are no longer routed again.
+- Before the route, the stage compares every kept net's wiring (entry count
+  and length) with the database as read and stops if one has changed. It
+  did so in the second trial on the two nets of the cell whose threshold
+  voltage the setup repair changed (``2 nets that keep their wires were
+  changed before the route``). Those nets are now routed again.
+- The route runs in single steps. Its own schedule would make three
+  incremental passes over the whole block, each as long as the first. The
+  stage makes one and then runs the router's repair passes (its rows 3 to
+  64 without those that rip up every net) until no marker is left. It
+  writes a DRC report after every pass.
+- The stage reports the nets routed again, the kept nets whose wiring the
+  route changed and the violations after each pass. It stops without
+  writing ``11_eco.odb`` while a violation is left.
+
+Trial on R5's routed database
+-----------------------------
+
+The repair was the same as in R5's attempts: 9 buffers on 8 nets over the
+slew limit, one threshold-voltage swap and seven pin swaps for setup, one
+hold buffer, and two flops and one lockup latch put back on the clock of
+the flop in front. That made 10 new cells and 32 touched nets. The repair
+reported setup at SS going from -18.7 to +5.5 ps and hold at FF from +7.0
+to +8.5 ps, with the changed nets timed without wires (EST-0027).
+
+The trial ran an earlier form of the schedule, with 14 repair passes at
+the router's costs for its rows 3 to 16.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - R5, first attempt
+     - R5, third attempt
+     - trial 3
+   * - nets whose wires were removed
+     - 68
+     - 68
+     - 32
+   * - first pass at 30%
+     - 731,258
+     - 731,264
+     - 273
+   * - first pass at its end
+     - stopped
+     - stopped (1,174,105 at 60%)
+     - 930
+   * - after repair passes 1, 2, 5 and 9
+     -
+     -
+     - 147, 37, 2, 1
+   * - violations at the end
+     -
+     -
+     - 1 (passes 12 to 14 skipped by the router)
+   * - kept nets whose wiring the route changed
+     -
+     -
+     - 855 (157,182 wire entries)
+   * - route (pin access, first pass, repair passes)
+     - stopped after 10 min
+     - stopped after 13 min
+     - 3.5, 27 and 68 min
+   * - whole stage
+     -
+     -
+     - 1 h 41 min, 18.8 GB at the peak
+
+The violation left is an M4 spacing between the notch obstruction and
+``clknet_2_1__leaf_u_group_fifo/u_head_gate/u_icg_4_clock``, one of the
+leaf nets that the chain pass connected a flop to, at the concave corner
+of the L::
+
+    violation type: Metal Spacing
+      srcs: obstruction: ... net:clknet_2_1__leaf_u_group_fifo\/u_head_gate\/u_icg_4_clock
+      bbox = (86.3170, 86.3360) - (86.3360, 86.4000) on Layer M4
+
+Most of the first pass's 930 violations were not caused by the ECO. R5's
+routed database, read in a new session and checked with ``check_drc``
+alone, has 69 markers in a 40 x 40 um window (EOL keep-out 48, metal
+spacing 13, EOL spacing 7, corner spacing 1). They lie on lines such as
+y = 87.79, 103.75, 111.69 and 119.71 um, which are edges of the router's
+worker tiles (7 gcells, 3.99 um). The router's own run on that database
+ended with none. Repairing them is what took the first repair pass over
+the whole block (31 min) and moved 855 kept nets.
+
+Open
+----
+
+- The stage has not yet ended with 0 violations. The committed schedule
+  continues past trial 3's 14 passes with the router's higher costs, up
+  to 56 passes, and has not been run to its end.
+- Timing after the route, from the stage's own extraction, has not been
+  measured, since trial 3 stopped on the violation left. Only the repair's
+  own figures above exist.
+- At 1 h 41 min on 4 threads the stage is not much shorter than R5's full
+  detailed route (1 h 46 min on 6 threads). The first pass and the first
+  repair pass each visit the whole block, the second because of the
+  read-back markers.
+- We have not checked whether sign-off's DRC sees the read-back markers in
+  a routed database, or why the router reads its own tile edges back as
+  markers.
