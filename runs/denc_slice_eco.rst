@@ -22,22 +22,22 @@ Why R5's ECO failed
 The stage extracted the routed database in the same session that later
 routed it. ``extract_parasitics`` orders the wiring of every net in the
 database it runs on and drops the router's patch shapes on the way. We
-wrote R5's routed database out as DEF before and after an extraction, with
-nothing else done:
+counted R5's routed database and its DEF before and after an extraction,
+with nothing else done:
 
 .. list-table::
    :header-rows: 1
 
-   * - NETS section
+   * - R5's routed database
      - before extraction
      - after extraction
-   * - patch rectangles (``RECT``)
+   * - patch rectangles (``RECT`` in the DEF)
      - 69,264
      - 0
    * - wire entries (``dbWire count``, all nets)
      - 2,201,445
      - 416,103
-   * - via references
+   * - via references in the DEF
      - 474,732
      - 474,732
 
