@@ -139,7 +139,8 @@ ports                             dir    delay    slice    top's part
 ``scan_en``, ``test_mode``        in     50%               25% outside,
                                                            25% tree
 ``scan_in``                       in     30%               25% outside,
-                                  min -120 ps              5% wire
+                                         min               5% wire
+                                         -120 ps
 ``scan_out``                      out    30%               25% outside,
                                                            5% wire
 ================================= ====== ======== ======== =============
@@ -168,7 +169,9 @@ ports                             dir    delay    slice    top's part
   their output pins there, and the sequencer stood by the lane memories,
   so the wire ran 107 um from the pin to the sequencer and the same
   distance back down to the results. From run R6 the BIST pins stand at
-  the concave corner, beside the sequencer, and the budget stays.
+  the concave corner, the point of the edge nearest the sequencer, and the
+  budget stays. The wire still runs up to the sequencer and back to the
+  results, but over about 65 um each way.
 - That lengthens the top's part. The start synchronizer of top run 15 (at
   x = 76.7, y = 177.4 um) is then 284 um from the farthest slice pin,
   ``u_slice1/bist_start``, where the pin at the foot was 202 um away. At

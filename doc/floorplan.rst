@@ -143,7 +143,9 @@ The BIST pins stand at the concave corner because ``bist_start`` clears both
 the BIST sequencer, which sits by the lane memories, and the result
 registers, which follow their output pins. With the BIST pins at the foot of
 the side edge in run R5, the wire ran 107 um from the pin up to the sequencer
-and back down to the results, and missed setup by 18.4 ps. The configuration
+and back down to the results, and missed setup by 18.4 ps. From the corner,
+the point of the edge nearest the sequencer, it runs about 65 um each way
+(run R6). The configuration
 pins sit next to the capture controls, because ``cap_first`` loads the compare
 mask. With them at the foot of the side edge, the placer pulled the mask
 register 80 um away from ``cap_first`` (runs/denc_slice_place.rst).
@@ -154,11 +156,12 @@ crossing a slice.
 M6 pins of mirrored copies
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The top places ``u_slice3`` in R0 at (x0, y0), ``u_slice2`` in MY,
-``u_slice1`` in MX and ``u_slice0`` in R180. A slice shape at height y
-lands at y0 + y in R0 and MY, and at y0 + W - y in MX and R180. Both y0 and W
-are multiples of 8.64 um and so of every track pitch up to M6, so R0 and MY
-keep every layer on the top's tracks. In a copy mirrored about x, a track at
+The top places ``u_slice3`` in R0, ``u_slice2`` in MY, ``u_slice1`` in MX
+and ``u_slice0`` in R180. With y0 the lower edge of a copy, a slice shape at
+height y lands at y0 + y in R0 and MY, and at y0 + W - y in MX and R180. The
+northern copies have y0 = 172.8 um, and both that and W are multiples of
+8.64 um and so of every track pitch up to M6, so R0 and MY keep every layer
+on the top's tracks. In a copy mirrored about x, a track at
 offset o lands on a top track only when y0 + W equals 2o modulo the pitch.
 The top narrows its horizontal channel from 12 um until that holds for M4
 (o = 12 nm, pitch 48 nm), which gives 11.976 um and y0 + W = 160.824 um for
@@ -170,7 +173,8 @@ detailed route found the southern copies' M6 pins 24 nm off track
 
 Every M6 pin is therefore drawn from 16 nm below its track to 40 nm above
 it. It holds a whole 32 nm wire both on its own track and on the track
-24 nm above. Reaching 40 nm down instead would need 72 nm.
+24 nm above. Reaching down to the top's track 40 nm below instead would make
+the pin 72 nm tall.
 
 - At 56 nm the pin is wider than 0.033 um, so the technology LEF's spacing
   table asks 0.072 um to every other M6 shape. Two M6 pins must stand

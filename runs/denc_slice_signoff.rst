@@ -1,3 +1,173 @@
+Slice run R6, to detailed route
+===============================
+
+Run R6 keeps R5's clock tree, repair and ECO settings and changes the pins
+and one repair step. Every M6 pin now holds a wire on the top's track in all
+four orientations, the BIST pins stand at the concave corner, and
+``scan_en`` and ``test_mode`` moved to the notch side edge. It was built
+from an empty ``build/denc_slice`` with ``make slice-place`` and ``make
+slice-route`` at ``SLICE_THREADS=8``. Synthesis gave R5's netlist byte for
+byte. The figures for R6 are the flow's own, on global-route estimates and
+on the routed database with the flow's extraction, before any ECO.
+
+Causes and fixes
+----------------
+
+**M6 pins of mirrored copies.** The top mirrors ``u_slice1`` and
+``u_slice0`` about x and narrows its horizontal channel to 11.976 um so
+that M4 stays on track. M6 then lands 24 nm off the top's tracks, and top
+run 11's route could not reach those pins cleanly (DRT-0418, about 7,900
+markers). Each M6 pin now reaches from 16 nm below its track to 40 nm above
+it, which holds a whole wire on the slice's own track and on the track
+24 nm above. The derivation, the spacing and the track that each copy uses
+are in the slice floorplan notes (section Pins). Placed as in top run 15,
+all 415 M6 pins of R6 hold exactly one whole top track in each of the four
+copies, where R5's 416 held none in MX and R180. The floorplan check gained
+``pins_m6_tracks`` and ``pins_test_control``, and both fail on R5's placed
+database::
+
+    FAIL  pins_test_control: 2 ports on the notch_side edge, layers M4 M6, wrong: {scan_en on M6 at (155.328 76.864)} ...
+    FAIL  pins_m6_tracks: 0 of 416 M6 pins hold a wire on their track and 0.024 um above it, not: {bist_done at y 2.880 to 2.912} ...
+
+The pin script also took the M6 strap positions from the wrong origin (the
+die edge instead of the core edge, 0.27 um apart), so a few R5 pins stood
+beside a strap end and pdngen shortened the strap around them. It now
+keeps every M6 pin 0.072 um clear of the pairs as pdngen places them.
+
+**Setup from bist_start.** ``bist_start`` clears the BIST sequencer and the
+result registers in the same clock. In R5 its pin stood at the foot of the
+notch side edge with the result registers beside their own pins, while the
+sequencer stood by the lane memories. The wire ran 107 um from the pin to
+the port buffer by the sequencer and 108 um back down to the results, which
+missed by 18.4 ps after routing. R6 puts the BIST pins at the concave
+corner, next to ``clk`` and ``rst_n``. The result registers followed them
+(x = 81 to 85 um, y = 87 to 90 um), while the sequencer and the port buffer
+stayed by the memories (y = 144 um). The wire still goes up and back, but
+over about 65 um each way. The budget is unchanged at 444 ps outside, and
+the constraint notes restate the top's part for the longer wire at the top
+(322 ps of 444 ps). On the global route estimate at SS::
+
+     1   13.4   43.9   27.0  732.8 v bist_start (in)
+    10   10.8   56.3   55.0  787.8 v input1/Y (BUFx2_ASAP7_75t_L)
+     2    2.3   22.7   55.7  843.5 v u_bist/_262_/Y (AND2x2_ASAP7_75t_R)
+    12   18.6   94.2   50.0  893.5 v u_bist/place3396/Y (BUFx2_ASAP7_75t_L)
+     1    0.8   24.4   99.3  992.8 v u_bist/_365_/Y (OA211x2_ASAP7_75t_SL)
+                              78.3   slack (MET)
+
+**Slew after the route repairs.** The first try of R6's global route
+stage ended with 30 pins over the 320 ps slew limit, at most 338 ps, all on
+the BIST select of lane 3's memory inputs (an AND2x4 40 um from its 40
+loads). The first repair leaves such a net alone when it is under the
+margin, and the timing repairs and incremental routes after it pushed it
+over. The second repair now starts with ``repair_design`` on the routed
+wires, which put 11 buffers on 6 nets, and the stage ends with no pin over
+the limit and the same slack.
+
+**Tree.** R5's tree fixes are all in the flow and ran unchanged. The
+placement differs around the notch side edge, so the tree differs too: 5
+far sinks moved (18 in R5) and no chain change of branch was left without a
+lockup latch. On the route estimates the head gate copies spread further
+than in R5. The registers below ``u_head_gate/u_icg_8`` are clocked
+34.3 ps before the port registers' mean at SS and those below
+``u_icg_2`` 30.4 ps after it, where R5's estimate read by the same script
+gave 24.2 ps at most. The limit is 44.4 ps.
+
+**After detailed routing.** The router ended with no violation. On the
+routed database with the flow's extraction, every ``bist_start`` path meets
+by 71.7 ps at SS and the ``cap_accept`` paths by 15.5 ps. Five other
+endpoints miss by up to 13.3 ps (TNS -0.04 ns), on two long wires that
+lost 25 ps or more from the global route's estimate::
+
+    group_data[100] (output)                                          667.02  680.32  -13.31 (VIOLATED)
+    u_group_fifo/g_entry[0].u_gate/u_icg_12/ENA (ICGx2_ASAP7_75t_SL)  961.22  971.23  -10.01 (VIOLATED)
+
+``u_group_fifo/group_data[100]`` drives its wire to the pin with the QN of
+an SDFHx1 and an INVx1 (209 and 230 ps of slew on 16 and 17 fF), and the
+``group_ready`` fan-out to the enables of entry 0's gate copies crosses a
+BUFx12f with 42 fF (120 ps on the next stage). Both are sizing and
+buffering of the kind that the ECO's repair did on R5.
+
+Results
+-------
+
+R5 and R6 from the flow's own extraction of the routed database, before
+any ECO, in func mode. Port skew and clock slew are read with sign-off's
+clock arrival procedure on that SPEF, as for R5. The slew is the highest at
+a register's clock pin, as R5's figure was read. The lane memories' clock
+pins reach 56.8 ps at TT in R6 and 57.3 ps in R5.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - R5, detailed route
+     - R6, detailed route
+   * - setup at SS
+     - -18.4 ps, 7 endpoints (``bist_start``), TNS -0.09 ns
+     - -13.3 ps, 5 endpoints (``group_data[100]``, ``group_ready``), TNS
+       -0.04 ns
+   * - ``bist_start`` paths at SS
+     - -18.4 ps (+15.5 ps on the route estimate)
+     - +71.7 ps (+78.3 ps on the route estimate)
+   * - hold at FF, func
+     - +7.3 ps
+     - +3.4 ps
+   * - port register furthest from the mean, SS / TT / FF
+     - -20.9 / -18.1 / -16.4 ps
+     - +31.2 / -23.8 / -19.8 ps (limit 44.4)
+   * - highest register clock pin slew, TT / SS
+     - 38.6 / 44.7 ps
+     - 41.8 / 45.3 ps (limit 60 at TT)
+   * - utilization over the L
+     - 52.8% (6,586 um2 of cells)
+     - 52.7% (6,570 um2 of cells)
+   * - hold buffers
+     - 2,309
+     - 2,042
+   * - M6 pins holding a top track in MX and R180
+     - 0 of 416
+     - 415 of 415
+   * - router violations by iteration
+     - 17,776, 2,914, 2,238, 92, 52, 52, 0
+     - 17,622, 3,232, 2,520, 98, 53, 53, 1, 0
+   * - chains and floorplan checks on the routed database
+     - three branch changes without a lockup
+     - pass
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage (8 threads)
+     - Time
+   * - synthesis
+     - 1 min
+   * - floorplan to detailed placement
+     - 3 min
+   * - clock tree and repair
+     - 1.5 min
+   * - global route and two repairs
+     - 7.5 min
+   * - detailed route (0 violations after 8 passes)
+     - 1 h 32 min, 21.4 GB at the peak, in the last stubborn-tiles pass
+
+Open
+----
+
+- The ECO stage has not run on R6. It has to repair the five setup misses
+  above and lift hold at FF from +3.4 ps back to the 10 ps that the flow
+  keeps for flat timing at the top. Until then R6 has no final database,
+  GDS, sign-off run or scan hand-off.
+- Port skew at SS is within its limit but 10 ps worse than R5's, because the
+  head register's gate copies spread further (``u_head_gate/u_icg_2`` late,
+  ``u_icg_8`` early). The tree stage balances gate copies only by moving
+  far sinks.
+- The top must place each die scan pin on the track that its slice pin
+  holds, 16 nm above the pin's lower edge in die coordinates, and its
+  ``bist_start`` wire now reaches the concave corners (the constraint
+  notes give its part). The abstract was checked against run 15's slice
+  placement by arithmetic only. No top floorplan or route has read it yet.
+- The DRC deck and ``signoff`` have not run on R6.
+
 Slice run R5, to detailed route
 ===============================
 
