@@ -162,8 +162,12 @@ alone, has 69 markers in a 40 x 40 um window (EOL keep-out 48, metal
 spacing 13, EOL spacing 7, corner spacing 1). They lie on lines such as
 y = 87.79, 103.75, 111.69 and 119.71 um, which are edges of the router's
 worker tiles (7 gcells, 3.99 um). The router's own run on that database
-ended with none. Repairing them is what took the first repair pass over
-the whole block (31 min) and moved 855 kept nets.
+ended with none. R4's final database, whose sign-off drc passed, shows 40
+such markers in the same window, on the same lines (y = 103.75 and
+111.69 um on M2). They are therefore the router's reading of a routed
+database that it wrote, not faults that sign-off sees. Repairing them is
+what took the first repair pass over the whole block (31 min) and moved
+855 kept nets.
 
 Open
 ----
@@ -178,6 +182,5 @@ Open
   detailed route (1 h 46 min on 6 threads). The first pass and the first
   repair pass each visit the whole block, the second because of the
   read-back markers.
-- We have not checked whether sign-off's DRC sees the read-back markers in
-  a routed database, or why the router reads its own tile edges back as
-  markers.
+- We have not found why the router reads its own tile edges back as
+  markers, or a way to keep the first pass from reporting them.
