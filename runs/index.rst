@@ -188,3 +188,33 @@ slack with ideal clocks until a clock tree exists. Areas include macros.
      - 0 router markers, deck not run
      - 6,502 cells (6,586 over the L with taps), 24,186 die
      - denc_slice_signoff.rst
+   * - slice R6, M6 pins tall for mirrored copies, BIST pins at the concave corner, slew repair between the route's timing repairs
+     - ``denc_slice``
+     - detailed route (ECO pending)
+     - -13.3 (SS, func, flow extraction); +71.7 on the ``bist_start`` paths
+     - -0.04 (5 endpoints)
+     - +3.4 (FF)
+     - 0
+     - 0 router markers after 8 passes, deck not run
+     - 6,570 over the L with taps (52.7%)
+     - denc_slice_signoff.rst
+   * - top 16, landing rows, S0 across from its pins, paired select with the east pair in the northern row gap (R6 abstract)
+     - ``denc``
+     - detailed placement; FastRoute without tree or repair
+     - -24.0 (func, placement estimates, ideal clocks)
+     - -0.02
+     - -14.6 (SS, ideal clocks)
+     - 5,416 (before the tree)
+     - not run
+     - 11,344 cells
+     - denc_route.rst
+   * - top 16b, as 16 with the southern memory row 10.8 um lower
+     - ``denc``
+     - detailed placement; FastRoute without tree or repair
+     - -7.6 (func, placement estimates, ideal clocks)
+     - -0.01
+     - -12.9 (SS, ideal clocks)
+     - 4,567 (before the tree)
+     - not run
+     - 11,280 cells
+     - denc_route.rst
