@@ -9,59 +9,6 @@ set_routing_layers -signal ${min_routing_layer}-${max_routing_layer} \
 set block [ord::get_db_block]
 set reports $::env(TOP_BUILD)/reports
 
-# MEMORY CLOCK PINS
-# Left on the net, the mirror memories would join the slices on the tree
-# builder's macro tree. They get an early branch of their own below.
-set memory_pins [detach_memory_clocks clk $mirror_master]
-
-# REGISTER AND SLICE TREE
-# The slices are macro sinks, and the builder balances them with the
-# insertion delay of their Liberty view (max_clock_tree_path), so that the
-# registers on both sides of a slice boundary see the edge together. The
-# slices' bounding boxes cover the notches where every sink stands, so the
-# tree ignores obstructions and the legalizer brings its buffers to rows.
-estimate_parasitics -placement
-clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -no_obstruction_aware \
-  -buf_list $clock_buffers -root_buf $clock_root_buffer
-with_slices_as_cover {
-  detailed_placement -max_displacement $legalize_displacement
-}
-
-# MEMORY BRANCHES
-# Each notch row of four memories gets one buffer in front of its clock
-# pins. It is fed from the tree net, on the way from the clock pin to the
-# nearest register, whose arrival brings the memory edge closest to
-# memory_clock_lead before the registers' mean arrival at FF, and never
-# later. The net must lie upstream of every clock gate.
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-set register_pins [get_pins -of_objects [all_registers -clock clk -edge_triggered] -filter "is_clock==1"]
-set arrivals [lmap pin $register_pins {get_property $pin arrival_min_rise}]
-set register_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-
-# A slice view written from an unbuffered slice carries the whole clock
-# net as its pin load and insertion delay (2 pF and 3.6 ns were seen), and
-# the builder then delays every top register to match. Such a tree is
-# stopped here rather than repaired.
-set latest [tcl::mathfunc::max {*}[lmap pin $register_pins {get_property $pin arrival_max_rise}]]
-if {$latest > $clock_latency_limit} {
-  error [format "register clock arrival reaches %.0f ps at SS, over %.0f ps: check the slice views' clk pin" \
-    $latest $clock_latency_limit]
-}
-set memory_target [expr {$register_mean - $memory_clock_lead}]
-puts [format "registers' mean clock arrival at FF %.1f ps, memory target %.1f ps" $register_mean $memory_target]
-
-proc centre {iterms} {
-  set sum_x 0
-  set sum_y 0
-  foreach iterm $iterms {
-    lassign [$iterm getAvgXY] found x y
-    incr sum_x $x
-    incr sum_y $y
-  }
-  return [list [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]]
-}
-
 # Nets from the clock port down to a register, ungated only, root first.
 proc tree_nets {iterm} {
   set nets {}
@@ -108,6 +55,331 @@ proc tap_arrival {net} {
   return [get_property [lindex $driver 0] arrival_min_rise]
 }
 
+# Register and latch clock pins below a clock net, through its buffers.
+proc clock_sinks {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set output [$inst getFirstOutput]
+    if {[[$inst getMaster] isSequential] || $output eq "NULL" || [$output getNet] eq "NULL"} {
+      lappend sinks $iterm
+    } else {
+      lappend sinks {*}[clock_sinks [$output getNet]]
+    }
+  }
+  return $sinks
+}
+
+# The ungated register clock pin nearest to a point.
+proc nearest_register {iterms x y} {
+  set nearest ""
+  set best 0
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found register_x register_y
+    set distance [expr {abs($register_x - $x) + abs($register_y - $y)}]
+    if {$nearest eq "" || $distance < $best} {
+      set nearest $iterm
+      set best $distance
+    }
+  }
+  return $nearest
+}
+
+# Mean clock arrival of a list of pins, at FF (min) or SS (max).
+proc mean_arrival {pins {edge min}} {
+  set arrivals [lmap pin $pins {get_property $pin arrival_${edge}_rise}]
+  return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+}
+
+# MEMORY CLOCK PINS
+# Left on the net, the mirror memories would join the slices on the tree
+# builder's macro tree. They get an early branch of their own below.
+set memory_pins [detach_memory_clocks clk $mirror_master]
+
+# GATED TREES
+# The builder takes every clock gate for a macro and puts it on the macro
+# tree with the slices. In run 15 the 47 gates hung on macro leaves of up
+# to 311 um that part from the register tree at the root, and the receive
+# buffer's entries were clocked 143 ps after the pin registers that feed
+# them (FF, route estimates, 6 ps of common path). The gates are taken off
+# clk, and each gated net gets a clock of its own for the time of the
+# build, so that the builder gives it a tree of its own. The gates then
+# hang on the register tree below, whose upper levels gated and ungated
+# registers then share.
+set gate_pins {}
+foreach iterm [[$block findNet clk] getITerms] {
+  if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+    lappend gate_pins $iterm
+  }
+}
+set clock_period [get_property [get_clocks clk] period]
+foreach iterm $gate_pins {
+  $iterm disconnect
+  create_clock -name gated_[llength [get_clocks gated_*]] -period $clock_period \
+    [get_pins [[$iterm getInst] getName]/GCLK]
+}
+puts "clock gates taken off clk: [llength $gate_pins]"
+
+# REGISTER AND SLICE TREE
+# The slices are macro sinks, and the builder balances them with the
+# insertion delay of their Liberty view (max_clock_tree_path): the delay
+# that it adds ahead of the registers is what lets a slice pin see the
+# edge that much earlier. The slices' bounding boxes cover the notches
+# where every sink stands, so the tree ignores obstructions and the
+# legalizer brings its buffers to rows.
+estimate_parasitics -placement
+clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -no_obstruction_aware \
+  -buf_list $clock_buffers -root_buf $clock_root_buffer
+delete_clock [get_clocks gated_*]
+with_slices_as_cover {
+  detailed_placement -max_displacement $legalize_displacement
+}
+set ::clock_tree_built 1
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# A slice view written from an unbuffered slice carries the whole clock
+# net as its pin load and insertion delay (2 pF and 3.6 ns were seen), and
+# the builder then delays every top register to match. Such a tree is
+# stopped here rather than repaired.
+set register_pins [get_pins -of_objects [all_registers -clock clk -edge_triggered] -filter "is_clock==1"]
+set latest [tcl::mathfunc::max {*}[lmap pin $register_pins {get_property $pin arrival_max_rise}]]
+if {$latest > $clock_latency_limit} {
+  error [format "register clock arrival reaches %.0f ps at SS, over %.0f ps: check the slice views' clk pin" \
+    $latest $clock_latency_limit]
+}
+
+# GATE AND SLICE BRANCHES
+# A gate or a slice pin may hang on any net of the path from the root to
+# its nearest ungated register, and a slice also on its own macro path.
+# Every one is tried on the first net of its path, then on the second, and
+# so on, all at once, and each keeps the net with the smaller of the
+# larger misses at SS and FF: the mean of its registers, or the slice pin
+# plus the view's insertion delay, against the mean of the ungated
+# registers. A slice's insertion grows less from FF to SS than the top's
+# registers do, so no net meets the mean at both corners, and the search
+# splits the miss.
+proc view_insertion {corner} {
+  set in [open $::env(TOP_VIEWS)/denc_slice_$corner.lib]
+  set text [read $in]
+  close $in
+  if {![regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([-0-9.]+)"\)} $text -> value]} {
+    error "no max_clock_tree_path in the slice view at $corner"
+  }
+  return $value
+}
+
+# Arrivals are read late at both corners, as sign-off reads them one
+# corner at a time: early paths take the flow SDC's late derates while the
+# body runs (FF is the faster corner, so the earliest arrival is then the
+# late one at FF), and the SDC is read again after it.
+proc with_late_arrivals {body} {
+  set_timing_derate -early -cell_delay 1.05
+  set_timing_derate -early -net_delay 1.05
+  set_timing_derate -early -cell_delay 1.10 [get_lib_cells */fakeram_256x64]
+  catch {uplevel 1 $body} result options
+  read_sdc $::env(TOP_SDC)
+  return -options $options $result
+}
+
+# Leaves each pin of candidates (pin, then its nets) behind a buffer of
+# the given master on its best net. The buffer stands beside the net's
+# driver, so that the tree net carries only its input: hung straight on
+# the upper nets in a first try, the gates' wires skewed the register
+# tree under them (S0 registers 70 ps late at SS). The script miss gives a
+# pin's miss from its pin, corner (ss or ff) and the ungated registers'
+# mean there. Pins that share a net load it together, so after the
+# search a pin early at both corners moves one net down and one late at
+# both moves one up, and keeps the move if it helps.
+proc hang_on_best_taps {candidates miss master} {
+  global register_pins tap_buffers
+  set block [ord::get_db_block]
+  dict for {iterm taps} $candidates {
+    set name clock_tap_[dict size $tap_buffers]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    set net [odb::dbNet_create $block ${name}_clock]
+    $net setSigType CLOCK
+    if {[$iterm getNet] ne "NULL"} {
+      $iterm disconnect
+    }
+    $iterm connect $net
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation {*}[[$iterm getInst] getLocation]
+    $buffer setPlacementStatus PLACED
+    dict set tap_buffers $iterm $buffer
+  }
+  set depth [tcl::mathfunc::max {*}[lmap {iterm taps} $candidates {llength $taps}]]
+  set chosen [dict create]
+  set worst [dict create]
+  for {set level 0} {$level < $depth} {incr level} {
+    dict for {iterm taps} $candidates {
+      hang $iterm [lindex $taps [expr {min($level, [llength $taps] - 1)}]]
+    }
+    dict for {iterm misses} [tap_misses $candidates $miss] {
+      set larger [tcl::mathfunc::max {*}[lmap value $misses {expr {abs($value)}}]]
+      if {![dict exists $worst $iterm] || $larger < [dict get $worst $iterm]} {
+        dict set worst $iterm $larger
+        dict set chosen $iterm [expr {min($level, [llength [dict get $candidates $iterm]] - 1)}]
+      }
+    }
+  }
+  dict for {iterm index} $chosen {
+    hang $iterm [lindex [dict get $candidates $iterm] $index]
+  }
+  for {set pass 0} {$pass < 3} {incr pass} {
+    set misses [tap_misses $candidates $miss]
+    set moved [dict create]
+    dict for {iterm pair} $misses {
+      lassign $pair slow fast
+      set index [dict get $chosen $iterm]
+      set step [expr {$slow < -10 && $fast < -10 ? 1 : ($slow > 10 && $fast > 10 ? -1 : 0)}]
+      if {$step != 0 && $index + $step >= 0 && $index + $step < [llength [dict get $candidates $iterm]]} {
+        dict set moved $iterm $index
+        dict set chosen $iterm [expr {$index + $step}]
+        hang $iterm [lindex [dict get $candidates $iterm] [expr {$index + $step}]]
+      }
+    }
+    if {[dict size $moved] == 0} {
+      break
+    }
+    dict for {iterm pair} [tap_misses $candidates $miss] {
+      set larger [tcl::mathfunc::max {*}[lmap value $pair {expr {abs($value)}}]]
+      if {[dict exists $moved $iterm] && $larger >= [dict get $worst $iterm]} {
+        dict set chosen $iterm [dict get $moved $iterm]
+        hang $iterm [lindex [dict get $candidates $iterm] [dict get $moved $iterm]]
+      } else {
+        dict set worst $iterm $larger
+      }
+    }
+  }
+  dict for {iterm pair} [tap_misses $candidates $miss] {
+    puts [format "%s on %s: %+.1f ps at SS, %+.1f ps at FF" [[$iterm getInst] getName] \
+      [[[[dict get $tap_buffers $iterm] findITerm A] getNet] getName] {*}$pair]
+  }
+}
+
+proc hang {iterm net} {
+  global tap_buffers
+  set buffer [dict get $tap_buffers $iterm]
+  set input [$buffer findITerm A]
+  if {[$input getNet] ne "NULL"} {
+    $input disconnect
+  }
+  $input connect $net
+  foreach candidate [$net getITerms] {
+    if {[$candidate isOutputSignal]} {
+      $buffer setLocation {*}[[$candidate getInst] getLocation]
+    }
+  }
+}
+
+# Misses at SS and FF of every candidate as it hangs now.
+proc tap_misses {candidates miss} {
+  global register_pins
+  estimate_parasitics -placement
+  set slow_mean [mean_arrival $register_pins max]
+  set fast_mean [mean_arrival $register_pins min]
+  set misses [dict create]
+  dict for {iterm taps} $candidates {
+    dict set misses $iterm [list [{*}$miss $iterm ss $slow_mean] [{*}$miss $iterm ff $fast_mean]]
+  }
+  return $misses
+}
+
+proc gate_miss {iterm corner mean} {
+  global gated_pins
+  return [expr {[mean_arrival [dict get $gated_pins $iterm] [expr {$corner eq "ss" ? "max" : "min"}]] - $mean}]
+}
+
+set insertion [dict create ss [view_insertion ss] ff [view_insertion ff]]
+proc slice_miss {iterm corner mean} {
+  global insertion
+  set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  set arrival [get_property $pin [expr {$corner eq "ss" ? "arrival_max_rise" : "arrival_min_rise"}]]
+  return [expr {$arrival + [dict get $insertion $corner] - $mean}]
+}
+
+set register_iterms [lmap pin $register_pins {sta::sta_to_db_pin $pin}]
+set sta_pins [dict create]
+foreach pin [get_pins -of_objects [all_registers] -filter "is_clock==1"] {
+  dict set sta_pins [sta::sta_to_db_pin $pin] $pin
+}
+set gates [dict create]
+set gated_pins [dict create]
+foreach iterm $gate_pins {
+  lassign [[$iterm getInst] getLocation] x y
+  dict set gates $iterm [tree_nets [nearest_register $register_iterms $x $y]]
+  set pins {}
+  foreach sink [clock_sinks [[[$iterm getInst] findITerm GCLK] getNet]] {
+    if {[dict exists $sta_pins $sink]} {
+      lappend pins [dict get $sta_pins $sink]
+    }
+  }
+  dict set gated_pins $iterm $pins
+}
+set slices [dict create]
+foreach entry [slice_instances] {
+  set iterm [[lindex $entry 1] findITerm clk]
+  lassign [$iterm getAvgXY] found x y
+  dict set slices $iterm [concat [tree_nets $iterm] [tree_nets [nearest_register $register_iterms $x $y]]]
+}
+set tap_buffers [dict create]
+with_late_arrivals {
+  hang_on_best_taps $gates gate_miss BUFx4_ASAP7_75t_L
+  hang_on_best_taps $slices slice_miss $memory_clock_buffer
+}
+
+# The macro tree's buffers are left without loads, and go.
+set removed 0
+while 1 {
+  set idle {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK" && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0 &&
+        [[lindex [$net getITerms] 0] isOutputSignal]} {
+      lappend idle $net
+    }
+  }
+  if {[llength $idle] == 0} {
+    break
+  }
+  foreach net $idle {
+    odb::dbInst_destroy [[lindex [$net getITerms] 0] getInst]
+    odb::dbNet_destroy $net
+    incr removed
+  }
+}
+puts "clock buffers left without loads and removed: $removed"
+with_slices_as_cover {
+  detailed_placement -max_displacement $legalize_displacement
+}
+estimate_parasitics -placement
+
+# MEMORY BRANCHES
+# Each notch row of four memories gets one buffer in front of its clock
+# pins. It is fed from the tree net, on the way from the clock pin to the
+# nearest register, whose arrival brings the memory edge closest to
+# memory_clock_lead before the registers' mean arrival at FF, and never
+# later. The net must lie upstream of every clock gate.
+set register_pins [get_pins -of_objects [all_registers -clock clk -edge_triggered] -filter "is_clock==1"]
+set register_mean [mean_arrival $register_pins]
+
+set memory_target [expr {$register_mean - $memory_clock_lead}]
+puts [format "registers' mean clock arrival at FF %.1f ps, memory target %.1f ps" $register_mean $memory_target]
+
+proc centre {iterms} {
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  return [list [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]]
+}
+
 # The latest clock arrival at FF at the memories on a branch net.
 proc memory_arrival {branch} {
   estimate_parasitics -placement
@@ -116,7 +388,6 @@ proc memory_arrival {branch} {
   }]]
 }
 
-set register_iterms [lmap pin $register_pins {sta::sta_to_db_pin $pin}]
 set groups [dict create]
 set half_x [expr {[[$block getDieArea] xMax] / 2}]
 set half_y [expr {[[$block getDieArea] yMax] / 2}]
@@ -128,16 +399,8 @@ foreach iterm $memory_pins {
 set memory_buffer [[ord::get_db] findMaster $memory_clock_buffer]
 dict for {group pins} $groups {
   lassign [centre $pins] x y
-  set nearest ""
-  set best 0
-  foreach iterm $register_iterms {
-    lassign [$iterm getAvgXY] found register_x register_y
-    set distance [expr {abs($register_x - $x) + abs($register_y - $y)}]
-    if {$nearest eq "" || $distance < $best} {
-      set nearest $iterm
-      set best $distance
-    }
-  }
+  set nearest [nearest_register $register_iterms $x $y]
+
   # The net must not share the buffer's name, which Verilog readers refuse.
   set name memory_clock_$group
   set buffer [odb::dbInst_create $block $memory_buffer ${name}_buffer]
@@ -181,20 +444,85 @@ with_slices_as_cover {
   detailed_placement -max_displacement $legalize_displacement
 }
 
+# CLOCK GROUPS
+# Arrival by group at SS and FF: the slice pins with the
+# insertion delay of their own view, the memories, the S0 registers, the
+# other registers on port paths and the rest, each against the registers'
+# mean. Port paths leave out the clock, reset, scan and TAP ports.
+proc report_clock_groups {label memory_iterms} {
+  global insertion
+  set quiet {clk tck rst_n trst_n scan_en test_mode tms tdi tdo scan_in* scan_out*}
+  set inputs {}
+  foreach port [all_inputs -no_clocks] {
+    if {![tcl::mathop::+ {*}[lmap pattern $quiet {string match $pattern [get_full_name $port]}]]} {
+      lappend inputs $port
+    }
+  }
+  set outputs {}
+  foreach port [all_outputs] {
+    if {![tcl::mathop::+ {*}[lmap pattern $quiet {string match $pattern [get_full_name $port]}]]} {
+      lappend outputs $port
+    }
+  }
+  set port_cells [dict create]
+  foreach pin [concat [get_fanout -from $inputs -endpoints_only -flat] \
+                 [get_fanin -to $outputs -startpoints_only -flat]] {
+    set name [get_full_name $pin]
+    set slash [string last / $name]
+    if {$slash > 0} {
+      dict set port_cells [string range $name 0 [expr {$slash - 1}]] 1
+    }
+  }
+  set members [dict create slice {} memory {} s0 {} port {} rest {}]
+  foreach pin [get_pins -of_objects [all_registers -clock clk] -filter "is_clock==1"] {
+    set cell [get_full_name [get_cells -of_objects $pin]]
+    set master [get_property [get_cells -of_objects $pin] ref_name]
+    if {$master eq "denc_slice" || [string match fakeram* $master]} {
+      continue
+    } elseif {[string match u_capture/s0_* $cell]} {
+      dict lappend members s0 $pin
+    } elseif {[dict exists $port_cells $cell]} {
+      dict lappend members port $pin
+    } else {
+      dict lappend members rest $pin
+    }
+  }
+  dict set members slice [get_pins u_slice*/clk]
+  dict set members memory [lmap iterm $memory_iterms {
+    get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }]
+  set registers [concat [dict get $members s0] [dict get $members port] [dict get $members rest]]
+  foreach {corner edge} {ss max ff min} {
+    set mean [mean_arrival $registers $edge]
+    puts [format "%s, %s: registers' mean %.1f ps, slice insertion %.1f ps" $label $corner $mean \
+      [dict get $insertion $corner]]
+    dict for {group pins} $members {
+      set arrivals [lmap pin $pins {
+        expr {[get_property $pin arrival_${edge}_rise] + ($group eq "slice" ? [dict get $insertion $corner] : 0)}
+      }]
+      if {[llength $arrivals] == 0} {
+        error "clock group $group is empty"
+      }
+      set low [tcl::mathfunc::min {*}$arrivals]
+      set high [tcl::mathfunc::max {*}$arrivals]
+      puts [format "  %-6s %5d  mean %6.1f  from %+6.1f to %+6.1f on the mean, skew %5.1f ps" $group \
+        [llength $arrivals] [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}] \
+        [expr {$low - $mean}] [expr {$high - $mean}] [expr {$high - $low}]]
+    }
+  }
+}
+estimate_parasitics -placement
+with_late_arrivals {
+  report_clock_groups "clock tree" $memory_pins
+}
+
 # TIMING AFTER THE TREE
 # The SDC is read again with the tree in place, so that port delays count
 # from the registers' mean arrival.
-set ::clock_tree_built 1
-set constraints $::env(TOP_SDC)
-read_sdc $constraints
+read_sdc $::env(TOP_SDC)
 estimate_parasitics -placement
 report_slack "clock tree"
 
-# REPAIR
-# Hold is repaired with both corners loaded, on the flow constraints, which
-# leave scan_en and test_mode free and so cover the shift paths too. Setup
-# repair leaves out paths from those two ports, because every mode that
-# runs at 888.8 ps holds both by case analysis and shift runs at 5 ns.
 # SLICE FEEDTHROUGHS
 # A net from a top port straight to a slice pin, or from a slice pin
 # straight to a top port (the slices' own scan chains), runs in the margin
@@ -204,7 +532,7 @@ report_slack "clock tree"
 # and overflowed by about 120 gcells on each. They get no buffer here;
 # their hold rests on the slice's own port timing, and sign-off judges it.
 set feedthroughs 0
-foreach bterm [[ord::get_db_block] getBTerms] {
+foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
   if {$net eq "NULL" || [llength [$net getBTerms]] != 1} {
     continue
@@ -217,10 +545,16 @@ foreach bterm [[ord::get_db_block] getBTerms] {
 }
 puts "slice feedthrough nets kept free of buffers: $feedthroughs"
 
+# REPAIR
+# Hold is repaired with both corners loaded, on the flow constraints, which
+# leave scan_en and test_mode free and so cover the shift paths too. Setup
+# repair leaves out paths from those two ports, because every mode that
+# runs at 888.8 ps holds both by case analysis and shift runs at 5 ns.
 repair_design
-set_false_path -setup -from [get_ports {scan_en test_mode}]
+drop_test_control_setup
 repair_timing -setup -repair_tns $place_repair_tns
 repair_timing -hold -hold_margin $hold_margin
+unset_path_exceptions -setup -from [get_ports {scan_en test_mode}]
 with_slices_as_cover {
   detailed_placement -max_displacement $legalize_displacement
   optimize_mirroring
@@ -235,6 +569,9 @@ estimate_parasitics -placement
 report_design_area
 report_row_utilization
 report_slack "flow constraints"
+with_late_arrivals {
+  report_clock_groups "clock tree and repair" $memory_pins
+}
 report_clock_latency -clocks clk > $reports/cts_latency.rpt
 report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -fields {slew cap fanout} \
   -digits 1 > $reports/cts_setup.rpt
