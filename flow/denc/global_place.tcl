@@ -59,34 +59,10 @@ dict for {key column} $plan {
 
 # EAST PAIR
 # The first level of the transmit select for slices 1 and 3 is fenced into
-# the rows between the easternmost northern memory and the notch side edge
-# of u_slice3, where both slices' group pins meet. The bus of u_slice1 then
-# climbs the east end of the square on vertical layers instead of running
-# west through the south band.
-set die_middle [expr {[[$block getDieArea] yMax] / 2}]
-set memory ""
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq $mirror_master && [[$inst getBBox] yMin] > $die_middle &&
-      ($memory eq "" || [[$inst getBBox] xMax] > [[$memory getBBox] xMax])} {
-    set memory $inst
-  }
-}
-set memory_box [$memory getBBox]
-set fence {}
-foreach row [$block getRows] {
-  set box [$row getBBox]
-  if {[$box xMin] >= [$memory_box xMax] && [$box yMin] >= [$memory_box yMin] && [$box yMax] <= [$memory_box yMax]} {
-    if {$fence eq ""} {
-      set fence [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    }
-    lassign $fence x1 y1 x2 y2
-    set fence [list [expr {min($x1, [$box xMin])}] [expr {min($y1, [$box yMin])}] \
-      [expr {max($x2, [$box xMax])}] [expr {max($y2, [$box yMax])}]]
-  }
-}
-if {$fence eq ""} {
-  error "no rows beside [$memory getName]"
-}
+# the lowest rows of the north band, from east_pair_west_end to u_slice3.
+# The bus of u_slice1 then crosses the northern memories on M5 and M7 over
+# the fence's whole width. In run 16b the fence stood in the gap beside the
+# easternmost memory, whose 439 tracks could not take the three buses.
 set pair {}
 set area 0
 foreach inst [$block getInsts] {
@@ -98,10 +74,38 @@ foreach inst [$block getInsts] {
 if {$area == 0} {
   error "no cells under $east_pair"
 }
-lassign $fence x1 y1 x2 y2
-puts [format "east pair: %d cells, %.1f um2 in %.2f x %.2f um at %.2f, %.2f" [llength $pair] \
-  [expr {$area / 1e6}] [ord::dbu_to_microns [expr {$x2 - $x1}]] [ord::dbu_to_microns [expr {$y2 - $y1}]] \
-  [ord::dbu_to_microns $x1] [ord::dbu_to_microns $y1]]
+
+set die_middle [expr {[[$block getDieArea] yMax] / 2}]
+set memory_top 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $mirror_master && [[$inst getBBox] yMin] > $die_middle} {
+    set memory_top [expr {max($memory_top, [[$inst getBBox] yMax])}]
+  }
+}
+set west_end [ord::microns_to_dbu $east_pair_west_end]
+set levels [dict create]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] >= $memory_top && [$box xMin] <= $west_end && [$box xMax] > $west_end} {
+    dict set levels [$box yMin] $box
+  }
+}
+if {[dict size $levels] == 0} {
+  error "no rows above the northern memories at x = $east_pair_west_end um"
+}
+set first_row [dict get $levels [lindex [lsort -integer [dict keys $levels]] 0]]
+set site [[[lindex [$block getRows] 0] getSite] getWidth]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set x1 [expr {[$first_row xMin] + ($west_end - [$first_row xMin] + $site - 1) / $site * $site}]
+set x2 [$first_row xMax]
+set row_count [expr {int(ceil($area / (double($x2 - $x1) * $row_height * $place_density)))}]
+set fence_rows [lrange [lsort -integer [dict keys $levels]] 0 [expr {$row_count - 1}]]
+set y1 [lindex $fence_rows 0]
+set y2 [expr {[lindex $fence_rows end] + $row_height}]
+set fence [list $x1 $y1 $x2 $y2]
+puts [format "east pair: %d cells, %.1f um2 in %d rows, %.2f x %.2f um at %.2f, %.2f" [llength $pair] \
+  [expr {$area / 1e6}] $row_count [ord::dbu_to_microns [expr {$x2 - $x1}]] \
+  [ord::dbu_to_microns [expr {$y2 - $y1}]] [ord::dbu_to_microns $x1] [ord::dbu_to_microns $y1]]
 
 # The placer's fences take every fixed block that covers them, and the
 # slice's bounding box covers the notch, so the placer sees a fence with
@@ -115,47 +119,83 @@ with_slices_as_cover {
   global_placement -density $place_density -timing_driven -routability_driven
 }
 
-# EAST PAIR FENCE
-# The pair's cells go into the fence rows in the order of their placed
-# y, then x, and legalization keeps them there.
 foreach blockage [$block getBlockages] {
   set box [$blockage getBBox]
   if {[list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] eq $fence} {
     odb::dbBlockage_destroy $blockage
   }
 }
+
+# SELECT OUT OF THE ARMS
+# The arms of the horizontal channel hold the capture stage of lanes 4 to
+# 7. In run 16b the placer put 118 cells of the west pair in the west arm,
+# and the group buses of u_slice0 and u_slice2 turned into it across the
+# slices' edge cells, which have no horizontal track (884 tracks of
+# overflow). The select's cells in an arm are moved to the first site in
+# the square at their y, and legalization finds them room there. A
+# placement blockage over the arms was tried first, and the placer
+# diverged with it after its routability passes.
+lassign [central_square] square_low square_high
+set side [[$block getDieArea] xMax]
+set channel_low 0
+set channel_high $side
+foreach entry [slice_instances] {
+  set box [[lindex $entry 1] getBBox]
+  if {[$box yMax] <= $die_middle} {
+    set channel_low [expr {max($channel_low, [$box yMax])}]
+  } else {
+    set channel_high [expr {min($channel_high, [$box yMin])}]
+  }
+}
+set halo [ord::microns_to_dbu $slice_halo]
+set moved 0
+foreach inst [$block getInsts] {
+  if {![string match u_tx_arbiter/u_select/* [$inst getName]]} {
+    continue
+  }
+  set box [$inst getBBox]
+  if {[$box yMin] < $channel_low || [$box yMax] > $channel_high} {
+    continue
+  }
+  if {[$box xMax] <= $square_low} {
+    $inst setLocation [expr {$square_low + $halo}] [$box yMin]
+    incr moved
+  } elseif {[$box xMin] >= $square_high} {
+    $inst setLocation [expr {$square_high - $halo - [$box getDX]}] [$box yMin]
+    incr moved
+  }
+}
+puts "transmit select cells moved out of the horizontal channel arms: $moved"
+
+# EAST PAIR FENCE
+# The pair's cells are dealt into the fence rows in the order of their
+# placed y, and spread evenly along each row in the order of their x, so
+# that the bus of u_slice1 reaches the fence across its whole width.
 set region [odb::dbRegion_create $block east_pair]
 $region setRegionType EXCLUSIVE
 odb::dbBox_create $region {*}$fence
 set group [odb::dbGroup_create $region east_pair]
-set fence_rows {}
-foreach row [$block getRows] {
-  set box [$row getBBox]
-  if {[$box xMin] >= $x1 && [$box xMax] <= $x2 && [$box yMin] >= $y1 && [$box yMax] <= $y2} {
-    lappend fence_rows [$box yMin]
-  }
-}
-set fence_rows [lsort -integer $fence_rows]
 set placed {}
-foreach inst [$block getInsts] {
-  if {[string match $east_pair/* [$inst getName]]} {
-    lassign [$inst getLocation] x y
-    lappend placed [list $inst $y $x]
-  }
+foreach inst $pair {
+  lassign [$inst getLocation] x y
+  lappend placed [list $inst $y $x]
 }
 set by_y [lsort -integer -index 1 $placed]
 set count [llength $by_y]
 set shares [dict create]
 for {set index 0} {$index < $count} {incr index} {
-  dict lappend shares [expr {$index * [llength $fence_rows] / $count}] [lindex $by_y $index]
+  dict lappend shares [expr {$index * $row_count / $count}] [lindex $by_y $index]
 }
 dict for {row members} $shares {
-  set x $x1
+  set pitch [expr {double($x2 - $x1) / [llength $members]}]
+  set index 0
   foreach member [lsort -integer -index 2 $members] {
     set inst [lindex $member 0]
+    set x [expr {$x1 + int($index * $pitch) / $site * $site}]
+    set x [expr {min($x, $x2 - [[$inst getMaster] getWidth])}]
     $group addInst $inst
     $inst setLocation $x [lindex $fence_rows $row]
-    set x [expr {min($x + [[$inst getMaster] getWidth], $x2 - [[$inst getMaster] getWidth])}]
+    incr index
   }
 }
 

@@ -66,6 +66,10 @@ set register_fill 0.75                  ;# leaves room for their hold buffers
 
 # TRANSMIT SELECT
 set east_pair u_tx_arbiter/u_select/u_pair_east
+# West end of the east pair's fence above the northern memories. From here
+# to u_slice3 the row's vertical layers carried 1,243 wires on 2,258 tracks
+# in run 16b, which leaves room for the 618 of the bus of u_slice1.
+set east_pair_west_end 200.0            ;# um
 
 # PLACEMENT
 set place_density 0.56                  ;# 0.62 until run 9, whose centre overflowed between the memories
