@@ -88,8 +88,7 @@ Changes
 - The route runs in single steps. Its own schedule would make three
   incremental passes over the whole block, each as long as the first. The
   stage makes one and then runs the router's repair passes (its rows 3 to
-  64 without those that rip up every net) until no marker is left. It
-  writes a DRC report after every pass.
+  64 without those that rip up every net) until no marker is left.
 - The stage reports the nets routed again, the kept nets whose wiring the
   route changed and the violations after each pass. It stops without
   writing ``11_eco.odb`` while a violation is left.
@@ -105,7 +104,9 @@ reported setup at SS going from -18.7 to +5.5 ps and hold at FF from +7.0
 to +8.5 ps, with the changed nets timed without wires (EST-0027).
 
 The trial ran an earlier form of the schedule, with 14 repair passes at
-the router's costs for its rows 3 to 16.
+the router's costs for its rows 3 to 16. A second trial with the committed
+stage repeated the first pass exactly (930 violations, the same count after
+each quarter) and was stopped in its first repair pass.
 
 .. list-table::
    :header-rows: 1
