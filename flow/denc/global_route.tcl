@@ -97,6 +97,17 @@ foreach net [[ord::get_db_block] getNets] {
 }
 puts "clock nets with their non-default rule taken off: $ruled"
 
+# The route's parasitics at both corners, read over placement estimates.
+proc route_parasitics {} {
+  set folder $::env(TOP_BUILD)/route_parasitics
+  file mkdir $folder
+  estimate_parasitics -global_routing -spef_file $folder/route.spef
+  estimate_parasitics -placement
+  foreach corner {ss ff} {
+    read_spef -corner $corner $folder/route_$corner.spef
+  }
+}
+
 # GLOBAL ROUTE
 set_routing_layers -signal ${min_routing_layer}-${max_routing_layer} \
   -clock ${min_clock_layer}-${max_routing_layer}
@@ -120,14 +131,44 @@ with_slices_as_cover {
   # TIMING ON ROUTE ESTIMATES
   # Taken right after the route, while the slices are still covers: after
   # the antenna step or with the slices blocks again the estimate stopped
-  # with EST-0005 (runs 8 and 9).
+  # with EST-0005 (runs 8 and 9). The SDC is read again on the routed
+  # wires, so that the port budgets count from the register nearest the
+  # mean with them.
   estimate_parasitics -global_routing
+  read_sdc $::env(TOP_SDC)
+  estimate_parasitics -global_routing
+  report_slack "global route"
 
-  # No repair follows the route. Runs 13 and 14 repaired here under an
-  # incremental route, and repair_design alone went through fewer than ten
-  # nets a second (run 14: 1,000 of 74,338 in two minutes), so the stage
-  # would take hours. Long nets are buffered at placement instead
-  # (repair_design.tcl).
+  # REPAIR ON ROUTE ESTIMATES
+  # Repair that reads the router's parasitics asks the router again for
+  # every net it changes. After this stage's own route that cost a whole
+  # FastRoute run per repeater: on run 15's route, repair_design went
+  # through 2,000 of 77,480 nets in ten minutes, and perf and gdb samples
+  # found it in FastRoute's maze routing and its search for nets near
+  # overflow, under ensureWireParasitic. With the congestion iterations
+  # held at 0 it still ran the router's whole-grid overflow count per
+  # repeater. The route's parasitics are therefore read back from SPEF
+  # over placement estimates, so that repair prices the nets it changes on
+  # their Steiner trees, and the changed nets are routed again afterwards.
+  route_parasitics
+  global_route -start_incremental
+  repair_design -slew_margin 15 -cap_margin 10
+  detailed_placement -max_displacement $legalize_displacement
+  global_route -end_incremental {*}$congestion_options
+
+  route_parasitics
+  global_route -start_incremental
+  drop_test_control_setup
+  repair_timing -setup -repair_tns $place_repair_tns -skip_gate_cloning
+  repair_timing -hold -hold_margin $hold_margin
+  unset_path_exceptions -setup -from [get_ports {scan_en test_mode}]
+  detailed_placement -max_displacement $legalize_displacement
+  # Each incremental route writes the congestion report again, to the file
+  # that the first route named, so that file ends with the final overflow.
+  global_route -end_incremental {*}$congestion_options
+  read_sdc $::env(TOP_SDC)
+  estimate_parasitics -global_routing
+  report_slack "global route and repair"
 
   # ANTENNAS
   # The kit's LEF has no antenna rules, so this normally finds nothing.
