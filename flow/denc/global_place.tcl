@@ -63,11 +63,11 @@ dict for {key column} $plan {
 # The bus of u_slice1 then crosses the northern memories on M5 and M7 over
 # the fence's whole width. In run 16b the fence stood in the gap beside the
 # easternmost memory, whose 439 tracks could not take the three buses.
-set pair {}
+set cells 0
 set area 0
 foreach inst [$block getInsts] {
   if {[string match $east_pair/* [$inst getName]]} {
-    lappend pair $inst
+    incr cells
     set area [expr {$area + [[$inst getMaster] getWidth] * [[$inst getMaster] getHeight]}]
   }
 }
@@ -103,7 +103,7 @@ set fence_rows [lrange [lsort -integer [dict keys $levels]] 0 [expr {$row_count 
 set y1 [lindex $fence_rows 0]
 set y2 [expr {[lindex $fence_rows end] + $row_height}]
 set fence [list $x1 $y1 $x2 $y2]
-puts [format "east pair: %d cells, %.1f um2 in %d rows, %.2f x %.2f um at %.2f, %.2f" [llength $pair] \
+puts [format "east pair: %d cells, %.1f um2 in %d rows, %.2f x %.2f um at %.2f, %.2f" $cells \
   [expr {$area / 1e6}] $row_count [ord::dbu_to_microns [expr {$x2 - $x1}]] \
   [ord::dbu_to_microns [expr {$y2 - $y1}]] [ord::dbu_to_microns $x1] [ord::dbu_to_microns $y1]]
 
@@ -176,9 +176,11 @@ $region setRegionType EXCLUSIVE
 odb::dbBox_create $region {*}$fence
 set group [odb::dbGroup_create $region east_pair]
 set placed {}
-foreach inst $pair {
-  lassign [$inst getLocation] x y
-  lappend placed [list $inst $y $x]
+foreach inst [$block getInsts] {
+  if {[string match $east_pair/* [$inst getName]]} {
+    lassign [$inst getLocation] x y
+    lappend placed [list $inst $y $x]
+  }
 }
 set by_y [lsort -integer -index 1 $placed]
 set count [llength $by_y]
