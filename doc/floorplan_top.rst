@@ -337,13 +337,32 @@ Transmit select
 
 The select joins the slices of each side first (``u_pair_west`` for
 slices 0 and 2, ``u_pair_east`` for 1 and 3) and ORs the two pairs. The
-east pair (752 cells, 101 um2 after synthesis) is fenced into the rows
-between the easternmost northern memory and the notch side edge of
-``u_slice3`` (7.24 x 41.85 um), where the group pins of ``u_slice3`` end
-and the bus of ``u_slice1`` arrives up the east end of the square. The
-placer cannot take a fence inside a block's bounding box, which covers
-the notch, so the rows are kept empty by a blockage during global
-placement, and the fence is made and filled after it.
+east pair (752 cells, 101 um2 after synthesis) is fenced into the lowest
+rows of the north band, from x = 200 um (``east_pair_west_end``) to the
+notch side edge of ``u_slice3``. It takes as many rows as hold it at the
+placement density, which is 12 rows (58.64 x 3.24 um) for this netlist.
+The bus of ``u_slice1`` then crosses the northern memories on M5 and M7
+over the whole width of the fence, and the pair's output runs west along
+the north band to the final OR. Over that span the northern row's
+vertical layers carried 1,243 wires on 2,258 tracks in run 16b, so the
+618 wires of the bus fit beside them.
+
+The placer cannot take a fence inside a block's bounding box, which
+covers the notch, so the fence rows are kept empty by a blockage during
+global placement. The fence is made after it, and the pair's cells are
+dealt into its rows by their placed y and spread evenly along each row
+by their placed x. Until run 16b the fence stood in the row gap beside the
+easternmost northern memory (7.24 x 41.85 um), whose mouths have 439
+vertical tracks each for three buses of about 618 wires.
+
+The west pair is not fenced. Each of its bits joins the same bit of
+``u_slice0`` and ``u_slice2``, whose group pins stand at equal distances
+below and above the horizontal channel, and the placer puts the pair
+around the channel's west mouth. Any cell of the select that it leaves
+in an arm of the horizontal channel is moved to the first site of the
+square at the same y before legalization. The arms hold the capture
+stage of lanes 4 to 7, and a group bus that turns into an arm crosses the
+edge cells of the L, which have no horizontal track.
 
 Bands
 ~~~~~
@@ -380,9 +399,9 @@ with the transmit select's part:
      - 44.0%
      - 31 / 24
 
-The east pair's fenced cells (90 um2) stand in the northern memory row's
-east gap. Cells that repair added later under its name (about 30 um2)
-lie outside the fence, south of it. The north band holds the final OR
+In runs 16 and 16b the east pair's fenced cells (90 um2) stood in the
+northern memory row's east gap, and cells that repair added later under
+its name (about 30 um2) lay south of the fence. The north band holds the final OR
 (about 90 um2) and 30 um2 of the west pair, whose cells follow the group
 pins of slices 0 and 2 down the west side of the square. In run 15 the
 select put 196 um2 in the north band and 207 um2 in the south band.
