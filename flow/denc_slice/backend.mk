@@ -12,8 +12,15 @@ $(addprefix $(SLICE_BUILD)/,$(addsuffix .odb,$(SLICE_BACKEND_STAGES))):
 	  $(call slice_script,$(basename $(notdir $@)))
 
 # FINAL DATABASE, NETLIST AND DEF
-$(SLICE_BUILD)/final.odb: $(SLICE_BUILD)/11_eco.odb $(SLICE_FLOW)/final.tcl $(SLICE_COMMON)
-	$(SLICE_RUN) -log $(SLICE_BUILD)/logs/final.log $(SLICE_FLOW)/final.tcl
+# The final stage reads the ECO's database. SLICE_FINAL_INPUT names the
+# routed database instead where the ECO stage has not completed, and the
+# run's record must then list the ECO as open.
+SLICE_FINAL_INPUT ?= $(SLICE_BUILD)/11_eco.odb
+
+$(SLICE_BUILD)/final.odb: $(SLICE_FINAL_INPUT) $(SLICE_FLOW)/final.tcl $(SLICE_COMMON)
+	cd $(SLICE_BUILD) && FINAL_INPUT=$(SLICE_FINAL_INPUT) DENC_ROOT=$(DENC_ROOT) SLICE_BUILD=$(SLICE_BUILD) \
+	  SLICE_SDC=$(SLICE_SDC) SLICE_NETLIST=$(SLICE_NETLIST) TMPDIR=/tmp \
+	  openroad -exit -no_init -threads $(SLICE_THREADS) -log $(SLICE_BUILD)/logs/final.log $(SLICE_FLOW)/final.tcl
 
 $(SLICE_BUILD)/final.v $(SLICE_BUILD)/final.def: $(SLICE_BUILD)/final.odb ;
 

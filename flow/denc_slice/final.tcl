@@ -2,7 +2,7 @@ source $::env(DENC_ROOT)/flow/common/kit.tcl
 source $::env(DENC_ROOT)/flow/denc_slice/settings.tcl
 
 set ::clock_tree_built 1
-open_stage $::env(SLICE_BUILD)/11_eco.odb $::env(SLICE_SDC) {ss ff}
+open_stage $::env(FINAL_INPUT) $::env(SLICE_SDC) {ss ff}
 drop_test_control_setup
 set block [ord::get_db_block]
 set build $::env(SLICE_BUILD)
