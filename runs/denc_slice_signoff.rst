@@ -1,5 +1,5 @@
-Slice run R6, to detailed route
-===============================
+Slice run R6, to sign-off
+=========================
 
 Run R6 keeps R5's clock tree, repair and ECO settings and changes the pins
 and one repair step. Every M6 pin now holds a wire on the top's track in all
@@ -150,23 +150,92 @@ pins reach 56.8 ps at TT in R6 and 57.3 ps in R5.
    * - detailed route (0 violations after 8 passes)
      - 1 h 32 min, 21.4 GB at the peak, in the last stubborn-tiles pass
 
+ECO, final database and sign-off
+-------------------------------
+
+The ECO stage did not complete on R6, so the final database was written
+from the routed one (``make slice-gds SLICE_FINAL_INPUT=.../10_detail_route.odb``)
+and signed off as it is. Three attempts were made on R6 itself:
+
+- The committed stage (extraction in a session of its own, every guide
+  kept) stopped in its first ``repair_design``, under the incremental
+  global route, on a net whose guides the detailed router had cut short::
+
+    [ERROR RSZ-0074] Failed to build tree from global routes for pin
+    'u_group_fifo/_18740_/Y' and net 'u_group_fifo/_10984_' at grid
+    (75525, 154185): found route to 1 pins, expected 3
+
+- With placement estimates for the changed nets it stopped the same way
+  in the router's own update (``GRT-0703 No segment was found in the
+  routing that connects to the pin position``).
+- Threshold swaps keep footprints and pin shapes, so they need no route.
+  ``repair_timing -sequence vt_swap`` swapped 3 cells and a swap of one
+  driver to SLVT cleared the three slew misses, taking setup on the
+  flow's extraction from -14.5 to -3.4 ps. The swaps could not be kept:
+  outside an incremental global route ``swapMaster`` stops the session in
+  the router's callback (signal 11 in ``grt::GlobalRouter::addDirtyNet``),
+  and inside one it removes the swapped cells' wires (five nets lost
+  theirs). The trial script is kept in ``build/slice_r6_eco``.
+
+Sign-off (``signoff run`` in all five modes, ``build/signoff/denc_slice``,
+6 jobs, 20 min 30 s) gives SIGNOFF FAIL with 25 checks passed::
+
+    FAIL  electrical   26 of 31 items passed
+    OPEN  slack        82 of 90 items passed
+    FAIL  clocks       25 of 26 items passed   (only: the pending clocks row has nothing under it)
+    FAIL  record       22 of 23 items passed   (the record still held R4's cell area)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - R4, final
+     - R6, final (routed, no ECO)
+   * - setup at SS
+     - -11.1 ps, 42 endpoints
+     - -13.3 ps on the ``group_data[100]`` output, -10.0 ps from ``group_ready``
+       to entry 0's gate enables (5 endpoints)
+   * - ``bist_start`` paths at SS
+     - -11.1 ps
+     - met (+71.7 ps on the flow's extraction)
+   * - hold at FF
+     - +7.3 ps
+     - +3.4 ps
+   * - clocks (port skew, clock pin slew)
+     - fail (55.1 ps, 62.4 ps)
+     - pass at every corner
+   * - slew at SS
+     - pass
+     - 3 pins over (327.8 ps at ``u_compactor/_16348_/A1``, limit 320)
+   * - lvs, drc, grid, routing, ir, macros, placement
+     - pass
+     - pass
+   * - cell area, power (sign-off)
+     - 6,735.4 um2, 78.9 mW
+     - 6,485.6 um2, 77.7 mW
+
+The project's own checks on R6's final database (``build/own_checks_r6``)
+all pass: 52.7% over the L (6,570 um2 of cells), SLVT 13.0%, chains of 325
+to 326 flops within 0.31% with 206 lockup latches, 415 of 415 M6 pins on a
+top track in every orientation, and a scan-shift drop of 0.19% on VDD and
+0.15% on VSS at 22.70 mW.
+
 Open
 ----
 
-- The ECO stage has not run on R6. It has to repair the five setup misses
-  above and lift hold at FF from +3.4 ps back to the 10 ps that the flow
-  keeps for flat timing at the top. Until then R6 has no final database,
-  GDS, sign-off run or scan hand-off.
+- The ECO stage must work on this routed database before R6 can sign off:
+  its repair has to avoid the router's cut guides (or route globally again
+  before it), and a threshold swap must keep its wires. The five setup
+  endpoints and the three slew pins are small, and the swaps alone nearly
+  close them.
+- Hold at FF is +3.4 ps, below the 4 to 6 ps that flat timing at the top
+  can take from a block (closing notes), so the ECO should also lift it.
 - Port skew at SS is within its limit but 10 ps worse than R5's, because the
   head register's gate copies spread further (``u_head_gate/u_icg_2`` late,
   ``u_icg_8`` early). The tree stage balances gate copies only by moving
   far sinks.
-- The top must place each die scan pin on the track that its slice pin
-  holds, 16 nm above the pin's lower edge in die coordinates, and its
-  ``bist_start`` wire now reaches the concave corners (the constraint
-  notes give its part). The abstract was checked against run 15's slice
-  placement by arithmetic only. No top floorplan or route has read it yet.
-- The DRC deck and ``signoff`` have not run on R6.
+- The scan hand-off and the netlist simulations have not run on R6's final
+  database.
 
 Slice run R5, to detailed route
 ===============================
