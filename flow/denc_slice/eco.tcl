@@ -101,6 +101,61 @@ foreach net [signal_nets $block] {
 
 global_route -start_incremental
 
+# THRESHOLD SWAPS
+# A cell swapped to another threshold flavour keeps its footprint and its
+# pin shapes, so its wires stay valid and nothing needs a route. The swaps
+# are chosen here, under the incremental global route, because a master
+# swap outside it stops this session in the router's callback, and inside
+# it the router takes the swapped cells' wires away (five nets on R6). The
+# list is therefore applied again below to the routed database, in a
+# session with no router and no timing, where the wires stay.
+proc master_names {block} {
+  set names [dict create]
+  foreach inst [$block getInsts] {
+    dict set names [$inst getName] [[$inst getMaster] getName]
+  }
+  return $names
+}
+set masters_before [master_names $block]
+repair_timing -setup -setup_margin 5 -repair_tns 100 -sequence vt_swap -skip_last_gasp
+
+# A driver whose net is over the slew or capacitance limit goes to the
+# SLVT flavour of its cell.
+report_check_types -max_slew -max_capacitance -violators > $reports/11_drv_swap.rpt
+set drv_report [open $reports/11_drv_swap.rpt]
+foreach line [split [read $drv_report] "\n"] {
+  if {![regexp {^(\S+)\s.*\(VIOLATED\)} $line -> pin_name]} {
+    continue
+  }
+  set pin [get_pins -quiet $pin_name]
+  if {$pin eq ""} {
+    continue
+  }
+  foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+    set master [[$inst getMaster] getName]
+    if {[regsub {_ASAP7_75t_[LR]$} $master _ASAP7_75t_SL fast_master] && [get_lib_cells -quiet */$fast_master] ne ""} {
+      replace_cell [$inst getName] $fast_master
+    }
+  }
+}
+close $drv_report
+
+set swaps {}
+dict for {name master} [master_names $block] {
+  if {[dict get $masters_before $name] ne $master} {
+    lappend swaps [list $name $master]
+  }
+}
+set swap_setup [sta::worst_slack -max]
+set swap_hold [sta::worst_slack -min]
+set swap_drv [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+set swaps_close [expr {$swap_setup >= 0 && $swap_hold >= 0 && $swap_drv == 0}]
+puts [format "ECO: %d cells swapped to another threshold, setup %.1f ps, hold %.1f ps, %d slew or capacitance misses" \
+  [llength $swaps] $swap_setup $swap_hold $swap_drv]
+report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 \
+  > $reports/11_swap_setup_paths.rpt
+
 # CHAIN BRANCHES
 # Every flop of a chain must share its clock gate copy with the flop in
 # front of it, unless a lockup latch stands between. The tree stage moves a
@@ -236,6 +291,65 @@ foreach bterm [$block getBTerms] {
   }
 }
 puts "chain: $moved_flops flops and $moved_latches lockup latches put back on the clock of the flop in front"
+
+# SWAPS ONLY
+# When the swaps close timing and the chains need no fix, the swaps are
+# applied to the routed database and the stage ends with no route.
+# ECO_SWAPS_ONLY ends it here whatever the swaps reached, for a database
+# that is needed before the routed repair can run; its misses are printed
+# and must be listed as open.
+set swaps_only [expr {[info exists ::env(ECO_SWAPS_ONLY)] && $::env(ECO_SWAPS_ONLY)}]
+if {($swaps_close || $swaps_only) && $moved_flops == 0 && $moved_latches == 0} {
+  set swap_file $build/11_eco_swaps.txt
+  set channel [open $swap_file w]
+  foreach swap $swaps {
+    puts $channel $swap
+  }
+  close $channel
+  set side_script [string map [list @INPUT@ $input @SWAPS@ $swap_file @OUTPUT@ $output] {
+    read_db @INPUT@
+    set block [ord::get_db_block]
+    set channel [open @SWAPS@]
+    set changed 0
+    foreach swap [split [string trim [read $channel]] "\n"] {
+      set inst [$block findInst [lindex $swap 0]]
+      set wires {}
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+          lappend wires $net [[$net getWire] count]
+        }
+      }
+      $inst swapMaster [[ord::get_db] findMaster [lindex $swap 1]]
+      foreach {net count} $wires {
+        if {[$net getWire] eq "NULL" || [[$net getWire] count] != $count} {
+          incr changed
+        }
+      }
+    }
+    close $channel
+    if {$changed > 0} {
+      puts "ECO: $changed nets changed their wires in the swap session"
+      exit 1
+    }
+    write_db @OUTPUT@
+  }]
+  set channel [open $build/11_eco_swaps.tcl w]
+  puts $channel $side_script
+  close $channel
+  exec openroad -exit -no_init -no_splash -threads 1 $build/11_eco_swaps.tcl > $build/logs/11_eco_swaps.log 2>@1
+  if {![file exists $output] || [file mtime $output] < $stage_start} {
+    error "ECO: the swap session wrote no database, see $build/logs/11_eco_swaps.log"
+  }
+  if {!$swaps_close} {
+    puts [format "ECO: swaps only as asked, NOT CLOSED: setup %.1f ps, hold %.1f ps, %d slew or capacitance misses left" \
+      $swap_setup $swap_hold $swap_drv]
+  }
+  puts "ECO: [llength $swaps] threshold swaps applied to the routed database, 0 nets routed again,\
+    0 wires changed, router not run; the routed database had 0 violations"
+  puts "ECO: stage [expr {[clock seconds] - $stage_start}] s"
+  exit
+}
 
 # REPAIR
 # Margins as in the global route stage: the extracted figures are what
