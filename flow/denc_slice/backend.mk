@@ -13,7 +13,7 @@ SLICE_ECO_SWAPS_ONLY ?= 1
 
 $(addprefix $(SLICE_BUILD)/,$(addsuffix .odb,$(SLICE_BACKEND_STAGES))):
 	mkdir -p $(SLICE_BUILD)/logs $(SLICE_BUILD)/reports
-	ECO_SWAPS_ONLY=$(SLICE_ECO_SWAPS_ONLY) $(SLICE_RUN) -log $(SLICE_BUILD)/logs/$(basename $(notdir $@)).log \
+	export ECO_SWAPS_ONLY=$(SLICE_ECO_SWAPS_ONLY) && $(SLICE_RUN) -log $(SLICE_BUILD)/logs/$(basename $(notdir $@)).log \
 	  $(call slice_script,$(basename $(notdir $@)))
 
 # FINAL DATABASE, NETLIST AND DEF
