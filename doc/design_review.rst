@@ -10,7 +10,11 @@ specification adds. Rows 33 to 38 were found later, by the first slice
 placement, the first top synthesis and placement and the Murphi message
 model, rows 39 and 40 by the netlist simulations and the project's own
 scan-shift IR run, and rows 41 to 44 by the first routes and sign-off runs
-of both levels. Bench runs
+of both levels. Rows 52 to 62 come from the second closure pass: the slice
+pins for mirrored copies, the top floorplan changes and their results at
+global route, the paired transmit select, the top's tree and repair, the
+slice ECO, and the four findings of the review of the amended top
+floorplan (rows 58 to 61). Bench runs
 are named by run, and the Murphi models (the message model and the scatter
 cycle model) are described in doc/protocol.rst.
 A row is closed when its run passes, and runs/ keeps the results.
@@ -279,3 +283,53 @@ A row is closed when its run passes, and runs/ keeps the results.
      - high
      - Four changes, ranked in the top floorplan review and not yet run. The slice run of row 50 also moves ``scan_en`` and ``test_mode`` to the notch side edge. Every over-slice port buffer and S0 register is landed at its pin's x, with S0 of the northern lanes 0 to 3 in the south band. The southern memory row moves one strap pitch lower, which makes the band between the rows 27.1 um tall. The transmit select is paired by side (slices 0 and 2, 1 and 3).
      - Top floorplan review (Changes), top global route with no overflow, run 11's marker tally repeated by region
+   * - 52
+     - The slice's M6 pins lie on its own tracks, and a y-mirrored copy (``u_slice1`` MX, ``u_slice0`` R180) puts them 24 nm off the top's M6 tracks, since the top keeps M4 on track. With slice run R4's abstract, 832 slice pins (700 on the notch side edges, 132 on the outer edges) and the 128 die-edge scan pins across from them are off track (run 15).
+     - high
+     - Slice run R6 draws every M6 pin 56 nm tall, from 16 nm below its own track to 40 nm above it, so that it holds a whole wire on a top track in all four orientations, and keeps the pins at least two tracks apart at the wide-metal spacing of 0.072 um. The top places each die scan pin on the track that its slice pin covers, 16 nm above the pin's lower edge in die coordinates, and its pin stage stops if a slice pin covers none. ``scan_en`` and ``test_mode`` move to the notch side edge.
+     - own pin track check (``make own-pin-tracks``: run 15 fails on 832 slice and 128 die pins, runs 16, 16b and 17 pass with none), slice floorplan check item ``pins_m6_tracks`` (R5 fails, R6 passes)
+   * - 53
+     - ``bist_start`` missed setup by 18.4 ps at SS into ``u_bist/bist_fail_address`` on run R5's route, where the global route had priced it at +15.5 ps. Its pin sat at the foot of the notch side edge and the port buffer by the memories, so the wire ran about 107 um up and 108 um back down to the result registers.
+     - medium
+     - The BIST pins stand at the concave corner, after ``clk`` and ``rst_n``, which halves the wire. The budget and the RTL are unchanged. The top's wire to ``u_slice1`` grows from 202 to 284 um, which its part of the budget covers (doc/constraints.rst, Slice port budgets).
+     - slice run R6 (+71.7 ps on the routed database), slice sign-off
+   * - 54
+     - Run 15's one-hot transmit select joins a west slice with an east one at its first level, so all 1,236 group bits of ``u_slice1`` and ``u_slice3`` cross the central square, and M4 at the south band's centre reaches 97% of its tracks (top floorplan review).
+     - medium
+     - The select is paired by side, ``u_pair_west`` (slices 0 and 2) and ``u_pair_east`` (slices 1 and 3), each a ``denc_tx_pair`` kept as hierarchy, then an OR. No register is added and the latency stays at 10 clocks. This is an RTL change after freeze, proven equal to the frozen select.
+     - ``make equiv-tx-select`` (select, arbiter and whole top, 75,401 matched signals) and its bad case, top bench, mutants and coverage (``denc.bench_txselect``: 28 of 30, 17 of 20), band loads of runs 16, 16b and 17
+   * - 55
+     - R5's ECO stage extracted the routed slice in the session that later routed it. Extraction rewrites every net's wiring and drops the router's 69,264 patch shapes, so the router met every kept net as changed metal (731,258 violations at 30% of its first pass, in two attempts with different guides).
+     - high
+     - The routed database is extracted in a session of its own and the stage reads only the SPEF. It stops if a kept net's wiring has changed before the route. Cells are first swapped to a faster threshold flavour, which keeps footprints and wires. The swaps are chosen under the incremental global route and applied to the routed database in a session with no router, because the router's callback stops a session that swaps outside an incremental route and takes the swapped cells' wires inside one. The routed repair still stops on R6's guides (RSZ-0074, GRT-0703), so R6's ECO ends after its swaps (-14.5 to -3.4 ps, three slew misses cleared, on the flow's extraction), and the rest stays open.
+     - runs/denc_slice_eco.rst (R5 trials), runs/denc_slice_signoff.rst (R6)
+   * - 56
+     - The top's tree builder took every clock gate for a macro and put the 47 gates on the macro tree with the four slices. ``u_rx_input/frame_data`` launched from the register tree and the receive buffer captured behind a gate on the macro tree, so the two shared only the port's first buffer, and a macro leaf spanning 311 um came out 42 ps later on the route than on placement. Hold missed by 62.9 ps at FF on 5,121 endpoints after run 15's route, after 5,487 hold buffers.
+     - high
+     - The gates leave ``clk`` before the build and each gated net gets its own tree. Each gate and slice pin then hangs behind a buffer on the register-tree net that best meets the registers' mean at SS and FF, taking the slices' insertion from their timing views. On run 15's placement the path passes with no hold buffer (+29.1 ps on the route) and the tree needs 3,648 hold buffers.
+     - runs/denc_tree_repair.rst, the tree stage's insertion and skew table by group
+   * - 57
+     - Repair after the top's global route went through fewer than ten nets a second (runs 13 and 14), because each repeater made the resizer rebuild the route's parasitics, which ran the whole global router while overflow remained (45% of the time in ``findNetsNearPosition``). Run 15 then went without repair and ended with 1,057 pins over the slew limit.
+     - high
+     - The route stage writes the route's parasitics as SPEF, sets placement estimates and reads the SPEF back, so repair runs without the router (19 s for ``repair_design``), and the changed nets are routed incrementally afterwards.
+     - runs/denc_tree_repair.rst, top global route of run 17
+   * - 58
+     - A southern notch column carries 769 pins over the slice. At 0.378 um a buffer they need 290.7 um of row, and three landing rows of 85.9 um hold only 257.7 um, so about 88 buffers would land away from their pin's x.
+     - high
+     - Landing rows are sized from each column's pin count: four in the south (85% full), three in the north (92%) and the arms (94%).
+     - top runs 16 and 16b: port buffers 0.23 to 0.46 um from their pins on average, 84 of 3,803 more than 1 um off (run 15: 1,473)
+   * - 59
+     - Tall pins on the notch side edge alone leave the southern slices' outer-edge scan pins off the M6 grid, and a die scan pin drawn at its tall slice pin's centre is 12 nm off both tracks that the pin covers, so all 256 die scan pins would be off grid.
+     - high
+     - Every M6 pin of the slice is tall (row 52), and each die pin is placed on the top track that its slice pin covers.
+     - the top's pin stage stops on R4's abstract (128 slice chain pins cover no M6 track), own pin track check on runs 16, 16b and 17 (none off)
+   * - 60
+     - Moving the southern memory row one strap pitch lower shrinks the south band from 42.2 to 31.4 um, so M4 at the band's centre would be about 90% of its tracks once the bus of ``u_slice1`` leaves it.
+     - medium
+     - Runs 16 (row in place) and 16b (row lower) were placed and globally routed side by side. The lower row takes the southern memory row's overflow from 578 to 56 tracks, and the south band keeps room (9 tracks of overflow, M4 at 57.9%), so the lower row goes on.
+     - runs/denc_route.rst (runs 16 and 16b, global route before the tree)
+   * - 61
+     - Both pairs of the paired select end up in the north band and add 215 to 500 um2 there, which would take its fill to 61% to 64%.
+     - medium
+     - The band fills are restated with the select counted: 59.6% (run 16) and 58.1% (run 16b), with 116 and 122 um2 of select in the band.
+     - doc/floorplan_top.rst (band fills), runs 16 and 16b

@@ -1,6 +1,19 @@
 CI on a clean checkout
 ======================
 
+``bash .ci/run`` (``make ci THREADS=8``) ran with ``CI=true`` under
+``nice`` on a fresh clone of commit "Slice back end: export
+ECO_SWAPS_ONLY ..." (984b9fe), with an empty build folder, an empty HOME
+and the specification's documents beside it, while two top global routes
+(4 threads each) and a detailed-route probe (6 threads) used the same
+machine. It exited 0 in about 17 min (03:17:29 to 03:34:38 UTC). The
+floorplan check passed the moved test controls and the new
+``pins_m6_tracks`` item on the placed slice: 32 chains of 325 to 326
+flops within 0.31%, 206 lockups, all 174 branch changes and all 32 exits
+through one; the bad cases failed as they must. Early sign-off passed at
+both levels. The commits after it change the records, the README and the
+pending list only.
+
 ``make ci THREADS=4 SIGNOFF_JOBS=4`` ran on a fresh clone of commit
 "Top crossings named also by the registers ..." (7eaaef4), with an empty
 build folder, an empty HOME and the specification's documents beside it,
