@@ -159,7 +159,9 @@ with_slices_as_cover {
   route_parasitics
   global_route -start_incremental
   drop_test_control_setup
-  repair_timing -setup -repair_tns $place_repair_tns -skip_gate_cloning
+  # Buffer removal is left out: on run 17 it stopped the session in
+  # dbNet::mergeNet (signal 11 in UnbufferMove::removeBuffer).
+  repair_timing -setup -repair_tns $place_repair_tns -skip_gate_cloning -skip_buffer_removal
   repair_timing -hold -hold_margin $hold_margin
   unset_path_exceptions -setup -from [get_ports {scan_en test_mode}]
   detailed_placement -max_displacement $legalize_displacement
