@@ -10,11 +10,12 @@ specification adds. Rows 33 to 38 were found later, by the first slice
 placement, the first top synthesis and placement and the Murphi message
 model, rows 39 and 40 by the netlist simulations and the project's own
 scan-shift IR run, and rows 41 to 44 by the first routes and sign-off runs
-of both levels. Rows 52 to 62 come from the second closure pass: the slice
+of both levels. Rows 52 to 64 come from the second closure pass: the slice
 pins for mirrored copies, the top floorplan changes and their results at
 global route, the paired transmit select, the top's tree and repair, the
 slice ECO, and the four findings of the review of the amended top
-floorplan (rows 58 to 61). Bench runs
+floorplan (rows 58 to 61), and the first top routes on the new
+floorplans (rows 62 to 64). Bench runs
 are named by run, and the Murphi models (the message model and the scatter
 cycle model) are described in doc/protocol.rst.
 A row is closed when its run passes, and runs/ keeps the results.
@@ -333,3 +334,18 @@ A row is closed when its run passes, and runs/ keeps the results.
      - medium
      - The band fills are restated with the select counted: 59.6% (run 16) and 58.1% (run 16b), with 116 and 122 um2 of select in the band.
      - doc/floorplan_top.rst (band fills), runs 16 and 16b
+   * - 62
+     - The top floorplan review placed the east pair of the paired select in the gap at the east end of the northern memory row. The gap's two openings have 439 vertical tracks each and carry 388 and 460 of the select's wires, so the router ran the bus of ``u_slice1`` over ``u_slice3`` on M7 and turned it into the gap with no horizontal layer free: 60% of run 16b's overflow before the tree (2,735 of 4,567 tracks) sat there.
+     - high
+     - Run 17 fences the east pair in the lowest rows of the north band from x = 200 um to ``u_slice3``, where the northern row's vertical tracks are 55% used, and moves select cells out of the horizontal arms. Overflow before the tree fell from 4,567 to 3,506 and, after the tree, from 5,209 (16b) to 4,331, which is still far from none.
+     - runs/denc_route.rst (runs 16b and 17, before and after the tree)
+   * - 63
+     - In runs 16b and 17 most of the global route's overflow lies in gcells at the slices' notch side edges that the slice abstract's obstruction closes, where the group, configuration and BIST wires come down from M7 over the slice to the M6 and M4 pins (about 2,300 of run 17's 2,924 overflow gcells). A one-iteration detailed route of run 17 left markers in or next to 1,379 of the 2,301 such gcells, 4,371 of them within 0.6 um of ``u_slice3``'s notch side edge (V6 cut spacing, M6 and M7 end-of-line, M6 shorts), so the edge overflow does not clear.
+     - high
+     - None yet. The wires that reach the notch side edge from over the slice need another arrangement: the review's change 5 (memories in 2 x 2 blocks beside the vertical channel, or a split receive head) does not address them, and the next floorplan must bring the select's and the receive buses to the side-edge pins from inside the notch.
+     - runs/denc_route.rst (run 17, detailed route probe)
+   * - 64
+     - The tall M6 pins of row 52 break the kit's rect-only rule on M6 where the top's 0.032 um wire ends on a 0.056 um pin: run 17's one-iteration detailed route has 3,224 ``Rect Only`` markers on M6, two on each of 1,612 of the 1,660 connected M6 slice pins, against 12 in run 15's first iteration.
+     - high
+     - None yet. The pin must be reached so that the metal stays a rectangle, for example by a V6 from M7 inside the pin or by a wire end as tall as the pin, or the pin's shape must change again. This needs a slice run from its pin stage or a top routing rule.
+     - runs/denc_route.rst (run 17, detailed route probe)

@@ -15,34 +15,43 @@ IEEE 1149.1 TAP. The kit is ASAP7 and the clock 1.125 GHz.
 The design is **not signed off** at either level. The `signoff` command is
 the project's sign-off, and only SIGNOFF PASS counts.
 
-- The slice in place is run R4. It has gone through every stage to GDS
-  and a full `signoff run` in all five modes: 22 checks pass, setup misses
-  by 11.1 ps at SS on two input ports' paths, and one port register's
-  clock skew and one clock pin's slew are over their limits. Run R5 brings
-  the skew, the slew, the utilization and the scan input hold within
-  their limits on its routed database (0 router violations, the flow's own
-  extraction), but its ECO stage has not completed, so R5 has no final
-  database and is not in R4's place.
-- The top (run 15) has been placed, given its tree, globally routed with
-  1,204 gcells of overflow and detailed-routed for four iterations, which
-  left 27,609 router violations. Its final database, netlist and
-  GDS exist. Its first full `signoff run` in all five modes had not ended
-  when this pass stopped; by then it had failed lvs, drc, electrical and
-  slack, as an unfinished route must, passed 14 checks and left two items
-  open under 'tool:' rows. A fifth of the
-  route's markers sit at the southern slices' off-track M6 pins and the rest in the
-  crowded bands of the central square (design review rows 50 and 51, and
-  the top floorplan review).
+- The slice in place is run R6. Its M6 pins are drawn tall enough to hold
+  a wire on the top's tracks in all four orientations, the BIST pins stand
+  at the concave corner and the test controls on the notch side edge. It
+  routed with 0 router violations, and its ECO stage ends after four
+  threshold swaps, because the stage's routed repair stops on the detailed
+  router's guides. Its first full `signoff run` (on the routed database
+  before the swaps) passed 25 checks, clocks, lvs and drc among them, and
+  failed slack (setup -13.3 ps at SS on 5 endpoints), electrical (3 pins
+  at most 7.8 ps over the slew limit) and the record. The run on the
+  swapped database is in runs/denc_slice_signoff.rst.
+- The top has three new floorplans from the top floorplan review, all
+  placed on R6's abstract: run 16 (landing rows, S0 straight across from
+  its pins, the paired transmit select), 16b (with the southern memory row
+  one strap pitch lower) and 17 (16b with the east pair of the select in
+  the north band). Every slice pin and die pin is now on track. None
+  routes yet: after the new clock tree, the global route leaves 5,209
+  gcells of overflow (16b) and 4,331 (17) against run 15's 1,204, most of
+  it at the slices' notch side edges and where the select's buses enter
+  the north band. A one-iteration detailed route of run 17 showed that the
+  edge overflow does not clear, and that the tall M6 pins break the kit's
+  rect-only rule where a thinner wire ends on them (design review rows 62
+  to 64).
+- Run 15 is still the only top that has been detail-routed and signed off
+  in full (27,609 router violations, runs/denc_route.rst).
 - Every open item is in signoff/pending with its figure.
 
-The figures below come from runs of commit `9902848` (top run 15's flow)
-and earlier, and each row names its run.
+The figures below come from runs of commit `984b9fe` and the route-stage
+fix after it, and each row names its run.
 
-**RTL freeze.** The RTL is frozen. No run since the freeze has called for
-an RTL change; the floorplan review proposes one (the transmit select's
-slice pairing), which would need its own reason and review row. The die
-outline for the limits: **333.72 x 333.72 um, 111,369 um2** at the top
-and 155.52 x 155.52 um at the slice, as the limits' die-area goals give.
+**RTL freeze.** The RTL is frozen. One change has been made since, with its
+reason from the top floorplan review's wire counts: the transmit select
+pairs the slices by side (`u_pair_west`, `u_pair_east`) before an OR. It is
+proven equal to the frozen select, alone, in the arbiter and in the whole
+top (`make equiv-tx-select`), and the bench, mutants and coverage pass on it
+(design review row 54). The die outline for the limits: **333.72 x 333.72
+um, 111,369 um2** at the top and 155.52 x 155.52 um at the slice, as the
+limits' die-area goals give.
 
 ## Targets and results
 
@@ -58,27 +67,29 @@ and 155.52 x 155.52 um at the slice, as the limits' die-area goals give.
 | Top logic cells (synthesis) | 51,000 (1.5 x 34,000 planned) | 48,139 (signoff `size`, 14,535 registers); corrected estimate about 48,000 | doc/plan.rst (Top size), run 6 |
 | Slice outline W, notch | multiples of 8.64 um | 155.52 um, 86.40 um | doc/floorplan.rst |
 | Top die | 111,370 um2 (limit goal) | 333.72 x 333.72 um, 111,369 um2 | doc/floorplan_top.rst |
-| Slice utilization over the L, final | 50% to 54% | 54.2% (R4 final), not met; 52.8% on R5's routed database | runs/denc_slice_signoff.rst |
-| Slice setup and hold, all modes, after routing | 0 ps or better | setup -11.1 ps at SS (R4 sign-off, 42 endpoints), hold +7.3 ps at FF; R5 before its ECO -18.4 ps (7 endpoints, flow extraction) | runs/denc_slice_signoff.rst |
-| Slice port register skew / clock slew | 44.4 ps / 60 ps at TT | 55.1 ps / 62.4 ps (R4 sign-off), not met; 20.9 ps / 38.6 ps on R5's route (flow extraction) | runs/denc_slice_signoff.rst |
-| Slice static drop, functional workload | 1.0% | 0.79% (signoff `ir`, R4), 78.9 mW | runs/denc_slice_signoff.rst |
-| Slice scan-shift drop at 50% toggle | 1.0% | 0.22% VDD, 0.15% VSS (R4) | runs/denc_slice_signoff.rst |
-| Top scan-shift drop at 50% toggle | 2.0% | 1.78% VDD, 1.80% VSS (run 15 final, each slice at R4's 23.40 mW of shift power), 0.2% of margin | runs/denc_route.rst |
-| SLVT share of instances | at most 28% | slice 12.8% (R4 final), top 21.9% (run 15 final) | runs/denc_slice_signoff.rst, runs/denc_route.rst |
-| Scan chains, at most 400 flops, within 2% | slice 32, top 48 own | slice 325 to 326 (R4 final), top 48 own of 299 to 300 with 47 lockups, and the 128 slice chains through (run 15 final) | handoff/, runs/sim.rst |
-| Top clock tree, func setup at SS / hold at FF | 0 ps | -12.3 ps / +8.2 ps (run 15, placement estimates) | runs/denc_route.rst |
-| Top global route overflow | none | 1,204 gcells (run 15), not met | runs/denc_route.rst |
+| Slice and die pins on the top's routing tracks | every pin | 0 of 5,136 slice pins and 0 of 4,169 die pins off track (runs 16, 16b and 17; run 15 had 832 and 128) | `make own-pin-tracks`, doc/floorplan_top.rst |
+| Slice utilization over the L, final | 50% to 54% | 52.7% (R6 final, own floorplan check) | runs/denc_slice_signoff.rst |
+| Slice setup and hold, all modes, after routing | 0 ps or better | setup -13.3 ps at SS (R6 sign-off before the ECO's swaps, 5 endpoints), hold +3.4 ps at FF; -3.4 ps after the swaps on the flow's extraction | runs/denc_slice_signoff.rst |
+| Slice port register skew / clock slew | 44.4 ps / 60 ps at TT | pass at every corner (R6 sign-off `clocks`); 31.2 ps at SS and 41.8 ps at TT on the flow's extraction | runs/denc_slice_signoff.rst |
+| Slice static drop, functional workload | 1.0% | pass (signoff `ir`, R6), 77.7 mW | runs/denc_slice_signoff.rst, runs/signoff.csv |
+| Slice scan-shift drop at 50% toggle | 1.0% | 0.19% VDD, 0.15% VSS at 22.70 mW (R6 final) | runs/denc_slice_signoff.rst |
+| Top scan-shift drop at 50% toggle | 2.0% | 1.77% VDD, 1.78% VSS (run 16b placed, each slice at R4's shift power); 1.78% / 1.80% on run 15's final database | runs/denc_route.rst |
+| SLVT share of instances | at most 28% | slice 13.0% (R6 final), top 21.9% (run 15 final) | runs/denc_slice_signoff.rst, runs/denc_route.rst |
+| Scan chains, at most 400 flops, within 2% | slice 32, top 48 own | slice 325 to 326 within 0.31% (R6 final), top 48 own of 299 to 300 with 47 lockups, and the 128 slice chains through (run 15 final) | runs/denc_slice_signoff.rst, runs/sim.rst |
+| Top clock tree, func setup at SS / hold at FF | 0 ps | -13.4 / +5.1 ps (16b) and -6.0 / +6.1 ps (17) on placement estimates, with 5,647 and 5,998 hold buffers | runs/denc_route.rst, runs/denc_tree_repair.rst |
+| Top global route overflow | none | 5,209 gcells (16b) and 4,331 (17) at the first route after the tree; run 15 1,204; not met | runs/denc_route.rst |
 | Top detailed route | 0 violations | 27,609 after four iterations (run 15), not met | runs/denc_route.rst |
-| Every mode signed off at both levels | SIGNOFF PASS | slice FAIL (R4: slack open, clocks); top FAIL (run 15: lvs, drc, electrical, slack; crossings pass since their entries were renamed) | signoff/pending, runs/signoff.csv |
+| Every mode signed off at both levels | SIGNOFF PASS | slice FAIL (R6: slack, electrical, record); top FAIL (run 15: lvs, drc, electrical, slack) | signoff/pending, runs/signoff.csv |
 
 ## Release
 
 Release 1.0 has not been cut. Neither level is signed off, and the
-closure still has work that it can do: the slice's pin shapes for its
-mirrored copies, the top floorplan changes that the review ranks, and a
-slice ECO that completes. `make handoff` has built and read back the
-slice's views from run R4; the top's views have been written only from a
-global-route database, as a trial.
+closure still has work that it can do: an ECO stage whose routed repair
+works on the slice's routed database, a slice pin shape that keeps the
+kit's rect-only rule on M6, and a top floorplan whose global route has no
+overflow at the slices' notch side edges. `make handoff` and the netlist
+simulations have not run on R6's final database; the slice's views from
+run R4 and the top's trial views from run 15 are the last ones built.
 
 ## Using it
 
@@ -99,6 +110,8 @@ Icarus Verilog, KLayout and the ASAP7 kit. `make model` also needs Debian's
 | `make own-checks`, `make own-checks-bad` | the project's own checks (SLVT share, utilization over the L, channels, scan-shift IR, flat timing) and their bad-input cases |
 | `make sim` | the netlist simulations: four-state reset, MBIST through the TAP, scan shift through every chain, each with its bad case |
 | `make signoff` | every level to GDS, `signoff run` at each level, the own checks, the simulations and the hand-off, side by side where the data allows, with each step's verdict and time in build/signoff/verdicts.txt (doc/build.rst); not yet run from a clean checkout, and its critical path is estimated at over seven hours (signoff/pending) |
+| `make equiv-tx-select`, `make equiv-tx-select-bad` | the paired transmit select proven equal to the frozen one (select, arbiter, whole top), and its bad case |
+| `make own-pin-tracks`, `make own-overlaps` | the top's pins against its routing tracks, and sign-off's placement and macro overlap lists read in full (each with a `-bad` case) |
 | `make handoff`, `make handoff-bad` | the views of both levels for chip integration (GDS, LEF, Liberty and SPEF a corner, netlist, SDC a mode) from the final databases into build/handoff/, each read back, and the read-back's bad cases |
 
 Make `build/` a link to a cache folder before the first run; every result is
