@@ -162,26 +162,26 @@ and the top's sign-off. Times are wall-clock, with the threads above.
      - 7 min
      - slice run R4
    * - slice detailed route
-     - 1 h 30 min
-     - slice run R4
+     - 1 h 32 min
+     - slice run R6 (8 threads, 21.4 GB at the peak)
    * - slice ECO
-     - 20 min
-     - estimate (run R4 routed every wire again in 1 h 39 min)
+     - 2 min
+     - slice run R6 (threshold swaps alone; the routed repair does not run on R6)
    * - slice final database and GDS
-     - 10 min
-     - slice run R4
+     - 3 min
+     - slice run R6
    * - slice parasitics run
-     - 8 min
-     - estimate (run R4's whole sign-off had its SPEF after 25 s)
+     - 3 min
+     - slice run R6 (182 s)
    * - slice timing views, three corners
      - 2 min
      - estimate
    * - top clock tree and repair
-     - 12 min
-     - top run 13, from its log (11 min 16 s on 6 threads)
+     - 26 min
+     - top runs 16b and 17 (25 min 38 s and 26 min 44 s on 4 threads)
    * - top global route and repair
      - 30 min
-     - run 11 (14 min 47 s) plus an estimate for the repair
+     - top run 16b (4 threads, repair on the route's parasitics)
    * - top detailed route
      - 2 h
      - estimate (run 11 had not finished after 3 h 52 min)
@@ -195,7 +195,7 @@ and the top's sign-off. Times are wall-clock, with the threads above.
      - 20 min
      - estimate
    * - total
-     - 7 h 11 min
+     - 6 h 57 min
      -
 
 Off the critical path, the top's synthesis (9 min) and placement (26 min)
@@ -205,8 +205,9 @@ detailed route, and the simulations (16 min, netlist simulations on slice
 R4 and top run 11), the chain checks and the own checks end within the
 top's sign-off. The hand-off runs beside the flat timing.
 
-Two thirds of the total rest on estimates. The top's detailed route, its
-repair after global route and its sign-off are the largest, and the first
-full run will replace most of the table. The parasitics-only sign-off run
-has not been run yet. If it leaves no SPEF, ``top_build`` stops at its
-input test and the top's back end does not start.
+About half of the total rests on estimates: the top's detailed route,
+final stage, sign-off and the flat timing, none of which has run on a
+routable top. The parasitics-only sign-off run has run once (slice run R6,
+182 s) and left the three SPEF files that ``top_build`` tests for. The slice
+stages now take a third of the critical path, so the six hours aimed at
+depend on the top's detailed route converging in about two hours.
