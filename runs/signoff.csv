@@ -15,8 +15,8 @@ denc_slice,excepted_endpoints,0
 denc_slice,exceptions,10
 denc_slice,hold_slack_ns,0.003366
 denc_slice,period_ns,0.8888
-denc_slice,power_mw,77.7167
-denc_slice,setup_slack_ns,-0.013307
+denc_slice,power_mw,77.717
+denc_slice,setup_slack_ns,-0.004616
 denc_slice,synth_cells,30017
 denc_slice,timed_endpoints,123231
 denc_slice,wire_length_um,386467
