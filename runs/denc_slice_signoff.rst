@@ -153,9 +153,7 @@ pins reach 56.8 ps at TT in R6 and 57.3 ps in R5.
 ECO, final database and sign-off
 -------------------------------
 
-The ECO stage did not complete on R6, so the final database was written
-from the routed one (``make slice-gds SLICE_FINAL_INPUT=.../10_detail_route.odb``)
-and signed off as it is. Three attempts were made on R6 itself:
+Two attempts at the ECO's routed repair stopped on R6 at once:
 
 - The committed stage (extraction in a session of its own, every guide
   kept) stopped in its first ``repair_design``, under the incremental
@@ -168,50 +166,73 @@ and signed off as it is. Three attempts were made on R6 itself:
 - With placement estimates for the changed nets it stopped the same way
   in the router's own update (``GRT-0703 No segment was found in the
   routing that connects to the pin position``).
-- Threshold swaps keep footprints and pin shapes, so they need no route.
-  ``repair_timing -sequence vt_swap`` swapped 3 cells and a swap of one
-  driver to SLVT cleared the three slew misses, taking setup on the
-  flow's extraction from -14.5 to -3.4 ps. The swaps could not be kept:
-  outside an incremental global route ``swapMaster`` stops the session in
-  the router's callback (signal 11 in ``grt::GlobalRouter::addDirtyNet``),
-  and inside one it removes the swapped cells' wires (five nets lost
-  theirs). The trial script is kept in ``build/slice_r6_eco``.
 
-Sign-off (``signoff run`` in all five modes, ``build/signoff/denc_slice``,
-6 jobs, 20 min 30 s) gives SIGNOFF FAIL with 25 checks passed::
+The stage now swaps cells to a faster threshold flavour first, which keeps
+footprints and pin shapes, so no wire changes. ``repair_timing -sequence
+vt_swap`` swapped 3 cells on the setup paths and one driver went to SLVT
+for the slew misses. A swap made in the stage's own session either stops
+it in the global router's callback (signal 11 in
+``grt::GlobalRouter::addDirtyNet``, outside an incremental route) or
+removes the swapped cells' wires (five nets, inside one), so the stage
+chooses the swaps there and applies them to the routed database in a
+session with no router. The stage printed::
 
-    FAIL  electrical   26 of 31 items passed
-    OPEN  slack        82 of 90 items passed
-    FAIL  clocks       25 of 26 items passed   (only: the pending clocks row has nothing under it)
-    FAIL  record       22 of 23 items passed   (the record still held R4's cell area)
+    ECO: 4 cells swapped to another threshold, setup -3.4 ps, hold 4.7 ps, 0 slew or capacitance misses
+    ECO: swaps only as asked, NOT CLOSED: setup -3.4 ps, hold 4.7 ps, 0 slew or capacitance misses left
+    ECO: 4 threshold swaps applied to the routed database, 0 nets routed again, 0 wires changed, router not run
+
+The routed repair would then have to size or buffer the last paths, and
+it does not run on R6, so the back end ends after the swaps
+(``SLICE_ECO_SWAPS_ONLY``, on by default until it does).
+
+``signoff run`` in all five modes ran twice: on the routed database
+without the swaps (written with ``SLICE_FINAL_INPUT``, 20 min 33 s), and on
+the final database after the swaps (19 min 37 s, ``build/signoff/denc_slice``,
+6 jobs). The second gives SIGNOFF FAIL with 27 checks passed, slack open
+and electrical failing only because its pending row had nothing left
+under it (the row is removed)::
+
+    FAIL  electrical   31 of 32 items passed   (only: the pending row has nothing under it)
+    OPEN  slack        86 of 90 items passed
+    PASS  clocks       25 of 25 items passed
+    PASS  record       23 of 23 items passed
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - R4, final
-     - R6, final (routed, no ECO)
+     - R6, routed, no swaps
+     - R6, final, after the swaps
    * - setup at SS
      - -11.1 ps, 42 endpoints
-     - -13.3 ps on the ``group_data[100]`` output, -10.0 ps from ``group_ready``
-       to entry 0's gate enables (5 endpoints)
+     - -13.3 ps, 5 endpoints (``group_data[100]`` output, ``group_ready``
+       to entry 0's gate enables)
+     - -4.6 ps, 2 endpoints (``group_ready`` to
+       ``u_group_fifo/g_entry[0].u_gate/u_icg_12/ENA``)
    * - ``bist_start`` paths at SS
      - -11.1 ps
-     - met (+71.7 ps on the flow's extraction)
+     - met
+     - met
    * - hold at FF
      - +7.3 ps
      - +3.4 ps
+     - +3.4 ps
    * - clocks (port skew, clock pin slew)
      - fail (55.1 ps, 62.4 ps)
-     - pass at every corner
+     - pass
+     - pass
    * - slew at SS
      - pass
-     - 3 pins over (327.8 ps at ``u_compactor/_16348_/A1``, limit 320)
+     - 3 pins over (327.8 ps, limit 320)
+     - pass
    * - lvs, drc, grid, routing, ir, macros, placement
+     - pass
      - pass
      - pass
    * - cell area, power (sign-off)
      - 6,735.4 um2, 78.9 mW
+     - 6,485.6 um2, 77.7 mW
      - 6,485.6 um2, 77.7 mW
 
 The project's own checks on R6's final database (``build/own_checks_r6``)
@@ -223,11 +244,10 @@ top track in every orientation, and a scan-shift drop of 0.19% on VDD and
 Open
 ----
 
-- The ECO stage must work on this routed database before R6 can sign off:
-  its repair has to avoid the router's cut guides (or route globally again
-  before it), and a threshold swap must keep its wires. The five setup
-  endpoints and the three slew pins are small, and the swaps alone nearly
-  close them.
+- The ECO's routed repair must work on this routed database before R6 can
+  sign off: it has to avoid the router's cut guides, for example by a
+  fresh global route before it. Two endpoints miss by 4.6 ps, which a
+  resized driver or one buffer would close.
 - Hold at FF is +3.4 ps, below the 4 to 6 ps that flat timing at the top
   can take from a block (closing notes), so the ECO should also lift it.
 - Port skew at SS is within its limit but 10 ps worse than R5's, because the

@@ -19,12 +19,11 @@ the project's sign-off, and only SIGNOFF PASS counts.
   a wire on the top's tracks in all four orientations, the BIST pins stand
   at the concave corner and the test controls on the notch side edge. It
   routed with 0 router violations, and its ECO stage ends after four
-  threshold swaps, because the stage's routed repair stops on the detailed
-  router's guides. Its first full `signoff run` (on the routed database
-  before the swaps) passed 25 checks, clocks, lvs and drc among them, and
-  failed slack (setup -13.3 ps at SS on 5 endpoints), electrical (3 pins
-  at most 7.8 ps over the slew limit) and the record. The run on the
-  swapped database is in runs/denc_slice_signoff.rst.
+  threshold swaps, which change no wire, because the stage's routed repair
+  stops on the detailed router's guides. Its full `signoff run` passes 27
+  checks, clocks, electrical, lvs and drc among them, and leaves slack
+  open: setup misses by 4.6 ps at SS on two clock-gate enables, and hold
+  is +3.4 ps at FF.
 - The top has three new floorplans from the top floorplan review, all
   placed on R6's abstract: run 16 (landing rows, S0 straight across from
   its pins, the paired transmit select), 16b (with the southern memory row
@@ -69,7 +68,7 @@ limits' die-area goals give.
 | Top die | 111,370 um2 (limit goal) | 333.72 x 333.72 um, 111,369 um2 | doc/floorplan_top.rst |
 | Slice and die pins on the top's routing tracks | every pin | 0 of 5,136 slice pins and 0 of 4,169 die pins off track (runs 16, 16b and 17; run 15 had 832 and 128) | `make own-pin-tracks`, doc/floorplan_top.rst |
 | Slice utilization over the L, final | 50% to 54% | 52.7% (R6 final, own floorplan check) | runs/denc_slice_signoff.rst |
-| Slice setup and hold, all modes, after routing | 0 ps or better | setup -13.3 ps at SS (R6 sign-off before the ECO's swaps, 5 endpoints), hold +3.4 ps at FF; -3.4 ps after the swaps on the flow's extraction | runs/denc_slice_signoff.rst |
+| Slice setup and hold, all modes, after routing | 0 ps or better | setup -4.6 ps at SS (R6 sign-off, 2 endpoints; -13.3 ps on 5 before the ECO's swaps), hold +3.4 ps at FF | runs/denc_slice_signoff.rst |
 | Slice port register skew / clock slew | 44.4 ps / 60 ps at TT | pass at every corner (R6 sign-off `clocks`); 31.2 ps at SS and 41.8 ps at TT on the flow's extraction | runs/denc_slice_signoff.rst |
 | Slice static drop, functional workload | 1.0% | pass (signoff `ir`, R6), 77.7 mW | runs/denc_slice_signoff.rst, runs/signoff.csv |
 | Slice scan-shift drop at 50% toggle | 1.0% | 0.19% VDD, 0.15% VSS at 22.70 mW (R6 final) | runs/denc_slice_signoff.rst |
@@ -79,7 +78,7 @@ limits' die-area goals give.
 | Top clock tree, func setup at SS / hold at FF | 0 ps | -13.4 / +5.1 ps (16b) and -6.0 / +6.1 ps (17) on placement estimates, with 5,647 and 5,998 hold buffers | runs/denc_route.rst, runs/denc_tree_repair.rst |
 | Top global route overflow | none | 5,209 gcells (16b) and 4,331 (17) at the first route after the tree; run 15 1,204; not met | runs/denc_route.rst |
 | Top detailed route | 0 violations | 27,609 after four iterations (run 15), not met | runs/denc_route.rst |
-| Every mode signed off at both levels | SIGNOFF PASS | slice FAIL (R6: slack, electrical, record); top FAIL (run 15: lvs, drc, electrical, slack) | signoff/pending, runs/signoff.csv |
+| Every mode signed off at both levels | SIGNOFF PASS | slice not signed off (R6: slack open at -4.6 ps, 27 checks pass); top FAIL (run 15: lvs, drc, electrical, slack) | signoff/pending, runs/signoff.csv |
 
 ## Release
 
