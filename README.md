@@ -36,8 +36,9 @@ the project's sign-off, and only SIGNOFF PASS counts.
   edge overflow does not clear, and that the tall M6 pins break the kit's
   rect-only rule where a thinner wire ends on them (design review rows 62
   to 64).
-- Run 15 is still the only top that has been detail-routed and signed off
-  in full (27,609 router violations, runs/denc_route.rst).
+- Run 15 is still the only top that has been detail-routed (cut short at
+  27,609 router violations) and put through `signoff run`, which had not
+  ended when its pass stopped (runs/denc_route.rst).
 - Every open item is in signoff/pending with its figure.
 
 The figures below come from runs of commit `984b9fe` and the route-stage
