@@ -188,16 +188,26 @@ slack with ideal clocks until a clock tree exists. Areas include macros.
      - 0 router markers, deck not run
      - 6,502 cells (6,586 over the L with taps), 24,186 die
      - denc_slice_signoff.rst
-   * - slice R6, M6 pins tall for mirrored copies, BIST pins at the concave corner, slew repair between the route's timing repairs
+   * - slice R6, M6 pins tall for mirrored copies, BIST pins at the concave corner, ECO of four threshold swaps
      - ``denc_slice``
-     - detailed route (ECO pending)
-     - -13.3 (SS, func, flow extraction); +71.7 on the ``bist_start`` paths
-     - -0.04 (5 endpoints)
+     - GDS, ``signoff run`` in all five modes
+     - -4.6 (SS, sign-off; -13.3 before the swaps)
+     - -0.01 (2 endpoints)
      - +3.4 (FF)
      - 0
-     - 0 router markers after 8 passes, deck not run
-     - 6,570 over the L with taps (52.7%)
+     - 0 (deck), 0 router markers
+     - 6,485.6 cells (sign-off), 52.7% over the L
      - denc_slice_signoff.rst
+   * - slice ECO trials on R5's routed database
+     - ``denc_slice``
+     - ECO route, stopped at 1 violation after 1 h 41 min
+     - +5.5 (repair's own estimate)
+     - not run
+     - +8.5 (FF, repair's estimate)
+     - not run
+     - 1 router violation
+     - R5
+     - denc_slice_eco.rst
    * - top 16, landing rows, S0 across from its pins, paired select with the east pair in the northern row gap (R6 abstract)
      - ``denc``
      - detailed placement; FastRoute without tree or repair
@@ -217,4 +227,34 @@ slack with ideal clocks until a clock tree exists. Areas include macros.
      - 4,567 (before the tree)
      - not run
      - 11,280 cells
+     - denc_route.rst
+   * - top 17, as 16b with the east pair in the north band and the select out of the arms
+     - ``denc``
+     - detailed placement; FastRoute without tree or repair; one-iteration detailed route probe
+     - -7.3 (func, placement estimates, ideal clocks)
+     - -0.01
+     - -14.0 (SS, ideal clocks)
+     - 3,506 (before the tree)
+     - 82,249 router violations after one iteration (probe)
+     - 12,341 cells
+     - denc_route.rst
+   * - top 16b, tree and global route on slice R6's final views
+     - ``denc``
+     - global route after the tree and repair
+     - -215.7 (func, route estimates); -13.4 after the tree
+     - -3.93 (route estimates)
+     - -3.9 (FF, after repair)
+     - 5,209 (first route after the tree), 5,218 after repair
+     - not run
+     - 12,528 cells
+     - denc_route.rst
+   * - top 17, tree and global route on slice R6's final views
+     - ``denc``
+     - global route after the tree and repair (second attempt; the first stopped in setup repair)
+     - -328.7 (func, route estimates); -6.0 after the tree
+     - -20.08 (func, route estimates)
+     - +6.4 (FF, after repair)
+     - 4,331 (first route after the tree); 5,257 tracks in 4,358 gcells after repair
+     - not run
+     - 12,341 cells
      - denc_route.rst

@@ -30,8 +30,10 @@ the project's sign-off, and only SIGNOFF PASS counts.
   one strap pitch lower) and 17 (16b with the east pair of the select in
   the north band). Every slice pin and die pin is now on track. None
   routes yet: after the new clock tree, the global route leaves 5,209
-  gcells of overflow (16b) and 4,331 (17) against run 15's 1,204, most of
-  it at the slices' notch side edges and where the select's buses enter
+  gcells of overflow (16b) and 4,331 (17) against run 15's 1,204 (about
+  5,200 tracks in both after repair), and setup on route estimates
+  misses by 215.7 and 328.7 ps. Most of the overflow lies at the slices'
+  notch side edges and where the select's buses enter
   the north band. A one-iteration detailed route of run 17 showed that the
   edge overflow does not clear, and that the tall M6 pins break the kit's
   rect-only rule where a thinner wire ends on them (design review rows 62
@@ -77,7 +79,7 @@ limits' die-area goals give.
 | SLVT share of instances | at most 28% | slice 13.0% (R6 final), top 21.9% (run 15 final) | runs/denc_slice_signoff.rst, runs/denc_route.rst |
 | Scan chains, at most 400 flops, within 2% | slice 32, top 48 own | slice 325 to 326 within 0.31% (R6 final), top 48 own of 299 to 300 with 47 lockups, and the 128 slice chains through (run 15 final) | runs/denc_slice_signoff.rst, runs/sim.rst |
 | Top clock tree, func setup at SS / hold at FF | 0 ps | -13.4 / +5.1 ps (16b) and -6.0 / +6.1 ps (17) on placement estimates, with 5,647 and 5,998 hold buffers | runs/denc_route.rst, runs/denc_tree_repair.rst |
-| Top global route overflow | none | 5,209 gcells (16b) and 4,331 (17) at the first route after the tree; run 15 1,204; not met | runs/denc_route.rst |
+| Top global route overflow | none | 5,209 gcells (16b) and 4,331 (17) at the first route after the tree, about 5,200 tracks in both after repair; run 15 1,204; not met | runs/denc_route.rst |
 | Top detailed route | 0 violations | 27,609 after four iterations (run 15), not met | runs/denc_route.rst |
 | Every mode signed off at both levels | SIGNOFF PASS | slice not signed off (R6: slack open at -4.6 ps, 27 checks pass); top FAIL (run 15: lvs, drc, electrical, slack) | signoff/pending, runs/signoff.csv |
 
