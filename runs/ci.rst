@@ -11,8 +11,9 @@ floorplan check passed the moved test controls and the new
 ``pins_m6_tracks`` item on the placed slice: 32 chains of 325 to 326
 flops within 0.31%, 206 lockups, all 174 branch changes and all 32 exits
 through one; the bad cases failed as they must. Early sign-off passed at
-both levels. The commits after it change the records, the README and the
-pending list only.
+both levels. The commits after it change the records, the README, the
+pending list and the top's route stage (setup repair without buffer
+removal), which CI does not run.
 
 ``make ci THREADS=4 SIGNOFF_JOBS=4`` ran on a fresh clone of commit
 "Top crossings named also by the registers ..." (7eaaef4), with an empty
