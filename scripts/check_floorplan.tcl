@@ -391,12 +391,12 @@ result supplies [expr {$floating == 0}] "$floating cell supply pins on no net"
 set interfaces {
   capture_low   {notch_top {M3 M5}}
   capture_high  {inner_bottom {M3 M5}}
-  groups        {notch_side {M4 M6}}
-  configuration {notch_side {M4 M6}}
-  bist          {notch_side {M4 M6}}
-  clock_reset   {notch_side {M4 M6}}
-  test_control  {notch_side {M4 M6}}
-  scan          {outer_east {M6}}
+  groups        {notch_side {M4}}
+  configuration {notch_side {M4}}
+  bist          {notch_side {M4}}
+  clock_reset   {notch_side {M4}}
+  test_control  {notch_side {M4}}
+  scan          {outer_east {M4}}
 }
 
 proc interface_of {name} {
@@ -493,36 +493,52 @@ foreach {interface rule} $interfaces {
 }
 result pins_all [expr {[llength $unclaimed] == 0}] "[llength $unclaimed] ports outside every interface [lrange $unclaimed 0 4]"
 
-# M6 pins must hold a whole wire on a track of the top in every
-# orientation: on their own track, and on the track that lies the mirrored
-# shift above it in a copy mirrored about x.
-set m6 [$tech findLayer M6]
-set m6_tracks [[$block findTrackGrid $m6] getGridY]
-set m6_offset [lindex $m6_tracks 0]
-set m6_pitch [expr {[lindex $m6_tracks 1] - $m6_offset}]
-set m6_half [expr {[$m6 getWidth] / 2}]
-set shift [ord::microns_to_dbu $mirrored_m6_shift]
-set short_pins {}
-set m6_pins 0
+# Every signal pin is a wire's width across and lies on its layer's track,
+# because the kit takes only rectangles on M1 to M7: a wider pin leaves a
+# notch where the top's wire ends on it.
+set odd_pins {}
+set signal_pins 0
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] in {POWER GROUND}} {
     continue
   }
   foreach bpin [$bterm getBPins] {
     foreach box [$bpin getBoxes] {
-      if {[$box getTechLayer] ne $m6} {
-        continue
+      set layer [$box getTechLayer]
+      set grid [$block findTrackGrid $layer]
+      if {[$layer getDirection] eq "HORIZONTAL"} {
+        set across [list [$box yMin] [$box yMax]]
+        set tracks [$grid getGridY]
+      } else {
+        set across [list [$box xMin] [$box xMax]]
+        set tracks [$grid getGridX]
       }
-      incr m6_pins
-      set track [expr {[$box yMin] + $m6_half}]
-      if {($track - $m6_offset) % $m6_pitch != 0 || [$box yMax] < $track + $shift + $m6_half} {
-        lappend short_pins [format "%s at y %.3f to %.3f" [$bterm getName] [um [$box yMin]] [um [$box yMax]]]
+      incr signal_pins
+      lassign $across low high
+      set centre [expr {($low + $high) / 2}]
+      if {$high - $low != [$layer getWidth] || [lsearch -integer -sorted $tracks $centre] < 0} {
+        lappend odd_pins [format "%s on %s at %.3f to %.3f" [$bterm getName] [$layer getName] [um $low] [um $high]]
       }
     }
   }
 }
-result pins_m6_tracks [expr {$m6_pins > 0 && [llength $short_pins] == 0}] \
-  "[expr {$m6_pins - [llength $short_pins]}] of $m6_pins M6 pins hold a wire on their track and [um $shift] um above it[expr {[llength $short_pins] ? ", not: [lrange $short_pins 0 4]" : ""}]"
+result pins_wire_width [expr {$signal_pins > 0 && [llength $odd_pins] == 0}] \
+  "[expr {$signal_pins - [llength $odd_pins]}] of $signal_pins signal pins a wire wide and on track[expr {[llength $odd_pins] ? ", not: [lrange $odd_pins 0 4]" : ""}]"
+
+# Group pins face the top's open band, above its memory rows.
+set band_low [ord::microns_to_dbu $group_pins_from]
+set low_groups {}
+foreach bterm [$block getBTerms] {
+  if {![string match group_* [$bterm getName]]} {
+    continue
+  }
+  set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+  if {[$box yMin] < $band_low} {
+    lappend low_groups [$bterm getName]
+  }
+}
+result pins_group_band [expr {[llength $low_groups] == 0}] \
+  "group pins at or above [um $band_low] um on the notch side edge[expr {[llength $low_groups] ? ", not: [lrange $low_groups 0 4]" : ""}]"
 
 # The clock and reset enter at the concave corner.
 set corner_reach [ord::microns_to_dbu 5.0]

@@ -40,6 +40,16 @@ proc slice_pin_box {name} {
   return {}
 }
 
+proc slice_pin_layer {name} {
+  set net [[[ord::get_db_block] findBTerm $name] getNet]
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] getName] eq "denc_slice"} {
+      return [[lindex [[lindex [[$iterm getMTerm] getMPins] 0] getGeometry] 0] getTechLayer]
+    }
+  }
+  return {}
+}
+
 # Ports that feed a slice pin are ordered along the edge as those pins
 # are, so that the wires over the slices do not cross.
 proc by_slice_pin {names axis} {
@@ -210,23 +220,21 @@ foreach scan_in [lrange $own_in $half end] scan_out [lrange $own_out $half end] 
 place_edge $names east $channel_low $channel_high {M4 M6}
 
 # SLICE CHAINS
-# Each slice's chains leave from its outer edge on M6. Their ports stand
-# on the die edge straight across from the slice pins, on the die's track
-# that the slice pin covers. A mirrored slice's pin is drawn tall enough to
-# cover a track in either orientation, so its centre lies off both, and a
-# die pin at that centre would be off the grid.
+# Each slice's chains leave from its outer edge. Their ports stand on the
+# die edge straight across from the slice pins, on the die's track that
+# the slice pin covers.
 set length [ord::microns_to_dbu $pin_length]
-set m6 [$tech findLayer M6]
-set half_width [expr {[$m6 getWidth] / 2}]
-set m6_tracks [[$block findTrackGrid $m6] getGridY]
 set off_track {}
 foreach name [concat [ports scan_in*] [ports scan_out*]] {
   if {[llength [[$block findBTerm $name] getBPins]] > 0} {
     continue
   }
   lassign [slice_pin_box $name] x1 y1 x2 y2
-  set index [lsearch -integer -sorted -bisect $m6_tracks [expr {$y2 - $half_width}]]
-  set y [lindex $m6_tracks $index]
+  set layer [slice_pin_layer $name]
+  set half_width [expr {[$layer getWidth] / 2}]
+  set tracks [[$block findTrackGrid $layer] getGridY]
+  set index [lsearch -integer -sorted -bisect $tracks [expr {$y2 - $half_width}]]
+  set y [lindex $tracks $index]
   if {$index < 0 || $y - $half_width < $y1} {
     lappend off_track $name
     continue
@@ -236,10 +244,10 @@ foreach name [concat [ports scan_in*] [ports scan_out*]] {
   } else {
     set box [list [expr {$side - $length}] [expr {$y - $half_width}] $side [expr {$y + $half_width}]]
   }
-  place_one $name $m6 $box
+  place_one $name $layer $box
 }
 if {[llength $off_track] > 0} {
-  error "[llength $off_track] slice chain pins cover no M6 track of the top, first [lindex $off_track 0]"
+  error "[llength $off_track] slice chain pins cover no track of the top, first [lindex $off_track 0]"
 }
 
 # Every port must now have exactly one pin.

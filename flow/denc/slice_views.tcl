@@ -202,13 +202,36 @@ proc write_abstract {block notch file} {
     puts $out "    END\n  END $net_name"
   }
 
+  # M4 stays open over the strip that the notch side edge's pins cross,
+  # but for the slice's own blockages between them, so that the top's
+  # global router finds room to reach the pins from the notch.
+  set strip 0
+  foreach bterm [$block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        if {[$box xMin] == $notch && [[$box getTechLayer] getName] eq "M4"} {
+          set strip [expr {max($strip, [$box getDX])}]
+        }
+      }
+    }
+  }
   puts $out "  OBS"
   set side [expr {$width / $units}]
   set cut [expr {$notch / $units}]
   foreach layer {M1 M2 M3 M4 M5 M6} {
+    set inner [expr {$layer eq "M4" ? ($notch + $strip) / $units : $cut}]
     puts $out "    LAYER $layer ;"
     puts $out [format "      RECT 0.000 %.3f %.3f %.3f ;" $cut $side $side]
-    puts $out [format "      RECT %.3f 0.000 %.3f %.3f ;" $cut $side $cut]
+    puts $out [format "      RECT %.3f 0.000 %.3f %.3f ;" $inner $side $cut]
+    if {$layer eq "M4"} {
+      foreach obstruction [$block getObstructions] {
+        set box [$obstruction getBBox]
+        if {[[$box getTechLayer] getName] eq "M4" && [$box xMin] >= $notch && [$box xMax] <= $notch + $strip} {
+          puts $out [format "      RECT %.3f %.3f %.3f %.3f ;" [expr {[$box xMin] / $units}] \
+            [expr {[$box yMin] / $units}] [expr {[$box xMax] / $units}] [expr {[$box yMax] / $units}]]
+        }
+      }
+    }
   }
   puts $out "  END\nEND denc_slice\n\nEND LIBRARY"
   close $out

@@ -26,26 +26,23 @@ proc bus_slice {pattern first last} {
 }
 
 # How far a pin shape reaches below and above its track centre, across the
-# edge. M6 pins reach up by the shift of a copy mirrored about x.
+# edge. Every pin is exactly as wide as a wire of its layer, because the kit
+# allows only rectangles on M1 to M7 and a wider pin leaves a notch where
+# the top's wire ends on it.
 proc pin_reach {layer} {
-  global mirrored_shift
   set half_width [expr {[$layer getWidth] / 2}]
-  if {[$layer getName] eq "M6"} {
-    return [list $half_width [expr {$half_width + $mirrored_shift}]]
-  }
   return [list $half_width $half_width]
 }
 
 # Spacing that the technology asks around a pin shape of that width.
-proc pin_spacing {layer} {
-  global pin_length
+proc pin_spacing {layer length} {
   lassign [pin_reach $layer] below above
-  return [$layer getSpacing [expr {$below + $above}] $pin_length]
+  return [$layer getSpacing [expr {$below + $above}] $length]
 }
 
 # Track centres of a layer, across the edge, whose pin shapes keep their
 # spacing to the power straps of that layer.
-proc free_tracks {layer low high} {
+proc free_tracks {layer low high length} {
   global strap_bands
   set grid [[ord::get_db_block] findTrackGrid $layer]
   if {[$layer getDirection] == "VERTICAL"} {
@@ -54,7 +51,7 @@ proc free_tracks {layer low high} {
     set tracks [$grid getGridY]
   }
   lassign [pin_reach $layer] below above
-  set spacing [pin_spacing $layer]
+  set spacing [pin_spacing $layer $length]
   set free {}
   foreach track $tracks {
     if {$track < $low || $track > $high} {
@@ -80,8 +77,10 @@ proc free_tracks {layer low high} {
 # Pins along one edge, alternating over the layers and spread evenly over
 # the span. The shape starts on the edge and points into the L. Pins of one
 # layer stand as many tracks apart as their width and spacing need.
-proc place_edge {names edge position low high layers} {
-  global pin_length
+proc place_edge {names edge position low high layers {pin_length ""}} {
+  if {$pin_length eq ""} {
+    set pin_length $::pin_length
+  }
   set block [ord::get_db_block]
   set tech [ord::get_db_tech]
   set layer_count [llength $layers]
@@ -93,8 +92,8 @@ proc place_edge {names edge position low high layers} {
       lappend share [lindex $names $pin]
     }
     lassign [pin_reach $layer] below above
-    set separation [expr {int(ceil(double($below + $above + [pin_spacing $layer]) / [$layer getPitch]))}]
-    set tracks [free_tracks $layer $low $high]
+    set separation [expr {int(ceil(double($below + $above + [pin_spacing $layer $pin_length]) / [$layer getPitch]))}]
+    set tracks [free_tracks $layer $low $high $pin_length]
     if {[llength $tracks] < $separation * [llength $share]} {
       error "$edge edge: [llength $share] pins on $layer_name need [expr {$separation * [llength $share]}] free tracks, [llength $tracks] found"
     }
@@ -151,14 +150,6 @@ set width [ord::microns_to_dbu $slice_width]
 set notch [ord::microns_to_dbu $notch_side]
 set margin [ord::microns_to_dbu 0.864]
 
-# M6 PINS OF MIRRORED COPIES
-# In a copy mirrored about x (MX, R180) the top's M6 tracks lie 24 nm above
-# the slice's own, because the top narrows its channel to keep M4 on track.
-# Every M6 pin therefore reaches 24 nm further up than a wire, so that it
-# holds a whole wire on a track of the top in every orientation. At that
-# width the pins need the wide-metal spacing, two tracks a pin.
-set mirrored_shift [ord::microns_to_dbu $mirrored_m6_shift]
-
 # CAPTURE LAYERS
 # The top mirrors two of the slices about a vertical axis, and its track
 # grid can hold only one vertical layer's pins of a mirrored slice on track.
@@ -188,29 +179,74 @@ set stack_edge [expr {$stack_x - [ord::microns_to_dbu $macro_halo] - $margin}]
 set names [bus_slice cap_data* 256 511]
 place_edge $names south 0 [expr {$notch + $margin}] $stack_edge $capture_layers
 
-# CLOCK, RESET, BIST, CONFIGURATION, GROUPS AND TEST CONTROLS
-# Notch side edge, from the concave corner down. The BIST pins stand next
-# to the clock and reset, beside the BIST sequencer, because bist_start
-# also clears the result registers: with the BIST pins at the foot of the
-# edge in run R5, its wire ran 107 um up to the sequencer and back down to
-# the results, and missed setup by 18.4 ps. The configuration pins follow,
-# next to the capture controls, because cap_first loads the compare mask.
-# The group pins face the FIFO, and scan_en and test_mode come last, on
-# the horizontal channel of the top, which brings them from the die edge.
+# NOTCH SIDE EDGE
+# Only M4, the horizontal layer that the top keeps on track in mirrored
+# copies. The pins reach one global-route cell and a little more into the L,
+# and the abstract leaves M4 open over that strip, so that the top's router
+# sees room to reach each pin from inside the notch.
+set side_length [ord::microns_to_dbu $side_pin_length]
+
+# CLOCK, RESET, BIST AND GROUPS
+# Upper part of the edge, from the concave corner down, which faces an open
+# band of the top in all four copies (the top's memory rows stand in front
+# of the lower part). The BIST pins stand next to the clock and reset,
+# beside the BIST sequencer, because bist_start also clears the result
+# registers: with the BIST pins at the foot of the edge in run R5, its wire
+# ran 107 um up to the sequencer and back down to the results, and missed
+# setup by 18.4 ps.
 set names [list clk rst_n bist_start bist_done bist_fail {*}[ports bist_fail_lane*] \
   {*}[ports bist_fail_address*]]
-lappend names cfg_keyframe {*}[ports cfg_compare_mask*] {*}[ports slice_id*]
 lappend names group_valid group_last group_ready {*}[ports group_mask*] {*}[ports group_data*]
-lappend names scan_en test_mode
-place_edge [lreverse $names] west $notch $margin [expr {$notch - $margin}] {M4 M6}
+set band_low [ord::microns_to_dbu $group_pins_from]
+place_edge [lreverse $names] west $notch $band_low [expr {$notch - $margin}] {M4} $side_length
+
+# CONFIGURATION AND TEST CONTROLS
+# Lower part of the edge, toward the top's horizontal channel, which brings
+# scan_en and test_mode from the die edge.
+set names [list cfg_keyframe {*}[ports cfg_compare_mask*] {*}[ports slice_id*] scan_en test_mode]
+place_edge [lreverse $names] west $notch $margin [expr {$band_low - $margin}] {M4} $side_length
+
+# STRIP ALONG THE NOTCH SIDE EDGE
+# M4 is blocked between the pins over their length, so that the slice's
+# own wires stay out of the strip that the abstract leaves open.
+set m4 [[ord::get_db_tech] findLayer M4]
+set keep [expr {[$m4 getWidth] / 2 + [$m4 getSpacing]}]
+set edges {}
+foreach bterm [$block getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      if {[$box xMin] == $notch && [$box getTechLayer] eq $m4} {
+        lappend edges [expr {([$box yMin] + [$box yMax]) / 2}]
+      }
+    }
+  }
+}
+set edges [lsort -integer $edges]
+set strips 0
+foreach low [concat [list [expr {-$keep}]] $edges] high [concat $edges [list [expr {$notch + $keep}]]] {
+  if {$high eq ""} {
+    break
+  }
+  if {$high - $low > 2 * $keep} {
+    odb::dbObstruction_create $block $m4 $notch [expr {$low + $keep}] \
+      [expr {$notch + $side_length}] [expr {$high - $keep}]
+    incr strips
+  }
+}
+puts "notch side edge: [llength $edges] M4 pins, $strips M4 blockages between them"
 
 # SCAN
-# Outer east edge on M6 alone, because the macro stack below blocks M4.
+# Outer east edge, above the macro stack, which blocks M4 below it.
 set names {}
 foreach scan_in [ports scan_in*] scan_out [ports scan_out*] {
   lappend names $scan_in $scan_out
 }
-place_edge $names east $width $margin [expr {$width - $margin}] {M6}
+set master [[ord::get_db] findMaster $macro_master]
+set stack_pitch [expr {int(ceil(double([$master getHeight]) / [ord::microns_to_dbu $macro_grid_y] - 1e-6)) \
+  * [ord::microns_to_dbu $macro_grid_y]}]
+set stack_top [expr {3 * $stack_pitch + [$master getHeight]}]
+set scan_low [expr {$stack_top + [ord::microns_to_dbu $macro_halo] + $margin}]
+place_edge $names east $width $scan_low [expr {$width - $margin}] {M4}
 
 # Every port must now have exactly one pin.
 foreach bterm [$block getBTerms] {

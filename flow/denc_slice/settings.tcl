@@ -9,10 +9,11 @@ set utilization_below 6.0               ;# points, for the tree and repair still
 set utilization_above 2.0               ;# points
 
 # PINS
-# The top's M6 tracks lie this far above the slice's own in a copy mirrored
-# about x, whose channel the top narrows to 11.976 um (Slice floorplan,
-# section Pins).
-set mirrored_m6_shift 0.024
+# Group pins stand on the notch side edge above this height, clear of the
+# top's memory rows, whose upper edges lie 44.16 um (northern row) and
+# 42.18 um (southern row) from the horizontal channel in the slice's frame.
+set group_pins_from 44.64
+set side_pin_length 0.648               ;# one global-route cell of the top, and 0.072 um
 
 # ROUTING
 set min_routing_layer M2
