@@ -269,15 +269,17 @@ is a register and a skid, and ``tx_ready`` drives its load enables directly.
 It holds its data inverted, because the scan flops have only a QN output and
 an inverter a bit would otherwise follow them.
 
-The granted frame is selected in two levels. Each side's slices are joined
-first, the west pair (``u_pair_west``) taking ``u_slice0`` and ``u_slice2`` and
-the east pair (``u_pair_east``) taking ``u_slice1`` and ``u_slice3``. An OR of
-the two pair outputs then acts as the final 2:1, because a pair whose slices
-are not granted gives zero and the grant is one-hot. Each pair is a module of
-its own (``denc_tx_pair``, an AND-OR of 616 bits), and synthesis keeps it, so
-the floorplan finds its cells under ``u_tx_arbiter/u_select/u_pair_west`` and
-``u_tx_arbiter/u_select/u_pair_east``. The bus of an eastern slice then stays
-on the east side of the central square. The select has no register, and
+The granted frame is selected in two levels. The slices that face one band of
+the central square are joined first, the south pair (``u_pair_south``) taking
+``u_slice0`` and ``u_slice1`` and the north pair (``u_pair_north``) taking
+``u_slice2`` and ``u_slice3``. An OR of the two pair outputs then acts as the
+final 2:1, because a pair whose slices are not granted gives zero and the
+grant is one-hot. Each pair is a module of its own (``denc_tx_pair``, an
+AND-OR of 616 bits), and synthesis keeps it, so the floorplan finds its cells
+under ``u_tx_arbiter/u_select/u_pair_south`` and
+``u_tx_arbiter/u_select/u_pair_north``. Each group bus then stays in the band
+that its slice's group pins face, and only one pair's output crosses the
+memory rows. The select has no register, and
 ``make equiv-tx-select`` proves it equal to the one-hot AND-OR over all four
 slices that it replaced, alone, inside the arbiter and in the whole top with
 the slices, memories and clock gates as boxes.

@@ -1,5 +1,5 @@
 # TRANSMIT SELECT EQUIVALENCE
-# The select paired by side against the one-hot AND-OR frozen at 844607e,
+# The select paired by band against the one-hot AND-OR frozen at 844607e,
 # alone, inside the arbiter and in the whole top (about 5 minutes on one
 # thread). The frozen file is taken from git at run time, so the check needs
 # a clone that holds that commit.
@@ -21,8 +21,8 @@ equiv-tx-select-frozen:
 equiv-tx-select: equiv-tx-select-frozen
 	$(call equiv_prove,$(EQUIV_SELECT),$(EQUIV_LEVELS),$(EQUIV_OUT)/equiv.log)
 
-# The proof must fail at every level on a select whose west pair takes the
-# grant of u_slice3 in place of that of u_slice2.
+# The proof must fail at every level on a select whose south pair takes the
+# grant of u_slice3 in place of that of u_slice1.
 EQUIV_BAD := $(EQUIV_OUT)/grant_swapped
 
 equiv-tx-select-bad: equiv-tx-select-frozen

@@ -11,19 +11,6 @@ if {[info exists ::env(TOP_ROUTE_FROM)]} {
 }
 set reports $::env(TOP_BUILD)/reports
 
-# OFF-TRACK SLICE PINS
-# The southern slices are mirrored in y, and the die's tracks hold the pins
-# of only one horizontal layer of a mirrored slice on grid, M4 (Top
-# floorplan, Frame). Their 832 M6 pins, and the 128 die-edge scan pins
-# straight across from them, lie 24 nm off the M6 tracks and are reached
-# off track. That left about 8,000 of the 33,000 markers of run 11's route
-# after two iterations in via columns along the notch side edges. A track
-# of one line through each such pin put every pin on the grid, but the
-# track assigner then used those lines across the whole die, and run 11's
-# first iteration stood at 105,290 violations at 40% with them against
-# 50,169 without. The pins need a shape that lies on a track in both
-# orientations, which is the slice's to draw.
-
 # DETAILED ROUTE
 # The guides come from the global route saved in the database.
 set_routing_layers -signal ${min_routing_layer}-${max_routing_layer} \

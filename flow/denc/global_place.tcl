@@ -57,61 +57,64 @@ dict for {key column} $plan {
     [ord::dbu_to_microns [tcl::mathfunc::max {*}$displacements]]]
 }
 
+set die_middle [expr {[[$block getDieArea] yMax] / 2}]
+
 # EAST PAIR
 # The first level of the transmit select for slices 1 and 3 is fenced into
 # the lowest rows of the north band, from east_pair_west_end to u_slice3.
 # The bus of u_slice1 then crosses the northern memories on M5 and M7 over
 # the fence's whole width. In run 16b the fence stood in the gap beside the
 # easternmost memory, whose 439 tracks could not take the three buses.
-set cells 0
-set area 0
-foreach inst [$block getInsts] {
-  if {[string match $east_pair/* [$inst getName]]} {
-    incr cells
-    set area [expr {$area + [[$inst getMaster] getWidth] * [[$inst getMaster] getHeight]}]
+if {$east_pair ne ""} {
+  set cells 0
+  set area 0
+  foreach inst [$block getInsts] {
+    if {[string match $east_pair/* [$inst getName]]} {
+      incr cells
+      set area [expr {$area + [[$inst getMaster] getWidth] * [[$inst getMaster] getHeight]}]
+    }
   }
-}
-if {$area == 0} {
-  error "no cells under $east_pair"
-}
+  if {$area == 0} {
+    error "no cells under $east_pair"
+  }
 
-set die_middle [expr {[[$block getDieArea] yMax] / 2}]
-set memory_top 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq $mirror_master && [[$inst getBBox] yMin] > $die_middle} {
-    set memory_top [expr {max($memory_top, [[$inst getBBox] yMax])}]
+  set memory_top 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $mirror_master && [[$inst getBBox] yMin] > $die_middle} {
+      set memory_top [expr {max($memory_top, [[$inst getBBox] yMax])}]
+    }
   }
-}
-set west_end [ord::microns_to_dbu $east_pair_west_end]
-set levels [dict create]
-foreach row [$block getRows] {
-  set box [$row getBBox]
-  if {[$box yMin] >= $memory_top && [$box xMin] <= $west_end && [$box xMax] > $west_end} {
-    dict set levels [$box yMin] $box
+  set west_end [ord::microns_to_dbu $east_pair_west_end]
+  set levels [dict create]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] >= $memory_top && [$box xMin] <= $west_end && [$box xMax] > $west_end} {
+      dict set levels [$box yMin] $box
+    }
   }
-}
-if {[dict size $levels] == 0} {
-  error "no rows above the northern memories at x = $east_pair_west_end um"
-}
-set first_row [dict get $levels [lindex [lsort -integer [dict keys $levels]] 0]]
-set site [[[lindex [$block getRows] 0] getSite] getWidth]
-set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-set x1 [expr {[$first_row xMin] + ($west_end - [$first_row xMin] + $site - 1) / $site * $site}]
-set x2 [$first_row xMax]
-set row_count [expr {int(ceil($area / (double($x2 - $x1) * $row_height * $place_density)))}]
-set fence_rows [lrange [lsort -integer [dict keys $levels]] 0 [expr {$row_count - 1}]]
-set y1 [lindex $fence_rows 0]
-set y2 [expr {[lindex $fence_rows end] + $row_height}]
-set fence [list $x1 $y1 $x2 $y2]
-puts [format "east pair: %d cells, %.1f um2 in %d rows, %.2f x %.2f um at %.2f, %.2f" $cells \
-  [expr {$area / 1e6}] $row_count [ord::dbu_to_microns [expr {$x2 - $x1}]] \
-  [ord::dbu_to_microns [expr {$y2 - $y1}]] [ord::dbu_to_microns $x1] [ord::dbu_to_microns $y1]]
+  if {[dict size $levels] == 0} {
+    error "no rows above the northern memories at x = $east_pair_west_end um"
+  }
+  set first_row [dict get $levels [lindex [lsort -integer [dict keys $levels]] 0]]
+  set site [[[lindex [$block getRows] 0] getSite] getWidth]
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set x1 [expr {[$first_row xMin] + ($west_end - [$first_row xMin] + $site - 1) / $site * $site}]
+  set x2 [$first_row xMax]
+  set row_count [expr {int(ceil($area / (double($x2 - $x1) * $row_height * $place_density)))}]
+  set fence_rows [lrange [lsort -integer [dict keys $levels]] 0 [expr {$row_count - 1}]]
+  set y1 [lindex $fence_rows 0]
+  set y2 [expr {[lindex $fence_rows end] + $row_height}]
+  set fence [list $x1 $y1 $x2 $y2]
+  puts [format "east pair: %d cells, %.1f um2 in %d rows, %.2f x %.2f um at %.2f, %.2f" $cells \
+    [expr {$area / 1e6}] $row_count [ord::dbu_to_microns [expr {$x2 - $x1}]] \
+    [ord::dbu_to_microns [expr {$y2 - $y1}]] [ord::dbu_to_microns $x1] [ord::dbu_to_microns $y1]]
 
-# The placer's fences take every fixed block that covers them, and the
-# slice's bounding box covers the notch, so the placer sees a fence with
-# no room (GPL-0304). The rows are kept empty during placement instead, and
-# the fence is made after it.
-create_blockage -region [lmap value $fence {ord::dbu_to_microns $value}]
+  # The placer's fences take every fixed block that covers them, and the
+  # slice's bounding box covers the notch, so the placer sees a fence with
+  # no room (GPL-0304). The rows are kept empty during placement instead, and
+  # the fence is made after it.
+  create_blockage -region [lmap value $fence {ord::dbu_to_microns $value}]
+}
 
 # The placer sees the slices' pins but not their bounding boxes, so the
 # notches fill; the rows and hard blockages keep cells off the L.
@@ -119,11 +122,13 @@ with_slices_as_cover {
   global_placement -density $place_density -timing_driven -routability_driven
 }
 
-foreach blockage [$block getBlockages] {
-  set box [$blockage getBBox]
-  if {[list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] eq $fence} {
-    odb::dbBlockage_destroy $blockage
-  }
+if {$east_pair ne ""} {
+    foreach blockage [$block getBlockages] {
+      set box [$blockage getBBox]
+      if {[list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] eq $fence} {
+        odb::dbBlockage_destroy $blockage
+      }
+    }
 }
 
 # SELECT OUT OF THE ARMS
@@ -171,33 +176,35 @@ puts "transmit select cells moved out of the horizontal channel arms: $moved"
 # The pair's cells are dealt into the fence rows in the order of their
 # placed y, and spread evenly along each row in the order of their x, so
 # that the bus of u_slice1 reaches the fence across its whole width.
-set region [odb::dbRegion_create $block east_pair]
-$region setRegionType EXCLUSIVE
-odb::dbBox_create $region {*}$fence
-set group [odb::dbGroup_create $region east_pair]
-set placed {}
-foreach inst [$block getInsts] {
-  if {[string match $east_pair/* [$inst getName]]} {
-    lassign [$inst getLocation] x y
-    lappend placed [list $inst $y $x]
+if {$east_pair ne ""} {
+  set region [odb::dbRegion_create $block east_pair]
+  $region setRegionType EXCLUSIVE
+  odb::dbBox_create $region {*}$fence
+  set group [odb::dbGroup_create $region east_pair]
+  set placed {}
+  foreach inst [$block getInsts] {
+    if {[string match $east_pair/* [$inst getName]]} {
+      lassign [$inst getLocation] x y
+      lappend placed [list $inst $y $x]
+    }
   }
-}
-set by_y [lsort -integer -index 1 $placed]
-set count [llength $by_y]
-set shares [dict create]
-for {set index 0} {$index < $count} {incr index} {
-  dict lappend shares [expr {$index * $row_count / $count}] [lindex $by_y $index]
-}
-dict for {row members} $shares {
-  set pitch [expr {double($x2 - $x1) / [llength $members]}]
-  set index 0
-  foreach member [lsort -integer -index 2 $members] {
-    set inst [lindex $member 0]
-    set x [expr {$x1 + int($index * $pitch) / $site * $site}]
-    set x [expr {min($x, $x2 - [[$inst getMaster] getWidth])}]
-    $group addInst $inst
-    $inst setLocation $x [lindex $fence_rows $row]
-    incr index
+  set by_y [lsort -integer -index 1 $placed]
+  set count [llength $by_y]
+  set shares [dict create]
+  for {set index 0} {$index < $count} {incr index} {
+    dict lappend shares [expr {$index * $row_count / $count}] [lindex $by_y $index]
+  }
+  dict for {row members} $shares {
+    set pitch [expr {double($x2 - $x1) / [llength $members]}]
+    set index 0
+    foreach member [lsort -integer -index 2 $members] {
+      set inst [lindex $member 0]
+      set x [expr {$x1 + int($index * $pitch) / $site * $site}]
+      set x [expr {min($x, $x2 - [[$inst getMaster] getWidth])}]
+      $group addInst $inst
+      $inst setLocation $x [lindex $fence_rows $row]
+      incr index
+    }
   }
 }
 

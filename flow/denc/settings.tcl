@@ -65,10 +65,11 @@ set landing_registers {u_capture/s0_data*}  ;# stand straight across from their 
 set register_fill 0.75                  ;# leaves room for their hold buffers
 
 # TRANSMIT SELECT
-set east_pair u_tx_arbiter/u_select/u_pair_east
-# West end of the east pair's fence above the northern memories. From here
-# to u_slice3 the row's vertical layers carried 1,243 wires on 2,258 tracks
-# in run 16b, which leaves room for the 618 of the bus of u_slice1.
+# Runs 16 to 17 fenced the east pair of the select paired by side. The
+# select is now paired by band, and each pair stays in the band that its
+# slices' group pins face without a fence. A pair named here is fenced in
+# the lowest rows of the north band, from east_pair_west_end to u_slice3.
+set east_pair {}
 set east_pair_west_end 200.0            ;# um
 
 # PLACEMENT

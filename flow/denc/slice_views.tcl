@@ -164,8 +164,16 @@ proc supply_shapes {block net_name notch} {
 # ABSTRACT
 # The obstruction covers the L on every layer that the slice routes (M1 to
 # M6) and leaves the notch open, so that the top can route and place there.
+# The notch side edge's pins reach 0.648 um into the L in the slice, and
+# the abstract gives the top only their first 0.192 um, with the rest under
+# the obstruction. The global router places a block pin in the routing cell
+# of its centre, and with the whole pin the centres of the pins on the
+# notch side edges of u_slice1 and u_slice3 fell one cell inside the slice,
+# under the obstruction, where no wire could reach them (run 18's first
+# global route, 2,597 tracks of overflow, most of it at those edges).
 proc write_abstract {block notch file} {
   set units [expr {double([[ord::get_db_tech] getDbUnitsPerMicron])}]
+  set pin_reach [ord::microns_to_dbu 0.192]
   set width [[$block getDieArea] xMax]
   set out [open $file w]
   puts $out "VERSION 5.8 ;\nBUSBITCHARS \"\[\]\" ;\nDIVIDERCHAR \"/\" ;\n"
@@ -183,9 +191,13 @@ proc write_abstract {block notch file} {
     puts $out "  PIN [$bterm getName]\n    DIRECTION [$bterm getIoType] ;\n    USE $use ;\n    PORT"
     foreach bpin [$bterm getBPins] {
       foreach box [$bpin getBoxes] {
+        set x2 [$box xMax]
+        if {[$box xMin] == $notch} {
+          set x2 [expr {min($x2, $notch + $pin_reach)}]
+        }
         puts $out "      LAYER [[$box getTechLayer] getName] ;"
         puts $out [format "        RECT %.3f %.3f %.3f %.3f ;" [expr {[$box xMin] / $units}] \
-          [expr {[$box yMin] / $units}] [expr {[$box xMax] / $units}] [expr {[$box yMax] / $units}]]
+          [expr {[$box yMin] / $units}] [expr {$x2 / $units}] [expr {[$box yMax] / $units}]]
       }
     }
     puts $out "    END\n  END [$bterm getName]"
@@ -202,36 +214,14 @@ proc write_abstract {block notch file} {
     puts $out "    END\n  END $net_name"
   }
 
-  # M4 stays open over the strip that the notch side edge's pins cross,
-  # but for the slice's own blockages between them, so that the top's
-  # global router finds room to reach the pins from the notch.
-  set strip 0
-  foreach bterm [$block getBTerms] {
-    foreach bpin [$bterm getBPins] {
-      foreach box [$bpin getBoxes] {
-        if {[$box xMin] == $notch && [[$box getTechLayer] getName] eq "M4"} {
-          set strip [expr {max($strip, [$box getDX])}]
-        }
-      }
-    }
-  }
   puts $out "  OBS"
   set side [expr {$width / $units}]
   set cut [expr {$notch / $units}]
   foreach layer {M1 M2 M3 M4 M5 M6} {
-    set inner [expr {$layer eq "M4" ? ($notch + $strip) / $units : $cut}]
+    set inner [expr {$layer eq "M4" ? ($notch + $pin_reach) / $units : $cut}]
     puts $out "    LAYER $layer ;"
     puts $out [format "      RECT 0.000 %.3f %.3f %.3f ;" $cut $side $side]
     puts $out [format "      RECT %.3f 0.000 %.3f %.3f ;" $inner $side $cut]
-    if {$layer eq "M4"} {
-      foreach obstruction [$block getObstructions] {
-        set box [$obstruction getBBox]
-        if {[[$box getTechLayer] getName] eq "M4" && [$box xMin] >= $notch && [$box xMax] <= $notch + $strip} {
-          puts $out [format "      RECT %.3f %.3f %.3f %.3f ;" [expr {[$box xMin] / $units}] \
-            [expr {[$box yMin] / $units}] [expr {[$box xMax] / $units}] [expr {[$box yMax] / $units}]]
-        }
-      }
-    }
   }
   puts $out "  END\nEND denc_slice\n\nEND LIBRARY"
   close $out

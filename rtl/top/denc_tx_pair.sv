@@ -1,18 +1,18 @@
-// AND-OR select of the two slices on one side of the die, zero when neither is granted.
+// AND-OR select of the two slices on one band of the die, zero when neither is granted.
 module denc_tx_pair
   import denc_pkg::*;
 (
-  input  logic                  south_grant,
-  input  logic [SLOTS-1:0]      south_mask,
-  input  logic [FRAME_BITS-1:0] south_data,
-  input  logic                  north_grant,
-  input  logic [SLOTS-1:0]      north_mask,
-  input  logic [FRAME_BITS-1:0] north_data,
+  input  logic                  west_grant,
+  input  logic [SLOTS-1:0]      west_mask,
+  input  logic [FRAME_BITS-1:0] west_data,
+  input  logic                  east_grant,
+  input  logic [SLOTS-1:0]      east_mask,
+  input  logic [FRAME_BITS-1:0] east_data,
   output logic [SLOTS-1:0]      pair_mask,
   output logic [FRAME_BITS-1:0] pair_data
 );
 
-  assign pair_mask = (south_mask & {SLOTS{south_grant}}) | (north_mask & {SLOTS{north_grant}});
-  assign pair_data = (south_data & {FRAME_BITS{south_grant}}) | (north_data & {FRAME_BITS{north_grant}});
+  assign pair_mask = (west_mask & {SLOTS{west_grant}}) | (east_mask & {SLOTS{east_grant}});
+  assign pair_data = (west_data & {FRAME_BITS{west_grant}}) | (east_data & {FRAME_BITS{east_grant}});
 
 endmodule
