@@ -297,7 +297,7 @@ A row is closed when its run passes, and runs/ keeps the results.
    * - 54
      - Run 15's one-hot transmit select joins a west slice with an east one at its first level, so all 1,236 group bits of ``u_slice1`` and ``u_slice3`` cross the central square, and M4 at the south band's centre reaches 97% of its tracks (top floorplan review).
      - medium
-     - The select is paired by side, ``u_pair_west`` (slices 0 and 2) and ``u_pair_east`` (slices 1 and 3), each a ``denc_tx_pair`` kept as hierarchy, then an OR. No register is added and the latency stays at 10 clocks. This is an RTL change after freeze, proven equal to the frozen select.
+     - The select is paired by side, ``u_pair_west`` (slices 0 and 2) and ``u_pair_east`` (slices 1 and 3), each a ``denc_tx_pair`` kept as hierarchy, then an OR. No register is added and the latency stays at 10 clocks. This is an RTL change after freeze, proven equal to the frozen select. Runs 16 to 17 overflowed along the notch side edges with it, and row 66 pairs the select by band.
      - ``make equiv-tx-select`` (select, arbiter and whole top, 75,401 matched signals) and its bad case, top bench, mutants and coverage (``denc.bench_txselect``: 28 of 30, 17 of 20), band loads of runs 16, 16b and 17
    * - 55
      - R5's ECO stage extracted the routed slice in the session that later routed it. Extraction rewrites every net's wiring and drops the router's 69,264 patch shapes, so the router met every kept net as changed metal (731,258 violations at 30% of its first pass, in two attempts with different guides).
@@ -342,10 +342,25 @@ A row is closed when its run passes, and runs/ keeps the results.
    * - 63
      - In runs 16b and 17 most of the global route's overflow lies in gcells at the slices' notch side edges that the slice abstract's obstruction closes, where the group, configuration and BIST wires come down from M7 over the slice to the M6 and M4 pins (about 2,300 of run 17's 2,924 overflow gcells). A one-iteration detailed route of run 17 left markers in or next to 1,379 of the 2,301 such gcells, 4,371 of them within 0.6 um of ``u_slice3``'s notch side edge (V6 cut spacing, M6 and M7 end-of-line, M6 shorts), so the edge overflow does not clear.
      - high
-     - None yet. The wires that reach the notch side edge from over the slice need another arrangement: the review's change 5 (memories in 2 x 2 blocks beside the vertical channel, or a split receive head) does not address them, and the next floorplan must bring the select's and the receive buses to the side-edge pins from inside the notch.
+     - The group pins move to the part of the notch side edge that faces an open band, and the select is paired by band, so each bus reaches its pins from inside the notch (rows 66 and 67).
      - runs/denc_route.rst (run 17, detailed route probe)
    * - 64
      - The tall M6 pins of row 52 break the kit's rect-only rule on M6 where the top's 0.032 um wire ends on a 0.056 um pin: run 17's one-iteration detailed route has 3,224 ``Rect Only`` markers on M6, two on each of 1,612 of the 1,660 connected M6 slice pins, against 12 in run 15's first iteration.
      - high
-     - None yet. The pin must be reached so that the metal stays a rectangle, for example by a V6 from M7 inside the pin or by a wire end as tall as the pin, or the pin's shape must change again. This needs a slice run from its pin stage or a top routing rule.
-     - runs/denc_route.rst (run 17, detailed route probe)
+     - Slice run R7 draws every signal pin a wire wide on M3 or M4 (row 65).
+     - runs/denc_route.rst (run 17, detailed route probe); slice run R7
+   * - 65
+     - A tall pin cannot be reached end-on without breaking the rect-only rule (row 64), and no pin layer can be on track in both the plain and the y-mirrored copies on M4 and M6 at once: the mirrored copies need the top's M4 and M6 tracks at offsets 0.024 and 0.032 um modulo their pitches, which never agree.
+     - high
+     - Slice run R7 puts every signal pin on the notch side edge and the outer edge on M4 alone, the layer that the top keeps on track, drawn a wire wide (0.024 um), so a wire ends on it as one rectangle. The scan pins move from the outer edge's whole length to its part above the macro stack (16 um, 302 free M4 tracks for 64 pins), and the top's die scan pins follow them onto M4. The slice has no signal pin on M6.
+     - slice floorplan check items ``pins_wire_width`` (R6's placed database fails on its 415 tall M6 pins, R7 passes with 1,284 of 1,284) and the M4-only pin sides, top pin track check
+   * - 66
+     - With the select paired by side (row 54), one group bus of each pair must run along the notch side edges from the band that its pins face to the other band, past a memory row whose end leaves a gap of about 8 um. Runs 16, 16b and 17 overflowed there, and in run 17 the bus of ``u_slice1`` climbed over ``u_slice3`` on M7 and crossed its notch side edge where no horizontal layer is open (about 940 tracks). Runs 16 to 17 had 3,506 to 5,416 tracks of overflow before the tree against run 15's 1,204, whose one-hot select joined a western slice with an eastern one.
+     - high
+     - The select is paired by band again (``u_pair_south`` for slices 0 and 1, ``u_pair_north`` for 2 and 3), with the pairs kept as hierarchy, an RTL change after freeze proven equal to the frozen select. Slice run R7 puts the group pins, the BIST pins, the clock and the reset on the upper 41 um of the notch side edge, which faces the north band in the northern copies and the south band in the southern ones with the southern memory row in place, and the configuration and test controls below them. No pair is fenced.
+     - ``make equiv-tx-select`` and its bad case, top bench, mutants, coverage and netlist simulation (runs/denc_tx_band.rst); top run 18 before the tree: 686 tracks of overflow (FastRoute, first placement 733)
+   * - 67
+     - The global router places a block's pin in the routing cell of its centre and opens one extra track for it on the side of the block's bounding box nearest the pin. The routing cells are 0.57 um, so the notch side edges of ``u_slice1`` and ``u_slice3`` (x = 259.2 um) lie 0.74 of a cell into theirs and the outer edges of those slices (x = 328.32 um) on a cell boundary. R7's notch side pins reach 0.648 um into the L (one cell of 0.576 um was assumed), with M4 blocked between them, and run 18's first route put the eastern pins' centres in a cell under the obstruction: 2,597 tracks of overflow, most of it at those edges. Pulling run 17's M4 to M6 obstruction back 1.2 um from the notch side edges had taken 3,506 to 3,067.
+     - high
+     - The abstract gives the top only the first 0.192 um of each notch side pin and puts the rest under the M4 obstruction, which puts every notch side pin's centre in a cell that holds open notch as well (run 18: 2,597 to 686 tracks on the same placement). The outer edges' scan pins still have their centres in a cell under the obstruction (about 120 tracks on the scan stubs), which a one-iteration detailed route of that region must show clear. ``global_route -grid_origin`` would move the cells, but in this version it left them at 0, 570, 1,140 dbu.
+     - top run 18, FastRoute judges before the tree (runs/denc_route.rst)

@@ -108,15 +108,18 @@ Pins
 
 ``place_pin`` puts pins on the die boundary, and two of the four pin edges lie
 inside the bounding box. Each pin is therefore made by ``pins.tcl`` as a
-``dbBPin`` with one ``dbBox``, 0.192 um long, starting on the edge and pointing
-into the L. Along an edge the pins alternate between the two layers, are
-spread evenly, and sit on the layer's tracks clear of the M5 and M6 straps.
+``dbBPin`` with one ``dbBox`` starting on the edge and pointing into the L.
+Along an edge the pins are spread evenly over the layer's tracks clear of the
+M5 and M6 straps. Every signal pin is exactly a wire wide, because the kit
+allows only rectangles on M1 to M7, and a wider pin leaves a notch where the
+top's wire ends on it (top run 17's detailed route probe, 3,224 ``Rect Only``
+markers on R6's 56 nm M6 pins).
 
 .. list-table::
    :header-rows: 1
 
    * - Edge
-     - Layers
+     - Layer
      - Pins, in order
      - Span (um)
    * - notch top (y = N, x < N)
@@ -128,92 +131,61 @@ spread evenly, and sit on the layer's tracks clear of the M5 and M6 straps.
      - M3
      - ``cap_data[511:256]`` from the west
      - x = 87.4 to 143.9
-   * - notch side (x = N, y < N)
-     - M4, M6
+   * - notch side (x = N, y < N), upper part
+     - M4
      - from the concave corner down: ``clk``, ``rst_n``, ``bist_*``,
-       ``cfg_keyframe``, ``cfg_compare_mask``, ``slice_id``, ``group_*``,
-       ``scan_en``, ``test_mode``
-     - y = 85.4 to 1.0
-   * - outer vertical (x = W)
-     - M6
+       ``group_valid``, ``group_last``, ``group_ready``, ``group_mask``,
+       ``group_data``
+     - y = 85.5 to 44.64
+   * - notch side, lower part
+     - M4
+     - ``cfg_keyframe``, ``cfg_compare_mask``, ``slice_id``, ``scan_en``,
+       ``test_mode``, the last at the foot
+     - y = 43.8 to 0.9
+   * - outer vertical (x = W), above the macro stack
+     - M4
      - ``scan_in[k]`` and ``scan_out[k]`` in pairs
-     - y = 1.8 to 152.9
+     - y = 138.1 to 154.7
 
-The BIST pins stand at the concave corner because ``bist_start`` clears both
-the BIST sequencer, which sits by the lane memories, and the result
-registers, which follow their output pins. With the BIST pins at the foot of
-the side edge in run R5, the wire ran 107 um from the pin up to the sequencer
-and back down to the results, and missed setup by 18.4 ps. From the corner,
-the point of the edge nearest the sequencer, it runs about 65 um each way
-(run R6). The configuration
-pins sit next to the capture controls, because ``cap_first`` loads the compare
-mask. With them at the foot of the side edge, the placer pulled the mask
-register 80 um away from ``cap_first`` (runs/denc_slice_place.rst).
-``scan_en`` and ``test_mode`` stand at the foot of the side edge, on the
-top's horizontal channel, which brings them from the die's west edge without
-crossing a slice.
+The upper part of the notch side edge faces an open band of the top in every
+copy: the top's memory rows stand in front of the lower part, up to 44.16 um
+from the horizontal channel in the northern copies and 42.18 um in the
+southern ones (``group_pins_from``). The group buses therefore leave their
+pins straight into the band where their pair of the transmit select stands.
+634 pins share 852 M4 tracks there.
 
-M6 pins of mirrored copies
-~~~~~~~~~~~~~~~~~~~~~~~~~~
+The BIST pins stand next to the clock and reset at the concave corner because
+``bist_start`` clears both the BIST sequencer, which sits by the lane
+memories, and the result registers, which follow their output pins. With the
+BIST pins at the foot of the side edge in run R5, the wire ran 107 um from
+the pin up to the sequencer and back down to the results, and missed setup
+by 18.4 ps. ``scan_en`` and ``test_mode`` stand at the foot of the side edge,
+on the top's horizontal channel, which brings them from the die's west edge
+without crossing a slice. The scan pins use the top 16 um of the outer edge,
+because the east stack's memories obstruct M4 below it.
+
+Layers of mirrored copies
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The top places ``u_slice3`` in R0, ``u_slice2`` in MY, ``u_slice1`` in MX
 and ``u_slice0`` in R180. With y0 the lower edge of a copy, a slice shape at
 height y lands at y0 + y in R0 and MY, and at y0 + W - y in MX and R180. The
 northern copies have y0 = 172.8 um, and both that and W are multiples of
 8.64 um and so of every track pitch up to M6, so R0 and MY keep every layer
-on the top's tracks. In a copy mirrored about x, a track at
-offset o lands on a top track only when y0 + W equals 2o modulo the pitch.
-The top narrows its horizontal channel from 12 um until that holds for M4
-(o = 12 nm, pitch 48 nm), which gives 11.976 um and y0 + W = 160.824 um for
-the southern copies. For M6 (o = 16 nm, pitch 64 nm) y0 + W is then 56 nm
-modulo 64, so the top's M6 tracks lie at 56 - 16 = 40 nm modulo 64 in the
-slice's frame, 24 nm above the slice's own tracks at 16 nm. Top run 11's
-detailed route found the southern copies' M6 pins 24 nm off track
-(DRT-0418).
+on the top's tracks. In a copy mirrored about x, a track at offset o lands
+on a top track only when y0 + W equals 2o modulo the pitch. The top narrows
+its horizontal channel from 12 um until that holds for M4 (o = 12 nm, pitch
+48 nm), which gives 11.976 um and y0 + W = 160.824 um for the southern copies.
+M6 (o = 16 nm, pitch 64 nm) would need y0 + W at 32 nm modulo 64, which no
+channel width gives together with M4, so the slice puts no signal pin on M6.
+Runs R6 and earlier had M6 pins, drawn 56 nm tall in R6 to hold a top track
+in both orientations, which broke the rect-only rule at the top.
 
-Every M6 pin is therefore drawn from 16 nm below its track to 40 nm above
-it. It holds a whole 32 nm wire both on its own track and on the track
-24 nm above. Reaching down to the top's track 40 nm below instead would make
-the pin 72 nm tall.
-
-- At 56 nm the pin is wider than 0.033 um, so the technology LEF's spacing
-  table asks 0.072 um to every other M6 shape. Two M6 pins must stand
-  0.128 um apart, two tracks, and keep 0.072 um from the strap pairs. A
-  64 nm pin would also break M6.W.3, which forbids even multiples of the
-  minimum width.
-- The notch side edge has 351 M6 pins and 1,053 free tracks, and the outer
-  edge has 64 and 1,917 (run R6), so both keep more than the two tracks a
-  pin.
-- The strap bands are taken from the grid's own placement, which centres a
-  pair's first strap one offset from the core's edge, 0.27 um above the die
-  edge on y.
-
-Which top track each pin holds:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Copy
-     - Orientation
-     - Top track, slice frame
-     - Top track, die frame
-   * - ``u_slice3``, ``u_slice2``
-     - R0, MY
-     - the pin's own track, its lower 32 nm
-     - 16 nm above the pin's lower edge
-   * - ``u_slice1``, ``u_slice0``
-     - MX, R180
-     - 24 nm above the pin's own track, its upper 32 nm
-     - 16 nm above the pin's lower edge
-
-In die coordinates every M6 pin holds the top's track 16 nm above its lower
-edge, which is 12 nm below its centre. A die pin across from a slice pin
-(the top's chain ports) must stand on that track and not at the slice pin's
-centre. The shift of 24 nm is ``mirrored_m6_shift`` in ``settings.tcl``. It
-holds only while the top's horizontal channel is 11.976 um, or differs from
-it by a multiple of 64 nm. Placed as in top run 15, every one of the 415 M6
-pins of run R6 holds exactly one whole top track in each of the four copies,
-where run R5's pins held one in R0 and MY and none in MX and R180.
+The vertical edges' pins reach 0.648 um into the L, with M4 blocked between
+them over that length. The abstract gives the top only their first 0.192 um
+and keeps the rest under its obstruction, so that the global router, which
+takes a block pin at its centre, finds each pin in a routing cell that also
+holds open notch (Top floorplan, Slice abstract).
 
 Over the slice the top routes on M7 only. At this W the loads of the plan's
 M7 table become:
@@ -282,9 +254,10 @@ placed database (any other with ``SLICE_CHECKED``). It fails when:
 - a port is on the wrong edge or layer, under a strap of its layer, or outside
   every interface, or ``clk`` and ``rst_n`` lie more than 5 um from the
   concave corner;
-- an M6 pin does not hold a whole wire on its own track and on the track
-  ``mirrored_m6_shift`` above it (run R5's placed database fails this, and
-  the side of ``scan_en`` and ``test_mode``);
+- a signal pin is not exactly a wire wide or not on its layer's track, or a
+  group pin lies below ``group_pins_from`` (run R6's placed database fails
+  both, on its 415 tall M6 pins and its group pins below 44.64 um, and every pin side
+  item on its M6 pins);
 - a lane macro is not in R0, not fixed, off its grid, off its edge, or within
   its halo of the notch;
 - the flow's routing limit is not M6, or a pin, strap or wire lies above it;

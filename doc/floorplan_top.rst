@@ -84,15 +84,12 @@ M5:
   horizontal channel 11.976 um.
 
 M6 cannot be aligned as well, and a mirror in y moves an M6 pin 24 nm off
-the die's tracks. The slice therefore draws every M6 pin 0.056 um tall,
-24 nm taller than a wire, so that in each of the four orientations one of
-the top's M6 tracks holds a whole wire inside the pin. The centre of such
-a pin lies 12 nm off that track. A die pin placed across from a slice pin
-(the slice chains on the outer edges) is put on the track that the slice
-pin covers, which ``pins.tcl`` takes from the pin shape in the slice
-abstract and the instance's orientation. The stage stops if a slice pin
-covers no track, as every M6 pin of the southern slices did on the
-abstract of slice run R4 (128 chain pins).
+the die's tracks, so the slice puts no signal pin on M6 (slice run R7). Its
+pins on the vertical edges are on M4, a wire wide, and a die pin placed
+across from a slice pin (the slice chains on the outer edges) is put on the
+M4 track that the slice pin lies on. The pin stage stops if a slice pin
+covers no track, as every M6 pin of the southern slices did on the abstract
+of slice run R4 (128 chain pins).
 
 Slices as placed blocks
 -----------------------
@@ -130,9 +127,10 @@ The southern row can stand lower by whole strap pitches
 (``TOP_SOUTHERN_ROW_DROP``, 0 by default), which keeps the rails' polarity
 and the strap pairs in the memory channels. One pitch (10.8 um) widens the
 band between the rows from 16.3 to 27.1 um and narrows the south band from
-42.2 to 31.4 um. Run 16b placed it so (Top clock tree and routing, Runs 16 and
-16b), and the default changes once its global route shows the south band
-with room.
+42.2 to 31.4 um. Runs 16b and 17 placed it so. From run 18 it stays in
+place (0), because the southern slices' group pins then face the south band
+over the same upper 41 um of their notch side edge as the northern slices'
+pins face the north band.
 
 .. list-table::
    :header-rows: 1
@@ -210,8 +208,9 @@ Pins
      - M4, M6
    * - ``scan_in``/``scan_out`` of slice s (32s to 32s + 31)
      - west for slices 0 and 2, east for 1 and 3
-     - straight across from the slice pin, on the M6 track that it covers
-     - M6
+     - straight across from the slice pin, on its M4 track, in the 16 um of
+       the die edge by the die corners
+     - M4
 
 A notch column is the width of a slice's notch next to the vertical
 channel, and a capture column the rest of the slice's width. Capture pins
@@ -335,34 +334,30 @@ the square).
 Transmit select
 ~~~~~~~~~~~~~~~
 
-The select joins the slices of each side first (``u_pair_west`` for
-slices 0 and 2, ``u_pair_east`` for 1 and 3) and ORs the two pairs. The
-east pair (752 cells, 101 um2 after synthesis) is fenced into the lowest
-rows of the north band, from x = 200 um (``east_pair_west_end``) to the
-notch side edge of ``u_slice3``. It takes as many rows as hold it at the
-placement density, which is 12 rows (58.64 x 3.24 um) for this netlist.
-The bus of ``u_slice1`` then crosses the northern memories on M5 and M7
-over the whole width of the fence, and the pair's output runs west along
-the north band to the final OR. Over that span the northern row's
-vertical layers carried 1,243 wires on 2,258 tracks in run 16b, so the
-618 wires of the bus fit beside them.
+The select joins the two slices that face one band first (``u_pair_south``
+for slices 0 and 1, ``u_pair_north`` for 2 and 3) and ORs the two pairs.
+Each slice's group pins stand on the upper part of its notch side edge,
+which faces the north band in the northern copies and the south band in the
+southern ones, so bit k of both slices of a pair enters the band at the
+same height from its two ends, and the placer puts the pair's AND-OR cells
+between them. Only the south pair's output (616 wires) crosses the memory
+rows, over their whole width, to the final OR by the transmit output. No
+pair is fenced (``east_pair`` is empty).
 
-The placer cannot take a fence inside a block's bounding box, which
-covers the notch, so the fence rows are kept empty by a blockage during
-global placement. The fence is made after it, and the pair's cells are
-dealt into its rows by their placed y and spread evenly along each row
-by their placed x. Until run 16b the fence stood in the row gap beside the
-easternmost northern memory (7.24 x 41.85 um), whose mouths have 439
-vertical tracks each for three buses of about 618 wires.
+Runs 16 to 17 paired the slices by side, which made one bus of each pair
+run along the notch side edges past a memory row: fenced in the gap beside
+the easternmost northern memory (runs 16 and 16b), then in the lowest rows
+of the north band from x = 200 um (run 17), the east pair overflowed at
+those edges in every run. The fence code stays for a pair named in
+``east_pair``. The placer cannot take a fence inside a block's bounding box,
+which covers the notch, so the fence rows are kept empty by a blockage
+during global placement and the fence is made after it.
 
-The west pair is not fenced. Each of its bits joins the same bit of
-``u_slice0`` and ``u_slice2``, whose group pins stand at equal distances
-below and above the horizontal channel, and the placer puts the pair
-around the channel's west mouth. Any cell of the select that it leaves
-in an arm of the horizontal channel is moved to the first site of the
-square at the same y before legalization. The arms hold the capture
-stage of lanes 4 to 7, and a group bus that turns into an arm crosses the
-edge cells of the L, which have no horizontal track.
+Any cell of the select that the placer leaves in an arm of the horizontal
+channel is moved to the first site of the square at the same y before
+legalization. The arms hold the capture stage of lanes 4 to 7, and a group
+bus that turns into an arm crosses the edge cells of the L, which have no
+horizontal track.
 
 Bands
 ~~~~~
@@ -412,7 +407,14 @@ Slice abstract
 ``flow/denc/slice_views.tcl`` writes the slice's LEF and one Liberty view
 per corner (``ss``, ``tt``, ``ff``) from a slice database, each view in its
 own session. The LEF has the slice's signal pins, its M6 straps as supply
-pins, and the L as an obstruction on M1 to M6. The timing model comes
+pins, and the L as an obstruction on M1 to M6. A pin on the notch side edge
+is given to the top as its first 0.192 um, and the rest of it lies under
+the M4 obstruction. The global router places a block pin in the routing
+cell (0.57 um) of its centre, and with the slice's whole 0.648 um pin the
+centres on the notch side edges of ``u_slice1`` and ``u_slice3``, which lie
+0.74 of a cell into their cells, fell into the next cell, which the L
+closes (top run 18's first judge, 2,597 tracks of overflow; 686 with the
+shorter pin). The timing model comes
 from ``write_timing_model`` with the slice's flow constraints less
 ``set_driving_cell``. A routed slice is timed on the parasitics that
 sign-off extracted from the same database, where they exist: on run R4
