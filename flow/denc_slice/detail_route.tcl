@@ -20,7 +20,13 @@ global_connect
 
 # DETAILED ROUTE
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
-detailed_route -output_drc $reports/10_route_drc.rpt -drc_report_iter_step 5 -verbose 1
+# The router reads the M4 blockages between the notch side pins, which are
+# wider than 25 nm, as wide metal that must stand 72 nm from a pin, and R7's
+# first route kept 140 such markers, every one against a blockage, from its
+# fifth pass through its 36th, when it was stopped. Splitting them into
+# wire-wide blockages left 2,335 markers after three passes. The route stops
+# after ten passes, and the final stage removes the blockages.
+detailed_route -output_drc $reports/10_route_drc.rpt -drc_report_iter_step 5 -droute_end_iter 10 -verbose 1
 check_antennas -report_file $reports/10_antennas.rpt
 report_design_area
 

@@ -8,6 +8,24 @@ set block [ord::get_db_block]
 set build $::env(SLICE_BUILD)
 set reports $build/reports
 
+# ROUTING BLOCKAGES
+# The M4 blockages between the notch side pins kept the slice's own wires
+# out of the pins' reach. They are no layout, and a design rule check of
+# the database reads a blockage wider than 25 nm as wide metal, which
+# needs 72 nm to the pins beside it (R7's route: 140 such markers, every
+# one against a blockage), so they go once the slice is routed. The notch's
+# own blockages stay.
+set notch [ord::microns_to_dbu $notch_side]
+set removed 0
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  if {[[$box getTechLayer] getName] eq "M4" && [$box xMin] >= $notch} {
+    odb::dbObstruction_destroy $obstruction
+    incr removed
+  }
+}
+puts "blockages between the notch side pins removed: $removed"
+
 # NET NAMES
 # A net with the name of an instance stops every Verilog reader, so any
 # such net is renamed before the database and netlist are written.

@@ -181,9 +181,8 @@ place_edge $names south 0 [expr {$notch + $margin}] $stack_edge $capture_layers
 
 # NOTCH SIDE EDGE
 # Only M4, the horizontal layer that the top keeps on track in mirrored
-# copies. The pins reach one global-route cell and a little more into the L,
-# and the abstract leaves M4 open over that strip, so that the top's router
-# sees room to reach each pin from inside the notch.
+# copies. The pins reach 0.648 um into the L, of which the abstract gives
+# the top the first 0.192 um.
 set side_length [ord::microns_to_dbu $side_pin_length]
 
 # CLOCK, RESET, BIST AND GROUPS
@@ -208,7 +207,10 @@ place_edge [lreverse $names] west $notch $margin [expr {$band_low - $margin}] {M
 
 # STRIP ALONG THE NOTCH SIDE EDGE
 # M4 is blocked between the pins over their length, so that the slice's
-# own wires stay out of the strip that the abstract leaves open.
+# own wires stay out of the pins' reach. Run R7 drew the pins this long for
+# an abstract with M4 open over the strip, which the top's global router
+# could not use (Top floorplan, Slice abstract). The final stage removes
+# the blockages.
 set m4 [[ord::get_db_tech] findLayer M4]
 set keep [expr {[$m4 getWidth] / 2 + [$m4 getSpacing]}]
 set edges {}
