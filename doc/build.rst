@@ -162,8 +162,8 @@ and the top's sign-off. Times are wall-clock, with the threads above.
      - 7 min
      - slice run R4
    * - slice detailed route
-     - 1 h 32 min
-     - slice run R6 (8 threads, 21.4 GB at the peak)
+     - 1 h 15 min
+     - slice run R7 (8 threads, ten passes, 18.1 GB at the peak; R6 took 1 h 32 min)
    * - slice ECO
      - 2 min
      - slice run R6 (threshold swaps alone; the routed repair does not run on R6)
@@ -195,7 +195,7 @@ and the top's sign-off. Times are wall-clock, with the threads above.
      - 20 min
      - estimate
    * - total
-     - 6 h 57 min
+     - 6 h 40 min
      -
 
 Off the critical path, the top's synthesis (9 min) and placement (26 min)

@@ -2,6 +2,20 @@ CI on a clean checkout
 ======================
 
 ``bash .ci/run`` (``make ci THREADS=8``) ran with ``CI=true`` under
+``nice`` on a fresh clone of commit "Slice route stops after ten passes
+..." (b9f135a), with an empty build folder, an empty HOME and the
+specification's documents beside it, while slice run R7's detailed route
+used 8 threads of the same machine. It exited 0 in 19 min 29 s (09:24:53 to
+09:44:22 UTC). The floorplan check passed slice R7's pins on the placed
+slice (``pins_wire_width``: 1,284 of 1,284 signal pins a wire wide and on
+track; ``pins_group_band``), 32 chains of 325 to 326 flops within 0.31%,
+208 lockups, all 176 branch changes and all 32 exits through one; the bad
+cases failed as they must. The bench, mutants and coverage passed at both
+levels on the select paired by band, and early sign-off passed at both
+levels. The commits after it change the records, the README and the
+pending list.
+
+``bash .ci/run`` (``make ci THREADS=8``) ran with ``CI=true`` under
 ``nice`` on a fresh clone of commit "Slice back end: export
 ECO_SWAPS_ONLY ..." (984b9fe), with an empty build folder, an empty HOME
 and the specification's documents beside it, while two top global routes

@@ -1,3 +1,79 @@
+Slice run R7, to sign-off
+=========================
+
+Run R7 changes only the pins and what the route does with them. Every
+signal pin is now a wire wide on M3 or M4, because R6's 56 nm M6 pins broke
+the kit's rect-only rule where the top's wire ended on them (top run 17's
+probe, 3,224 markers). M4 is the horizontal layer that the top keeps on
+track in all four copies, so the notch side edge carries M4 alone: the
+clock, reset, BIST and group pins on its upper 41 um, which faces an open
+band of the top in every copy, and the configuration and test controls
+below. The 64 scan pins moved to M4 on the outer edge above the macro
+stack (design review rows 65 and 66). Synthesis is R6's netlist. The run
+used 8 threads in ``build/denc_slice`` (``run_r7.sh``, ``make slice-gds``).
+
+The notch side pins reach 0.648 um into the L with M4 blocked between them,
+for an abstract that left that strip open to the top's router. The top's
+global router could not use it (Top floorplan, Slice abstract), and the
+abstract now gives the top the first 0.192 um of each pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - R6
+     - R7
+   * - placement, over the L
+     - 50.1%
+     - 50.1% (floorplan check: all passed)
+   * - global route overflow, setup / hold
+     - 0, +14.4 / +7.1 ps
+     - 0, +14.55 / +7.14 ps
+   * - detailed route
+     - 0 violations, 1 h 32 min
+     - 140 markers after 10 passes, 1 h 15 min, 18.1 GB
+   * - ECO
+     - 4 threshold swaps
+     - 2 threshold swaps, no wire changed
+
+**Blockages between the pins.** The detailed router reads a blockage wider
+than 25 nm as wide metal, which must stand 72 nm from a pin, so 139 of the
+markers are a pin against the blockage beside it. The first attempt kept
+140 such markers from its fifth pass to its 36th, where it was stopped.
+Splitting the blockages into one wire-wide blockage a track left 2,335
+markers after three passes and was stopped too. The route now ends after
+ten passes, and the final stage removes the 289 blockages between the pins
+(not the notch's own), which are no layout.
+
+**One real marker.** The 140th marker is a metal spacing of 9 nm between
+``cap_data[300]`` and VSS on M3 at (97.15, 0.27) um, at the foot of a
+capture pin on the inner edge, which the ten passes did not clear. R6's
+route had none there.
+
+Sign-off
+--------
+
+``signoff run`` on R7's final database (``build/signoff/denc_slice``, 4
+jobs, 26 min 27 s, after its own parasitics run of 4 min 27 s) passed 25
+checks, among them lvs, drc, clocks, equiv, gatesim, ir and mutants. Setup
+and hold are met in all five modes: +13.5 ps at SS (func, capture, mbist
+and tap; shift +852.1 ps) and +7.1 ps at FF. It failed:
+
+- ``routing``: the one M3 spacing marker between ``cap_data[300]`` and VSS
+  at (97.150, 0.270) um;
+- ``electrical``: one pin over the slew limit at SS in every mode,
+  ``u_compactor/_10493_/A`` at 322.7 ps against 320 ps;
+- ``slack``: only its pending row, which R6's -4.6 ps had needed and which
+  is removed;
+- ``record``: the recorded setup slack was R6's, and runs/signoff.csv now
+  holds R7's figures.
+
+The ECO stage swaps thresholds only, so it can neither resize the slow
+driver nor reroute ``cap_data[300]``. Both misses stand in the pending list
+until the routed repair works. The own checks on the final database pass:
+52.9% over the L, SLVT 12.7%, 32 chains of 325 to 326 flops, scan-shift
+drop 0.22% on VDD and 0.15% on VSS at 22.71 mW (``build/own_checks_r7``).
+
 Slice run R6, to sign-off
 =========================
 

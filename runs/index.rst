@@ -258,3 +258,23 @@ slack with ideal clocks until a clock tree exists. Areas include macros.
      - not run
      - 12,341 cells
      - denc_route.rst
+   * - top 18, fourth floorplan: slice R7's pins, select paired by band, southern row in place, no fence (R6's timing views)
+     - ``denc``
+     - detailed placement; FastRoute judges; tree; global route and repair; detailed route stopped in its second pass
+     - -227.0 (func, route estimates after repair); +0.8 after the tree
+     - -7.14 (func, route estimates)
+     - +10.0 (FF, after repair); +6.3 after the tree
+     - 686 before the tree (733 on the final placement); 1,288 at the first route after the tree, 1,530 tracks in 1,196 cells after repair
+     - 106,758 router violations after the first pass
+     - 12,764 cells over 22,918 um2 of rows (55.7%)
+     - denc_route.rst
+   * - slice R7, every signal pin a wire wide on M3 or M4, group pins above the top's memory rows, scan pins above the macro stack
+     - ``denc_slice``
+     - GDS, ``signoff run`` in all five modes
+     - +13.5 (SS, sign-off)
+     - 0
+     - +7.1 (FF)
+     - 0
+     - 0 (deck); 1 router marker (M3 spacing at ``cap_data[300]``) after removing 139 against blockages
+     - 6,522.2 cells (sign-off), 52.9% over the L
+     - denc_slice_signoff.rst

@@ -346,7 +346,7 @@ if {($swaps_close || $swaps_only) && $moved_flops == 0 && $moved_latches == 0} {
       $swap_setup $swap_hold $swap_drv]
   }
   puts "ECO: [llength $swaps] threshold swaps applied to the routed database, 0 nets routed again,\
-    0 wires changed, router not run; the routed database had 0 violations"
+    0 wires changed, router not run"
   puts "ECO: stage [expr {[clock seconds] - $stage_start}] s"
   exit
 }
