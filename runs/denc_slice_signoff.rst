@@ -70,7 +70,9 @@ and tap; shift +852.1 ps) and +7.1 ps at FF. It failed:
 
 The ECO stage swaps thresholds only, so it can neither resize the slow
 driver nor reroute ``cap_data[300]``. Both misses stand in the pending list
-until the routed repair works. The own checks on the final database pass:
+until the routed repair works. A second run of ``slack``, ``electrical`` and ``routing``
+(``build/signoff/denc_slice.recheck``) with the pending list updated gave
+slack pass and the other two open on their rows. The own checks on the final database pass:
 52.9% over the L, SLVT 12.7%, 32 chains of 325 to 326 flops, scan-shift
 drop 0.22% on VDD and 0.15% on VSS at 22.71 mW (``build/own_checks_r7``).
 
