@@ -4,6 +4,7 @@ source $::env(DENC_ROOT)/flow/denc/frame.tcl
 
 # Setup is repaired at SS and hold at FF, so both corners stay loaded.
 open_top $::env(TOP_BUILD)/8_detail_place.odb {ss ff}
+unset_dont_use [get_lib_cells [lmap cell $hold_cells {string cat */ $cell}]]
 set_routing_layers -signal ${min_routing_layer}-${max_routing_layer} \
   -clock ${min_clock_layer}-${max_routing_layer}
 set block [ord::get_db_block]
@@ -553,7 +554,16 @@ puts "slice feedthrough nets kept free of buffers: $feedthroughs"
 repair_design
 drop_test_control_setup
 repair_timing -setup -repair_tns $place_repair_tns
+
+# The capture inputs get their hold buffers in the route stage, on the
+# routed port wire. Buffers put in here for a straight wire on placement
+# estimates stayed on wires that the route sent round (run 18: fifteen
+# capture inputs of u_slice1 missed setup by up to 89 ps with four or five
+# hold buffers each). The exception is taken off again before the database
+# is written.
+set_false_path -hold -from [get_ports {cap_valid cap_first cap_last cap_data[*]}]
 repair_timing -hold -hold_margin $hold_margin
+unset_path_exceptions -hold -from [get_ports {cap_valid cap_first cap_last cap_data[*]}]
 unset_path_exceptions -setup -from [get_ports {scan_en test_mode}]
 with_slices_as_cover {
   detailed_placement -max_displacement $legalize_displacement

@@ -4,6 +4,7 @@ source $::env(DENC_ROOT)/flow/denc/frame.tcl
 
 set ::clock_tree_built 1
 open_top $::env(TOP_BUILD)/9_clock_tree.odb {ss ff}
+unset_dont_use [get_lib_cells [lmap cell $hold_cells {string cat */ $cell}]]
 set reports $::env(TOP_BUILD)/reports
 
 # LAYERS OVER THE SLICES
@@ -114,6 +115,30 @@ set_routing_layers -signal ${min_routing_layer}-${max_routing_layer} \
 dict for {layer adjustment} $route_adjustment {
   set_global_routing_layer_adjustment $layer $adjustment
 }
+
+# DIE MARGINS
+# The east and west margins between the die edge and the slices hold no
+# cell, and run 18 sent capture wires north through them (cap_data[1313]:
+# 332 um of guide for a pin 162 um from its buffer, 56 fF, setup -227 ps).
+# Their vertical layers are closed. The south and north margins stay open,
+# because over a slice only M7 runs and a port wire takes its jog between
+# pin and buffer there (run 19's first route with them closed: 3,407
+# tracks of overflow and setup -826 ps). Each region stops a routing cell
+# short of the slices, so that the scan stubs keep a column for their jogs.
+set die [[ord::get_db_block] getDieArea]
+set slice_boxes [lmap entry [slice_instances] {[lindex $entry 1] getBBox}]
+set um [expr {double([[ord::get_db_tech] getDbUnitsPerMicron])}]
+set gap 0.6
+set west [expr {[tcl::mathfunc::min {*}[lmap box $slice_boxes {$box xMin}]] / $um - $gap}]
+set east [expr {[tcl::mathfunc::max {*}[lmap box $slice_boxes {$box xMax}]] / $um + $gap}]
+set die_x [expr {[$die xMax] / $um}]
+set die_y [expr {[$die yMax] / $um}]
+foreach layer {M3 M5 M7} {
+  set_global_routing_region_adjustment [list 0 0 $west $die_y] -layer $layer -adjustment 1.0
+  set_global_routing_region_adjustment [list $east 0 $die_x $die_y] -layer $layer -adjustment 1.0
+}
+puts [format "vertical layers closed in the die margins west of %.2f and east of %.2f um" $west $east]
+
 set congestion_options {}
 if {$route_allow_congestion} {
   lappend congestion_options -allow_congestion
@@ -172,11 +197,70 @@ with_slices_as_cover {
   estimate_parasitics -global_routing
   report_slack "global route and repair"
 
+  # SECOND REPAIR
+  # The first repair priced the nets that it changed on Steiner trees, and
+  # its incremental route then took some of them round the memory rows
+  # (run 18: u_rx_buffer/head_select into the scatter read -12.6 ps in the
+  # repair and -73.6 ps after the route). The repair runs once more on the
+  # route's parasitics of its own nets.
+  route_parasitics
+  global_route -start_incremental
+  drop_test_control_setup
+  repair_timing -setup -repair_tns $place_repair_tns -skip_gate_cloning -skip_buffer_removal
+  repair_timing -hold -hold_margin $hold_margin
+  unset_path_exceptions -setup -from [get_ports {scan_en test_mode}]
+  detailed_placement -max_displacement $legalize_displacement
+  global_route -end_incremental {*}$congestion_options
+  read_sdc $::env(TOP_SDC)
+  estimate_parasitics -global_routing
+  report_slack "global route and second repair"
+
   # ANTENNAS
   # The kit's LEF has no antenna rules, so this normally finds nothing.
   repair_antennas -iterations 3
 }
 check_antennas -report_file $reports/route_antennas.rpt
+
+# PORT WIRES OVER THE SLICES
+# A pin over a slice and its port buffer stand at about the same x, so the
+# wire between them should run straight on M7. Every such wire whose guide
+# is over 1.25 times the pin-to-buffer distance is listed.
+proc guide_length {net} {
+  set total 0
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    incr total [expr {max(max([$box dx], [$box dy]) - 570, 0)}]
+  }
+  return $total
+}
+set detour_report [open $reports/route_port_detours.rpt w]
+set port_wires 0
+set detoured 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  set bpins [$bterm getBPins]
+  if {$net eq "NULL" || [llength $bpins] != 1 || [llength [$net getITerms]] != 1} {
+    continue
+  }
+  set box [lindex [[lindex $bpins 0] getBoxes] 0]
+  if {[[$box getTechLayer] getRoutingLevel] != $over_slice_level} {
+    continue
+  }
+  lassign [[lindex [$net getITerms] 0] getAvgXY] found cell_x cell_y
+  set straight [expr {abs($cell_x - ([$box xMin] + [$box xMax]) / 2) + abs($cell_y - ([$box yMin] + [$box yMax]) / 2)}]
+  if {$straight < 20000} {
+    continue
+  }
+  incr port_wires
+  set guided [guide_length $net]
+  if {$guided > 1.25 * $straight} {
+    incr detoured
+    puts $detour_report [format "%-24s straight %7.1f um guide %7.1f um" [$bterm getName] \
+      [expr {$straight / 1000.0}] [expr {$guided / 1000.0}]]
+  }
+}
+close $detour_report
+puts "port wires over the slices: $detoured of $port_wires with a guide over 1.25 times their length"
 
 global_connect
 write_db $::env(TOP_BUILD)/10_global_route.odb

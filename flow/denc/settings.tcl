@@ -85,3 +85,10 @@ set memory_clock_buffer BUFx8_ASAP7_75t_L
 set memory_clock_lead 40.0             ;# ps at FF, ahead of the registers' mean arrival
 set clock_latency_limit 888.8          ;# ps at SS, one period
 set hold_margin 10.0                   ;# ps, since flat timing reads hold a few ps worse
+# The kit's delay cells, which its list of cells not to use bars with every
+# *xp* cell. Freed before the first repair of a session, hold repair takes
+# HB4xp67 (36 ps at FF, 2.4 times a BUFx2 in 1.4 times its area), so the
+# capture inputs need about a third as many hold cells beside their S0
+# registers (run 19: 8,232 BUFx2 in the route stage, 1,392 of them in one
+# 30 um square of landing rows).
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
