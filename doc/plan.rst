@@ -333,6 +333,57 @@ while a frame waits is worked out before the frame reaches the head:
   the tail whenever those places are free, and only the tail and the
   occupancy wait for the prefix.
 
+The head stage registers the head frame's data (``head_data``, 608 bits)
+beside its slot plan, so the wires that run to the bank queues and the
+configuration decode start at flops. The frame is read from the entries one
+clock early. Like the slot plan, it comes from the next stage's entry while
+that stage holds a frame, and otherwise from the entry at ``fetch_select``.
+Where that entry is written on the same edge, ``frame_data`` is taken
+instead. The read depends only on registers and the pin registers.
+``head_leave`` and ``head_free`` reach the head stage through its clock gate
+(``u_head_gate``) alone, because they arrive late from the scatter. An entry
+is never written while its frame is the head and held, because ``count``
+keeps that frame until ``frame_left``. The register was added after top run
+19, whose global route missed setup at SS by up to 133.9 ps on paths from
+the one-hot head select through the 8:1 read, across the northern memory
+row, to the bank queues and the compare mask. It replaces that select, which
+nothing else read, so the buffer gains 600 flops (608 added, 8 removed).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers
+     - Bits
+     - Loaded
+   * - entries (``gen_entry[*].stored``)
+     - 8 x 642: 608 data, kind, mask and 24 bits of slot banks
+     - through the entry's own clock gate, when a frame is taken at ``write_pointer``
+   * - next stage (``next_select``, ``next_plan``)
+     - one-hot entry and slot plan
+     - through ``u_next_gate`` on ``next_load``
+   * - head stage (``head_plan``)
+     - slot plan
+     - through ``u_head_gate`` on ``head_free``
+   * - head stage (``head_data``)
+     - 608
+     - through ``u_head_gate`` on ``head_free``, from the early read
+   * - control (``count``, ``write_pointer``, ``fetch_select``, ``queued``, ``head_valid``, ``next_valid``, ``frame_left``, ``overflow``)
+     - 23
+     - on ``clk``, with a synchronous reset
+
+``head_data`` equals the combinational read that it replaced in every clock
+from the second edge of ``rst_n`` on, so the ports and the latency are
+unchanged. ``make equiv-rx-head`` proves this by 1-step induction in
+SymbiYosys (smtbmc with Yices) on a miter of the buffer and the one frozen at
+2b2b44a, with every port and shared register equal and the occupancy of the
+entries as proven invariants. The clock gates are the latch model of the
+kit's ICG, which Yosys turns into clock enables. The proof assumes that both
+buffers power up alike apart from the new register, ``scan_en`` at 0 and
+``rst_n`` low for the first two edges, well within the 16 clocks that DENC
+interface (Resets) asks for. ``make equiv-rx-head-bad`` must see it fail on
+a read without the bypass of a written entry, and on a read that uses
+``head_free``.
+
 Each bank writes one slot a clock
 into its macro input register (address, data, write enable and one enable for
 each of its two macros). A data frame with mask 0 or a frame of kind 3 leaves

@@ -57,7 +57,6 @@ module denc_rx_buffer
   logic [TAG_BITS-1:0]                          frame_tag;
   logic [TAG_BITS-1:0]                          queued_tag;
   logic [TAG_BITS-1:0]                          candidate_tag;
-  logic [RX_BUFFER_FRAMES-1:0]                  head_select;      // one-hot entry of the head frame
   logic                                         head_free;
   logic                                         consume;
   slot_plan_t                                   arriving_plan;
@@ -70,6 +69,12 @@ module denc_rx_buffer
   logic                                         next_load;
   logic                                         next_clk;
   logic                                         head_clk;
+
+  logic [RX_BUFFER_FRAMES-1:0]                  write_select;     // one-hot entry written at this edge
+  logic [RX_BUFFER_FRAMES-1:0]                  load_select;      // one-hot entry that the head stage loads
+  logic [RX_BUFFER_FRAMES-1:0]                  read_select;
+  logic                                         load_written;
+  logic [FRAME_BITS-1:0]                        head_read;
 
   // SLOT PLAN
   // Works out, for each slot, its bank and the earlier slots of the frame in the same
@@ -209,6 +214,23 @@ module denc_rx_buffer
     next_plan <= candidate_plan;
   end
 
+  // HEAD READ
+  // The head frame is read from the entries a clock early and registered in the
+  // head stage, so the 608 head_data wires to the scatter and the configuration
+  // start at flops. An entry written on the loading edge is taken from frame_data.
+  // head_leave must stay out of this read, because it arrives late from the scatter.
+  assign write_select = {RX_BUFFER_FRAMES{accept_frame}} & (RX_BUFFER_FRAMES'(1) << write_pointer);
+  assign load_select = next_valid ? next_select : fetch_select;
+  assign read_select = load_select & ~write_select;
+  assign load_written = (load_select & write_select) != '0;
+
+  always_comb begin
+    head_read = {FRAME_BITS{load_written}} & frame_data;
+    for (int index = 0; index < RX_BUFFER_FRAMES; index++) begin
+      head_read = head_read | ({FRAME_BITS{read_select[index]}} & entry[index][FRAME_BITS-1:0]);
+    end
+  end
+
   // HEAD STAGE
   denc_clock_gate u_head_gate (
     .clk       (clk),
@@ -218,11 +240,10 @@ module denc_rx_buffer
   );
 
   always_ff @(posedge head_clk) begin
+    head_data <= head_read;
     if (next_valid) begin
-      head_select <= next_select;
       head_plan <= next_plan;
     end else begin
-      head_select <= fetch_select;
       head_plan <= arriving_plan;
     end
   end
@@ -236,13 +257,5 @@ module denc_rx_buffer
   assign fresh_waiting = next_valid ? next_plan.live : arriving_plan.live;
   assign fresh_first = next_valid ? next_plan.first : arriving_plan.first;
   assign fresh_second = next_valid ? next_plan.second : arriving_plan.second;
-
-  // HEAD READ
-  always_comb begin
-    head_data = '0;
-    for (int index = 0; index < RX_BUFFER_FRAMES; index++) begin
-      head_data = head_data | ({FRAME_BITS{head_select[index]}} & entry[index][FRAME_BITS-1:0]);
-    end
-  end
 
 endmodule
