@@ -364,3 +364,33 @@ A row is closed when its run passes, and runs/ keeps the results.
      - high
      - The abstract gives the top only the first 0.192 um of each notch side pin and puts the rest under the M4 obstruction, which puts every notch side pin's centre in a cell that holds open notch as well (run 18: 2,597 to 686 tracks on the same placement). The outer edges' scan pins still have their centres in a cell under the obstruction (about 120 tracks on the scan stubs), which a one-iteration detailed route of that region must show clear. ``global_route -grid_origin`` would move the cells, but in this version it left them at 0, 570, 1,140 dbu.
      - top run 18, FastRoute judges before the tree (runs/denc_route.rst)
+   * - 68
+     - Top run 18's capture wires went round through the die margins: ``cap_data[1313]`` ran 332 um of guide for a pin 162 um from its buffer (56 fF, setup -227.0 ps at SS), and 562 of the 2,052 capture wires over the southern slices ran more than 1.25 times their straight length.
+     - high
+     - The global route closes the vertical layers in the east and west die margins. Closing the horizontal layers of the south and north margins as well took run 19's first route to 3,407 tracks of overflow and setup to -825.9 ps, because over a slice only M7 runs and a port wire takes its jog between pin and buffer in those margins (in run 18, 1,253 capture and 206 read-out wires had guides there, most within 1.25 times their length), so they stay open. Run 19c after repair: worst capture input -109.4 ps at SS (``cap_data[1764]``, run 18: -227.0 ps), but 653 of 3,805 port wires over the slices still have a guide over 1.25 times their length (``route_port_detours.rpt``).
+     - top runs 19 and 19c at global route (runs/denc_route.rst)
+   * - 69
+     - The tree stage repaired the capture inputs' hold for a straight wire on placement estimates, and the buffers stayed on wires that the route then sent round: fifteen capture inputs of ``u_slice1`` missed setup by up to 89 ps with four or five hold buffers each (run 18).
+     - medium
+     - The capture inputs are left out of the tree's hold repair, under a hold false path that is taken off before the database is written, so the route stage repairs them once on the routed wire. In run 19 that stage then put 8,232 ``BUFx2`` cells in, 1,392 of them in one 30 um square of landing rows at the foot of ``u_slice1``'s notch, and the overflow after repair rose from 1,582 to 3,255 tracks (row 70).
+     - top run 19 at global route
+   * - 70
+     - With only ``BUFx2`` for hold (the kit's list of cells not to use bars every ``*xp*`` cell, the delay cells among them), a capture input needed four or five hold cells beside its S0 register, and the landing rows filled with them.
+     - high
+     - The top frees the kit's delay cells ``HB1xp67`` to ``HB4xp67`` (RVT) for its tree and route sessions. Hold repair takes ``HB4xp67`` (36 ps at FF, 2.4 times a ``BUFx2`` in 1.4 times its area). Run 19c: 2,027 hold cells at the tree and 1,100 at the route (run 19: 2,988 and 8,232), overflow after repair 1,772 tracks against 3,255, the landing-row square from about 1,240 tracks to about 80. One capture input (``cap_last``) is left at -3.9 ps of hold at FF (RSZ-0064).
+     - top run 19c at global route
+   * - 71
+     - The route stage's setup repair priced the nets that it changed on Steiner trees, and its incremental route then took some of them round the memory rows (run 18: ``head_select`` into the scatter read -12.6 ps in the repair and -73.6 ps after the route).
+     - medium
+     - A second setup and hold repair runs on the route's parasitics after the first incremental route, with an incremental route of its own. Run 19c: setup TNS from -10.31 to -8.65 ns on the flow constraints, whose worst (-335.7 ps) is ``scan_en`` into the slices, which no mode at 888.8 ps times. In func mode the worst classes left are a capture input (-109.4 ps), the head read (-71.0 ps, row 72), ``u_start_sync`` into the mirror's bank controls (-70.1 ps) and ``u_mirror/bank_write_enable`` into the receive buffer's ``queued`` (-40.6 ps).
+     - top run 19c at global route
+   * - 72
+     - The one-hot head select of the receive buffer drove the 8:1 read of 608 bits through fan-out trees over the whole north band, and the read then crossed the northern memory row to the bank queues and ran through the configuration decode into ``compare_mask``: run 19's route missed setup at SS by 133.9 ps there.
+     - high
+     - The head read is registered in the head stage (``head_data``, 608 flops, replacing the 8-bit select), loaded on the same gated clock from the entry that becomes the head, with ``frame_data`` where that entry is written on the same edge. An RTL change after freeze, proven equal to the frozen read at every clock after reset.
+     - ``make equiv-rx-head`` and its bad cases, top bench, coverage and mutants; top run 20 for timing
+   * - 73
+     - The slice's ECO stage could not repair a routed database: R7 kept one slew pin at 322.7 ps and one M3 spacing marker at ``cap_data[300]``, and the stage only swapped threshold flavours (R6's repair had stopped on ``GRT-0703``).
+     - high
+     - The stage prices changed nets on placement estimates under the extracted SPEF, gives each extracted slew miss a branch buffer halfway to its load, routes again the nets that the route's last report names, and stops routing when no marker is left that is not against a blockage.
+     - slice run R7e (runs/denc_slice_eco.rst) and its sign-off

@@ -91,7 +91,7 @@ Changes
   64 without those that rip up every net) until no marker is left.
 - The stage reports the nets routed again, the kept nets whose wiring the
   route changed and the violations after each pass. It stops without
-  writing ``11_eco.odb`` while a violation is left.
+  writing ``11_eco.odb`` while a marker is left that is not against an obstruction (R7e).
 
 Trial on R5's routed database
 -----------------------------
@@ -170,17 +170,70 @@ database that it wrote, not faults that sign-off sees. Repairing them is
 what took the first repair pass over the whole block (31 min) and moved
 855 kept nets.
 
+Slice run R7's ECO (R7e)
+------------------------
+
+R7's sign-off left one slew pin (``u_compactor/_10493_/A``, 322.7 ps at SS
+against 320 ps) and one M3 spacing marker between ``cap_data[300]`` and
+the VSS via stack at (97.150, 0.270) um, which the detailed route's ten
+passes had kept. R7 had ended the stage after its threshold swaps, so we
+ran the routed repair on R7's routed database (8 threads). Three faults
+stopped it on the way, each fixed in the stage:
+
+- ``repair_design`` stopped at once with ``RSZ-0074`` (no global routes
+  to build a tree from). The incremental global route leaves the resizer
+  pricing the nets that it changes on the router's routes, which a
+  database read from disk does not have. The stage now sets placement
+  estimates and reads the extracted SPEF over them, as the top's route
+  stage does, and runs each repair only where the extracted figures miss.
+  ``repair_timing`` in this session is still untried on a database that
+  needs it (R6's ``GRT-0703``).
+- ``repair_design`` then buffered two other nets and left the slew pin.
+  It prices every net on placement estimates, which put the pin's 120 um
+  branch of ``u_compactor/net4315`` under the limit. Each load pin that the
+  extracted wires still put over the limit now gets a buffer of its own
+  (``BUFx4_ASAP7_75t_R``) halfway between its driver and itself.
+- The route's stop condition counted every marker, and the 139 markers
+  against the M4 blockages between the notch side pins never clear
+  (the final stage removes those blockages). The stage now reads the
+  router's newest marker report after each pass and stops when no marker
+  is left that is not against an obstruction.
+
+The stage also routes again every signal net that the detailed route's
+last report names in a marker without an obstruction (``ECO_ROUTE_REPORT``,
+here ``cap_data[300]``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - R7e, ``logs/11_eco.log``
+     - figure
+   * - cells added
+     - 2 (one slew buffer of ``repair_design``, one branch buffer)
+   * - nets routed again
+     - 11 (10 touched by the repair and the swaps, 1 from the route's markers)
+   * - route, markers not against a blockage
+     - pass 0: 927 violations in all; passes 1, 2, 3: 62, 6, 5; pass 22: 0
+   * - kept nets that the route changed
+     - 799 (133,299 wire entries)
+   * - route, whole stage
+     - 44 min, 51 min 21 s on 8 threads
+   * - after, the stage's extraction
+     - setup +14.9 ps at SS, hold +7.2 ps at FF, no slew or capacitance miss
+
+The spacing marker at ``cap_data[300]`` was the last to clear, in pass 22,
+the first at the router's fourth cost level. Sign-off on the final
+database (runs/denc_slice_signoff.rst, R7e) finds no routing marker and no
+slew miss.
+
 Open
 ----
 
-- The stage has not yet ended with 0 violations. The committed schedule
-  continues past trial 3's 14 passes with the router's higher costs, up
-  to 56 passes, and has not been run to its end.
-- Timing after the route, from the stage's own extraction, has not been
-  measured, since trial 3 stopped on the violation left. Only the repair's
-  own figures above exist.
-- At 1 h 41 min on 4 threads the stage is not much shorter than R5's full
-  detailed route (1 h 46 min on 6 threads). The first pass and the first
+- Passes 4 to 21 worked on the one marker at ``cap_data[300]`` alone, about
+  25 minutes. The cost levels could be reached sooner when only a few
+  markers are left.
+- At 51 min on 8 threads (R7e) the stage is not much shorter than R7's
+  full detailed route (1 h 15 min). The first pass and the first
   repair pass each visit the whole block, the second because of the
   read-back markers.
 - We have not found why the router reads its own tile edges back as

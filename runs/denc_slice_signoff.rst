@@ -1,3 +1,50 @@
+Slice run R7e, signed off
+=========================
+
+R7e is R7's routed database through the ECO stage's routed repair
+(runs/denc_slice_eco.rst), then the final stage and the GDS. The repair put
+one buffer halfway along the 120 um branch to ``u_compactor/_10493_``, one
+more where ``repair_design`` found a slew miss on placement estimates, and
+routed again 11 nets with ``cap_data[300]`` among them, whose M3 spacing
+marker against the VSS via stack cleared in the route's 22nd pass. The run
+used 8 threads in ``build/denc_slice`` (``run_r7e.sh``, then
+``make slice-gds`` and the sign-off runs in ``after_r7e.sh``).
+
+``signoff run`` on R7e's final database (``build/signoff/denc_slice``, 4
+jobs, 29 min, after its own parasitics run of 4 min) ends in
+``SIGNOFF PASS denc_slice``: 29 checks pass and five have nothing to judge
+(frozen, antenna, rebuilt, levels, faults). A first full run had failed
+``routing`` and ``electrical`` only because their pending rows had nothing
+left to cover, so the rows were removed and the run repeated.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - R7
+     - R7e
+   * - setup at SS, every mode at 888.8 ps
+     - +13.5 ps
+     - +13.1 ps
+   * - hold at FF
+     - +7.1 ps
+     - +7.2 ps
+   * - pins over the slew limit
+     - 1 (322.7 ps)
+     - 0
+   * - routing markers
+     - 1 (M3 spacing at ``cap_data[300]``)
+     - 0
+   * - cell area, wire length, power
+     - 6,522.2 um2, 386,760 um, 77.74 mW
+     - 6,522.5 um2, 386,786 um, 77.75 mW
+
+The own checks on the final database pass (``build/own_checks_r7e``): 52.9%
+over the L, SLVT 12.7% of 35,262 cells, every pin a wire wide and on track,
+and a scan-shift drop of 0.22% on VDD and 0.15% on VSS at 22.71 mW. The
+chain flush was not run again on R7e, whose ECO added no flop and moved no
+chain element.
+
 Slice run R7, to sign-off
 =========================
 

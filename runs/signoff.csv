@@ -8,15 +8,15 @@ denc_slice,bench_rx_slots_per_clock,7.42
 denc_slice,bench_throughput_pct,99.2
 denc_slice,bench_workload_end_ns,2861.6
 denc_slice,bench_workload_start_ns,489.7
-denc_slice,cell_area_um2,6522.23
+denc_slice,cell_area_um2,6522.48
 denc_slice,core_area_um2,24102.5
 denc_slice,die_area_um2,24186.5
 denc_slice,excepted_endpoints,0
 denc_slice,exceptions,10
-denc_slice,hold_slack_ns,0.007139
+denc_slice,hold_slack_ns,0.007181
 denc_slice,period_ns,0.8888
-denc_slice,power_mw,77.744
-denc_slice,setup_slack_ns,0.013467
+denc_slice,power_mw,77.746
+denc_slice,setup_slack_ns,0.013127
 denc_slice,synth_cells,30017
 denc_slice,timed_endpoints,123241
-denc_slice,wire_length_um,386760
+denc_slice,wire_length_um,386786

@@ -6,14 +6,15 @@ $(SLICE_BUILD)/9_global_route.odb: $(SLICE_BUILD)/8_clock_tree.odb $(SLICE_FLOW)
 $(SLICE_BUILD)/10_detail_route.odb: $(SLICE_BUILD)/9_global_route.odb $(SLICE_FLOW)/detail_route.tcl $(SLICE_COMMON)
 $(SLICE_BUILD)/11_eco.odb: $(SLICE_BUILD)/10_detail_route.odb $(SLICE_FLOW)/eco.tcl $(SLICE_COMMON)
 
-# The ECO ends after its threshold swaps while its routed repair stops on
-# the detailed router's guides (run R6), and the final database then
-# carries the misses that the swaps leave, which the run's record lists.
-SLICE_ECO_SWAPS_ONLY ?= 1
+# The ECO repairs on the routed database and routes the nets that it
+# changed, and those that the route's last report names in a marker.
+# SLICE_ECO_SWAPS_ONLY = 1 ends it after its threshold swaps, with no
+# route; the run's record must then list what the swaps leave.
+SLICE_ECO_SWAPS_ONLY ?= 0
 
 $(addprefix $(SLICE_BUILD)/,$(addsuffix .odb,$(SLICE_BACKEND_STAGES))):
 	mkdir -p $(SLICE_BUILD)/logs $(SLICE_BUILD)/reports
-	export ECO_SWAPS_ONLY=$(SLICE_ECO_SWAPS_ONLY) && $(SLICE_RUN) -log $(SLICE_BUILD)/logs/$(basename $(notdir $@)).log \
+	export ECO_SWAPS_ONLY=$(SLICE_ECO_SWAPS_ONLY) ECO_ROUTE_REPORT=$(SLICE_BUILD)/reports/10_route_drc.rpt && $(SLICE_RUN) -log $(SLICE_BUILD)/logs/$(basename $(notdir $@)).log \
 	  $(call slice_script,$(basename $(notdir $@)))
 
 # FINAL DATABASE, NETLIST AND DEF

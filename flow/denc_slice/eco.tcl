@@ -292,6 +292,29 @@ foreach bterm [$block getBTerms] {
 }
 puts "chain: $moved_flops flops and $moved_latches lockup latches put back on the clock of the flop in front"
 
+# MARKERS LEFT BY THE ROUTE
+# Every signal net that the detailed route's last report names in a marker
+# without an obstruction is routed again as well. Markers against an
+# obstruction only are left: the final stage removes the M4 blockages
+# between the notch side pins, which they stand against.
+set route_marker_nets [dict create]
+if {[info exists ::env(ECO_ROUTE_REPORT)] && $::env(ECO_ROUTE_REPORT) ne ""} {
+  set channel [open $::env(ECO_ROUTE_REPORT)]
+  foreach line [split [read $channel] "\n"] {
+    if {![regexp {^\s*srcs:(.*)$} $line -> sources] || [string match *obstruction* $sources]} {
+      continue
+    }
+    foreach {-> name} [regexp -all -inline {net:(\S+)} $sources] {
+      set net [$block findNet $name]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set route_marker_nets $name $net
+      }
+    }
+  }
+  close $channel
+}
+puts "ECO: [dict size $route_marker_nets] signal nets in the route's markers without an obstruction"
+
 # SWAPS ONLY
 # When the swaps close timing and the chains need no fix, the swaps are
 # applied to the routed database and the stage ends with no route.
@@ -299,7 +322,8 @@ puts "chain: $moved_flops flops and $moved_latches lockup latches put back on th
 # that is needed before the routed repair can run; its misses are printed
 # and must be listed as open.
 set swaps_only [expr {[info exists ::env(ECO_SWAPS_ONLY)] && $::env(ECO_SWAPS_ONLY)}]
-if {($swaps_close || $swaps_only) && $moved_flops == 0 && $moved_latches == 0} {
+set no_route [expr {($swaps_close && [dict size $route_marker_nets] == 0) || $swaps_only}]
+if {$no_route && $moved_flops == 0 && $moved_latches == 0} {
   set swap_file $build/11_eco_swaps.txt
   set channel [open $swap_file w]
   foreach swap $swaps {
@@ -352,11 +376,66 @@ if {($swaps_close || $swaps_only) && $moved_flops == 0 && $moved_latches == 0} {
 }
 
 # REPAIR
-# Margins as in the global route stage: the extracted figures are what
-# sign-off reads, so they are smaller here.
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_gate_cloning
-repair_timing -hold -hold_margin 8
+# Each repair runs only where the extracted figures miss. Margins as in the
+# global route stage: the extracted figures are what sign-off reads, so they
+# are smaller here. repair_timing in this session prices the nets that it
+# changes on the global router's routes, which a database read from disk
+# does not have, and it stopped with GRT-0703 on R6's routed database; a
+# setup or hold repair therefore still ends this stage there, and only
+# repair_design, which did not, runs on a database that meets timing.
+# The incremental global route leaves the resizer pricing the nets that it
+# changes on the router's routes, which a database read from disk does not
+# have (RSZ-0074 on R7's first attempt), so they go on placement estimates
+# under the extracted wires of every other net.
+estimate_parasitics -placement
+read_extracted $spef_before
+set before_setup [sta::worst_slack -max]
+set before_hold [sta::worst_slack -min]
+set before_drv [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+puts [format "ECO: before repair setup %.1f ps, hold %.1f ps, %d slew or capacitance misses" \
+  $before_setup $before_hold $before_drv]
+if {$before_drv > 0} {
+  repair_design -slew_margin 10 -cap_margin 10
+}
+if {$before_setup < 0} {
+  repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_gate_cloning
+}
+if {$before_hold < 0} {
+  repair_timing -hold -hold_margin 8
+}
+
+# LONG BRANCHES
+# repair_design prices every net on placement estimates, which put R7's
+# one extracted slew miss (a 120 um branch of u_compactor/net4315 to one
+# inverter, 322.7 ps at sign-off) under the limit. Each load pin that the
+# extracted wires still put over the limit gets a buffer of its own,
+# halfway between its driver and itself.
+read_extracted $spef_before
+report_check_types -max_slew -violators > $reports/11_drv_branches.rpt
+set branch_buffers 0
+set channel [open $reports/11_drv_branches.rpt]
+foreach line [split [read $channel] "\n"] {
+  if {![regexp {^(\S+)\s.*\(VIOLATED\)} $line -> pin_name]} {
+    continue
+  }
+  set pin [get_pins -quiet $pin_name]
+  if {$pin eq "" || [get_property $pin direction] ne "input"} {
+    continue
+  }
+  set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+  if {[llength $driver] != 1} {
+    continue
+  }
+  lassign [[sta::sta_to_db_pin $driver] getAvgXY] found driver_x driver_y
+  lassign [[sta::sta_to_db_pin $pin] getAvgXY] found load_x load_y
+  set x [expr {($driver_x + $load_x) / 2.0 / [ord::microns_to_dbu 1.0]}]
+  set y [expr {($driver_y + $load_y) / 2.0 / [ord::microns_to_dbu 1.0]}]
+  insert_buffer -load_pins $pin -buffer_cell BUFx4_ASAP7_75t_R -location [list $x $y] \
+    -buffer_name eco_branch -net_name eco_branch
+  incr branch_buffers
+}
+close $channel
+puts "ECO: $branch_buffers buffers put in long branches over the slew limit"
 
 # LEGALIZATION
 # Cells that the repair left alone are locked, so that only new and
@@ -401,6 +480,13 @@ foreach net [signal_nets $block] {
     dict set touched $name $net
   }
 }
+
+foreach {name net} $route_marker_nets {
+  if {![dict exists $touched $name]} {
+    dict set touched $name $net
+  }
+}
+puts "ECO: [dict size $route_marker_nets] nets named in the route's markers routed again"
 puts "ECO: [expr {[llength [$block getInsts]] - [dict size $before_cells]}] cells added,\
   [dict size $touched] nets touched"
 global_route -end_incremental -congestion_report_file $reports/11_congestion.rpt
@@ -486,10 +572,38 @@ while {[catch {detailed_route -output_drc $reports/11_route_drc.rpt -drc_report_
 # router's repair passes, which work only where markers are and may route
 # a kept net again beside one. Its passes that rip up every net are left
 # out, so that the kept nets stay where they are.
+# The M4 blockages between the notch side pins stay through the route and
+# go in the final stage, so the markers that the router holds against them
+# alone (139 on R7) are not counted. After each pass the router's newest
+# report is read, and the route ends when no other marker is left.
+proc open_markers {reports} {
+  set newest ""
+  foreach file [glob -nocomplain $reports/11_route_drc.rpt-*.rpt] {
+    if {$newest eq "" || [file mtime $file] > [file mtime $newest]
+        || ([file mtime $file] == [file mtime $newest] && [file tail $file] > [file tail $newest])} {
+      set newest $file
+    }
+  }
+  if {$newest eq ""} {
+    return -1
+  }
+  set channel [open $newest]
+  set count 0
+  foreach line [split [read $channel] "\n"] {
+    if {[regexp {^\s*srcs:} $line] && ![string match *obstruction* $line]} {
+      incr count
+    }
+  }
+  close $channel
+  return $count
+}
+file delete {*}[glob -nocomplain $reports/11_route_drc.rpt-*.rpt]
+
 set route_start [clock seconds]
 drt::step_dr 7 0 3 8 0 8 0.95 3 1
-puts "ECO: route pass 0 (touched nets) [drt::detailed_route_num_drvs] violations"
-for {set pass 1} {$pass <= 56 && [drt::detailed_route_num_drvs] > 0} {incr pass} {
+set left [open_markers $reports]
+puts "ECO: route pass 0 (touched nets) [drt::detailed_route_num_drvs] violations, $left not against a blockage"
+for {set pass 1} {$pass <= 56 && $left != 0} {incr pass} {
   set group [expr {($pass - 1) / 7}]
   set offset [expr {-(($pass - 1) % 7)}]
   set effort [lindex {8 8 8 8 8 16 32 64} $group]
@@ -498,11 +612,12 @@ for {set pass 1} {$pass <= 56 && [drt::detailed_route_num_drvs] > 0} {incr pass}
   set fixed_cost [expr {8 * [lindex {2 4 10 50 100 100 100 100} $group]}]
   set decay [lindex {0.95 0.95 0.95 0.95 0.95 0.99 0.999 0.999} $group]
   drt::step_dr 7 $offset $effort $drc_cost $marker_cost $fixed_cost $decay 0 0
-  puts "ECO: route pass $pass [drt::detailed_route_num_drvs] violations"
+  set left [open_markers $reports]
+  puts "ECO: route pass $pass [drt::detailed_route_num_drvs] violations, $left not against a blockage"
 }
 drt::step_end
 set violations [drt::detailed_route_num_drvs]
-puts "ECO: route [expr {[clock seconds] - $route_start}] s, $violations violations"
+puts "ECO: route [expr {[clock seconds] - $route_start}] s, $violations violations, $left not against a blockage"
 
 # WIRES CHANGED
 set rerouted 0
@@ -525,7 +640,7 @@ foreach net [signal_nets $block] {
 puts "ECO: $rerouted touched nets routed again, $moved kept nets changed by the route,\
   $segments wire entries in them"
 
-if {$violations > 0} {
+if {$left != 0} {
   write_db $build/11_eco_unrouted.odb
   error "ECO: $violations router violations left, database in $build/11_eco_unrouted.odb"
 }
