@@ -278,3 +278,33 @@ slack with ideal clocks until a clock tree exists. Areas include macros.
      - 0 (deck); 1 router marker (M3 spacing at ``cap_data[300]``) after removing 139 against blockages
      - 6,522.2 cells (sign-off), 52.9% over the L
      - denc_slice_signoff.rst
+   * - slice R7e, R7's routed database through the routed ECO (two buffers, 11 nets routed again)
+     - ``denc_slice``
+     - ECO on the routed database, GDS, ``signoff run`` in all five modes: SIGNOFF PASS
+     - +13.1 (SS, sign-off)
+     - 0
+     - +7.2 (FF)
+     - 0
+     - 0 (deck and router)
+     - 6,522.5 cells (sign-off), 52.9% over the L
+     - denc_slice_signoff.rst, denc_slice_eco.rst
+   * - top 19, run 18's placement on R7's final views; capture inputs out of the tree's hold repair, east and west die margins closed, second repair (a first attempt with all four margins closed was stopped at 3,407 tracks and -825.9 ps)
+     - ``denc``
+     - tree; global route and two repairs
+     - -133.9 (func, route estimates after repair)
+     - -3.50
+     - +9.1 (FF)
+     - 1,582 at the first route; 3,255 after repair (8,246 BUFx2 hold cells at the route)
+     - not run
+     - 12,782 cells (55.8%)
+     - denc_route.rst
+   * - top 19c, as 19 with the kit's delay cells for hold
+     - ``denc``
+     - tree; global route and two repairs; detailed route stopped in its third pass
+     - -109.4 (func, route estimates after repair); -10.1 after the tree
+     - -2.05
+     - -3.9 (FF, ``cap_last`` only)
+     - 1,597 at the first route; 1,772 after repair
+     - 96,008 router violations after the first pass; 34,031 markers after the second
+     - 12,621 cells (55.1%)
+     - denc_route.rst

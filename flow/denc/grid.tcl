@@ -29,7 +29,12 @@ add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpin
 add_pdn_stripe -grid top -layer M9 -width $strap_width -spacing $strap_spacing \
   -pitch $strap_pitch -offset [first_strap 0] -extend_to_boundary
 add_pdn_connect -grid top -layers {M1 M2}
-add_pdn_connect -grid top -layers {M2 M9} -cut_pitch $cut_pitch
+# Two cuts a level keep each stack to about 0.16 um across. With pdngen's
+# full 0.71 um arrays, a stack at every rail under both straps of a pair
+# closed about 20 M3 tracks in every 10.8 um, and run 19c's detailed route
+# put its markers on those columns (shorts and spacing on M3, end of line
+# on M2 and M4).
+add_pdn_connect -grid top -layers {M2 M9} -cut_pitch $cut_pitch -max_columns 2
 
 # MIRROR MEMORIES
 # pdngen builds no stack from their M4 pins straight to M9, so short M5

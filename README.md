@@ -12,43 +12,45 @@ IEEE 1149.1 TAP. The kit is ASAP7 and the clock 1.125 GHz.
 
 ![Top after its detailed route, run 15](runs/denc_final.png)
 
-The design is **not signed off** at either level. The `signoff` command is
-the project's sign-off, and only SIGNOFF PASS counts.
+The slice is signed off; the top is not. The `signoff` command is the
+project's sign-off, and only SIGNOFF PASS counts.
 
-- The slice in place is run R7. Every signal pin is now a wire wide on M3
-  or M4, the layers that the top keeps on track in every copy, since R6's
-  tall M6 pins broke the kit's rect-only rule at the top. The group pins
-  stand on the upper part of the notch side edge, which faces an open band
-  of the top in all four copies, and the scan pins above the macro stack.
-  It routed in ten passes, and its full `signoff run` meets setup and hold
-  in all five modes (+13.5 ps at SS, +7.1 ps at FF; R6 missed by 4.6 ps)
-  and leaves two small misses that the ECO stage cannot mend while it only
-  swaps thresholds: one pin 2.7 ps over the slew limit and one M3 spacing
-  marker at a capture pin (signoff/pending).
-  Its sign-off run passes 25 checks, lvs, drc and clocks among them.
-- The top's fourth floorplan after the review is run 18: slice R7's
-  abstract, the transmit select paired by band again (`u_pair_south`,
-  `u_pair_north`, proven equal to the frozen select), the southern memory
-  row in place and no fence. Before the tree its global route leaves 686
-  tracks of overflow against 3,506 for run 17 and 1,204 for run 15, and
-  1,530 after the tree and repair, nearly all in the routing cells that
-  hold a slice pin's centre under the L's obstruction. Setup on route
-  estimates misses by 227 ps, on capture wires that the route detoured
-  through the die margins and on two receive-side nets (design review rows
-  65 to 67, runs/denc_route.rst).
-  Its detailed route ended its first pass with 106,758 violations and was
-  stopped in the second, for memory, so the route is still open.
+- The slice is run R7e: R7's routed database (every signal pin a wire wide
+  on M3 or M4, group pins on the upper part of the notch side edge, scan
+  pins above the macro stack) through the ECO stage, which now repairs the
+  routed database. It put one buffer on a 120 um branch that was 2.7 ps
+  over the slew limit, one more where repair found a slew miss, and routed
+  again the capture pin net with R7's last spacing marker. Its full `signoff
+  run` in all five modes ends in **SIGNOFF PASS** (29 checks pass, setup
+  +13.1 ps at SS, hold +7.2 ps at FF; runs/denc_slice_signoff.rst).
+- The top's latest judged run is 19c, run 18's placement on slice R7's
+  abstract and final timing views, with the capture inputs' hold left to
+  the route stage, the kit's delay cells for hold, the vertical layers
+  closed in the east and west die margins and a second repair. After
+  repair its global route leaves 1,772 tracks of overflow, nearly all in
+  the slices' edge cells, and func setup at -109.4 ps on route estimates
+  (run 18: -227.0 ps). Its detailed route had 96,008 violations after the
+  first pass and 34,031 markers after the second, three quarters of them
+  around the via stacks of the M9 strap pairs, so it was stopped (design
+  review rows 68 to 71, runs/denc_route.rst).
+- Runs 20 (the receive buffer's head read registered) and 21 (stacks of
+  two cuts a level) were still running when these figures were taken.
 - Run 15 is still the only top whose detailed route went past one pass (cut
   short at 27,609 router violations after four) and that was put through
-  `signoff run`, which had not ended when its pass stopped
-  (runs/denc_route.rst).
+  `signoff run`, which had not ended when its pass stopped.
 - Every open item is in signoff/pending with its figure.
 
-The figures below come from runs of commit `b9f135a` (slice R7, top run 18)
-and earlier commits for the rows that name earlier runs.
+The figures below come from runs of commit `28152cb` (slice R7e) and
+`6e88f55` (top runs 19 and 19c), and from earlier commits for the rows that
+name earlier runs.
 
-**RTL freeze.** The RTL is frozen. One change has been made since, with its
-reason from the routed runs: the transmit select pairs the slices that face
+**RTL freeze.** The RTL is frozen. Two changes have been made since, each
+with its reason from the routed runs. The receive buffer registers its head
+read (`head_data`, 608 flops in place of the 8-bit head select), because
+run 19's route missed setup by 133.9 ps from that select across the
+northern memory row. It is proven equal to the frozen read at every clock
+after reset (`make equiv-rx-head`, with its bad cases), and the top's bench,
+coverage and mutants pass on it (design review row 72). The transmit select pairs the slices that face
 one band first (`u_pair_south`, `u_pair_north`) before an OR. Paired by side
 in runs 16 to 17, it sent the group buses along the notch side edges, where
 those runs overflowed (design review rows 54 and 66). It is proven equal to
@@ -74,28 +76,27 @@ limits' die-area goals give.
 | Top die | 111,370 um2 (limit goal) | 333.72 x 333.72 um, 111,369 um2 | doc/floorplan_top.rst |
 | Slice and die pins on the top's routing tracks | every pin | 0 of 5,136 slice pins and 0 of 4,169 die pins off track (run 18 on slice R7's abstract; run 15 had 832 and 128) | `make own-pin-tracks`, doc/floorplan_top.rst |
 | Slice utilization over the L, final | 50% to 54% | 52.9% (R7 final, own floorplan check) | runs/denc_slice_signoff.rst |
-| Slice setup and hold, all modes, after routing | 0 ps or better | setup +13.5 ps at SS, hold +7.1 ps at FF (R7 sign-off; R6 -4.6 / +3.4 ps) | runs/denc_slice_signoff.rst |
-| Slice port register skew / clock slew | 44.4 ps / 60 ps at TT | pass at every corner (R7 sign-off `clocks`) | runs/denc_slice_signoff.rst |
-| Slice static drop, functional workload | 1.0% | pass (signoff `ir`, R7), 77.7 mW | runs/denc_slice_signoff.rst, runs/signoff.csv |
-| Slice scan-shift drop at 50% toggle | 1.0% | 0.22% VDD, 0.15% VSS at 22.71 mW (R7 final) | runs/denc_slice_signoff.rst |
+| Slice setup and hold, all modes, after routing | 0 ps or better | setup +13.1 ps at SS, hold +7.2 ps at FF (R7e sign-off; R7 +13.5 / +7.1 ps) | runs/denc_slice_signoff.rst |
+| Slice port register skew / clock slew | 44.4 ps / 60 ps at TT | pass at every corner (R7e sign-off `clocks`) | runs/denc_slice_signoff.rst |
+| Slice static drop, functional workload | 1.0% | pass (signoff `ir`, R7e), 77.7 mW | runs/denc_slice_signoff.rst, runs/signoff.csv |
+| Slice scan-shift drop at 50% toggle | 1.0% | 0.22% VDD, 0.15% VSS at 22.71 mW (R7e final) | runs/denc_slice_signoff.rst |
 | Top scan-shift drop at 50% toggle | 2.0% | 1.77% VDD, 1.78% VSS (run 16b placed, each slice at R4's shift power); 1.78% / 1.80% on run 15's final database | runs/denc_route.rst |
 | SLVT share of instances | at most 28% | slice 12.7% (R7 final), top 21.9% (run 15 final) | runs/denc_slice_signoff.rst, runs/denc_route.rst |
 | Scan chains, at most 400 flops, within 2% | slice 32, top 48 own | slice 325 to 326 within 0.31% (R7 final), top 48 own of 299 to 300 with 47 lockups, and the 128 slice chains through (run 15 final) | runs/denc_slice_signoff.rst, runs/sim.rst |
-| Top clock tree, func setup at SS / hold at FF | 0 ps | +0.8 / +6.3 ps on placement estimates with 6,308 hold buffers (run 18, slice R6's timing views) | runs/denc_route.rst, runs/denc_tree_repair.rst |
-| Top global route overflow | none | run 18: 686 tracks before the tree, 1,288 at the first route after it and 1,530 after repair, nearly all in slice edge cells (runs 16b and 17 about 5,200 after repair, run 15 1,204); not met | runs/denc_route.rst |
-| Top detailed route | 0 violations | run 18: 106,758 after the first pass, stopped in the second; run 15: 27,609 after four passes; not met | runs/denc_route.rst |
-| Every mode signed off at both levels | SIGNOFF PASS | slice not signed off (R7: 25 checks pass, routing and electrical fail on one marker and one slew pin); top FAIL (run 15: lvs, drc, electrical, slack) | signoff/pending, runs/signoff.csv |
+| Top clock tree, func setup at SS / hold at FF | 0 ps | -10.1 ps on placement estimates, 2,027 hold cells, capture inputs left to the route (run 19c); run 20 +1.8 ps with port registers at 49.7 ps of skew; not met | runs/denc_route.rst |
+| Top global route overflow | none | run 19c: 1,597 tracks at the first route after the tree, 1,772 after repair, nearly all in slice edge cells (run 18: 1,530, run 19: 3,255); not met | runs/denc_route.rst |
+| Top detailed route | 0 violations | run 19c: 96,008 after the first pass, 34,031 markers after the second, stopped; run 15: 27,609 after four passes; not met | runs/denc_route.rst |
+| Every mode signed off at both levels | SIGNOFF PASS | slice SIGNOFF PASS (R7e, 29 checks); top FAIL (run 15: lvs, drc, electrical, slack) | signoff/pending, runs/signoff.csv |
 
 ## Release
 
-Release 1.0 has not been cut. Neither level is signed off. The slice (R7)
-misses on one slew pin and one spacing marker, which the ECO stage cannot
-mend until its routed repair works on a routed database. The top's fourth
-floorplan (run 18) routes globally with 1,530 tracks of overflow in the
-slices' edge cells and misses setup by 227 ps on route estimates, and its
-detailed route has not been completed. `make handoff` and the netlist
-simulations have not run on R7's final database, and `make signoff` has not
-run from a clean checkout.
+Release 1.0 has not been cut, because the top is not signed off. The slice
+(R7e) passes `signoff run` in all five modes. The top's latest judged run
+(19c) routes globally with 1,772 tracks of overflow in the slices' edge
+cells and misses setup by 109.4 ps on route estimates, and no detailed route
+since run 15 has gone past three passes. `make handoff`, the netlist
+simulations and `signoff run --release` wait for the top's final database,
+and `make signoff` has not run from a clean checkout.
 
 ## Using it
 
@@ -117,6 +118,7 @@ Icarus Verilog, KLayout and the ASAP7 kit. `make model` also needs Debian's
 | `make sim` | the netlist simulations: four-state reset, MBIST through the TAP, scan shift through every chain, each with its bad case |
 | `make signoff` | every level to GDS, `signoff run` at each level, the own checks, the simulations and the hand-off, side by side where the data allows, with each step's verdict and time in build/signoff/verdicts.txt (doc/build.rst); not yet run from a clean checkout, and its critical path is estimated at 6 h 40 min (signoff/pending) |
 | `make equiv-tx-select`, `make equiv-tx-select-bad` | the paired transmit select proven equal to the frozen one (select, arbiter, whole top), and its bad case |
+| `make equiv-rx-head`, `make equiv-rx-head-bad` | the registered head read of the receive buffer proven equal to the frozen read by induction, and its two bad cases |
 | `make own-pin-tracks`, `make own-overlaps` | the top's pins against its routing tracks, and sign-off's placement and macro overlap lists read in full (each with a `-bad` case) |
 | `make handoff`, `make handoff-bad` | the views of both levels for chip integration (GDS, LEF, Liberty and SPEF a corner, netlist, SDC a mode) from the final databases into build/handoff/, each read back, and the read-back's bad cases |
 
