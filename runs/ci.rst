@@ -2,6 +2,19 @@ CI on a clean checkout
 ======================
 
 ``bash .ci/run`` (``make ci THREADS=8``) ran with ``CI=true`` under
+``nice`` on a fresh clone of commit "Top grid's rail stacks drawn two cuts
+a level ..." (51855e7), with an empty build folder, an empty HOME and the
+specification's documents beside it, while top runs 20 and 21 (4 threads
+each) and the slice's release sign-off run (3 jobs) used the same machine.
+It exited 0 in 18 min 4 s (15:08:50 to 15:26:54 UTC). The bench, mutants
+and coverage passed at both levels on the registered head read of the
+receive buffer. The floorplan check passed the placed slice (32 chains of
+325 to 326 flops within 0.31%, 208 lockups, all 176 branch changes and all
+32 exits through one), the bad cases failed as they must, and early
+sign-off passed at both levels. The commits after it change the records,
+the README and the pending list.
+
+``bash .ci/run`` (``make ci THREADS=8``) ran with ``CI=true`` under
 ``nice`` on a fresh clone of commit "Slice route stops after ten passes
 ..." (b9f135a), with an empty build folder, an empty HOME and the
 specification's documents beside it, while slice run R7's detailed route

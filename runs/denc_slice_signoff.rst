@@ -39,6 +39,10 @@ left to cover, so the rows were removed and the run repeated.
      - 6,522.2 um2, 386,760 um, 77.74 mW
      - 6,522.5 um2, 386,786 um, 77.75 mW
 
+``signoff run --release`` on the same database (``build/signoff/denc_slice.release``,
+3 jobs, beside two top runs) also ends in ``SIGNOFF PASS denc_slice`` with
+the same 29 checks.
+
 The own checks on the final database pass (``build/own_checks_r7e``): 52.9%
 over the L, SLVT 12.7% of 35,262 cells, every pin a wire wide and on track,
 and a scan-shift drop of 0.22% on VDD and 0.15% on VSS at 22.71 mW. The

@@ -308,3 +308,13 @@ slack with ideal clocks until a clock tree exists. Areas include macros.
      - 96,008 router violations after the first pass; 34,031 markers after the second
      - 12,621 cells (55.1%)
      - denc_route.rst
+   * - top 20, run 19c's flow with the receive buffer's head read registered, from synthesis
+     - ``denc``
+     - detailed placement; tree; global route and two repairs
+     - -1,232.0 (func, one capture wire with a 619 um guide; head_data into compare_mask -57.6); +1.8 after the tree
+     - -3.41
+     - +9.7 (FF)
+     - 1,927 at the first route; 2,163 after repair
+     - not run
+     - 12,840 cells (56.0%)
+     - denc_route.rst

@@ -33,8 +33,11 @@ project's sign-off, and only SIGNOFF PASS counts.
   first pass and 34,031 markers after the second, three quarters of them
   around the via stacks of the M9 strap pairs, so it was stopped (design
   review rows 68 to 71, runs/denc_route.rst).
-- Runs 20 (the receive buffer's head read registered) and 21 (stacks of
-  two cuts a level) were still running when these figures were taken.
+- Run 20 adds the registered head read: its paths into the bank queues
+  no longer fail and those into `compare_mask` miss by 57.6 ps, but one
+  capture wire detoured to 619 um takes its worst setup to -1,232 ps and
+  its port registers' skew to 49.7 ps after the tree. Run 21 (via stacks
+  of two cuts a level) was still running when these figures were taken.
 - Run 15 is still the only top whose detailed route went past one pass (cut
   short at 27,609 router violations after four) and that was put through
   `signoff run`, which had not ended when its pass stopped.
@@ -91,7 +94,8 @@ limits' die-area goals give.
 ## Release
 
 Release 1.0 has not been cut, because the top is not signed off. The slice
-(R7e) passes `signoff run` in all five modes. The top's latest judged run
+(R7e) passes `signoff run` in all five modes, and `signoff run --release`
+on its final database passes too. The top's latest judged run
 (19c) routes globally with 1,772 tracks of overflow in the slices' edge
 cells and misses setup by 109.4 ps on route estimates, and no detailed route
 since run 15 has gone past three passes. `make handoff`, the netlist
