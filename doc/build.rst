@@ -165,8 +165,8 @@ and the top's sign-off. Times are wall-clock, with the threads above.
      - 1 h 15 min
      - slice run R7 (8 threads, ten passes, 18.1 GB at the peak; R6 took 1 h 32 min)
    * - slice ECO
-     - 2 min
-     - slice run R6 (threshold swaps alone; the routed repair does not run on R6)
+     - 51 min
+     - slice run R7e (8 threads: repair, 11 nets routed again, 22 route passes)
    * - slice final database and GDS
      - 3 min
      - slice run R6
@@ -179,9 +179,9 @@ and the top's sign-off. Times are wall-clock, with the threads above.
    * - top clock tree and repair
      - 26 min
      - top runs 16b and 17 (25 min 38 s and 26 min 44 s on 4 threads)
-   * - top global route and repair
-     - 30 min
-     - top run 16b (4 threads, repair on the route's parasitics)
+   * - top global route and two repairs
+     - 1 h
+     - top run 19c (4 threads)
    * - top detailed route
      - 2 h
      - estimate (run 11 had not finished after 3 h 52 min)
@@ -195,7 +195,7 @@ and the top's sign-off. Times are wall-clock, with the threads above.
      - 20 min
      - estimate
    * - total
-     - 6 h 40 min
+     - 7 h 59 min
      -
 
 Off the critical path, the top's synthesis (9 min) and placement (26 min)

@@ -496,10 +496,12 @@ Some points about the views:
 What was run
 ------------
 
-- ``make handoff-slice`` on slice run R4's final database, into
-  ``build/handoff/denc_slice/``: every view written and read back clean, 15
-  timed pairs of corner and mode included, with the parasitics of slice
-  sign-off run R4, which judged the same database.
+- ``make handoff-slice`` on slice run R7e's final database, the one that
+  passes ``signoff run``, into ``build/handoff/denc_slice/``: abstract, GDS,
+  netlist, one Liberty view and one SPEF a corner and one SDC a mode, every
+  view written and read back clean (99 read-back items, 15 timed pairs of
+  corner and mode among them), with the parasitics of R7e's own sign-off
+  run. Slice run R4's final database had given the same result earlier.
 - ``make handoff-top HANDOFF_TOP_DATABASE=build/denc/10_global_route.odb
   HANDOFF_OUT=build/handoff_test`` on run 11's global-route database:
   abstract, timing views, netlist and constraints written and read back,
