@@ -367,7 +367,7 @@ A row is closed when its run passes, and runs/ keeps the results.
    * - 68
      - Top run 18's capture wires went round through the die margins: ``cap_data[1313]`` ran 332 um of guide for a pin 162 um from its buffer (56 fF, setup -227.0 ps at SS), and 562 of the 2,052 capture wires over the southern slices ran more than 1.25 times their straight length.
      - high
-     - The global route closes the vertical layers in the east and west die margins. Closing the horizontal layers of the south and north margins as well took run 19's first route to 3,407 tracks of overflow and setup to -825.9 ps, because over a slice only M7 runs and a port wire takes its jog between pin and buffer in those margins (in run 18, 1,253 capture and 206 read-out wires had guides there, most within 1.25 times their length), so they stay open. Run 19c after repair: worst capture input -109.4 ps at SS (``cap_data[1764]``, run 18: -227.0 ps), but 653 of 3,805 port wires over the slices still have a guide over 1.25 times their length (``route_port_detours.rpt``).
+     - The global route closes the vertical layers in the east and west die margins. Closing the horizontal layers of the south and north margins as well took run 19's first route to 3,407 tracks of overflow and setup to -825.9 ps, because over a slice only M7 runs and a port wire takes its jog between pin and buffer in those margins (in run 18, 1,253 capture and 206 read-out wires had guides there, most within 1.25 times their length), so they stay open. Run 19c after repair: worst capture input -109.4 ps at SS (``cap_data[1764]``, run 18: -227.0 ps), but 653 of 3,805 port wires over the slices still have a guide over 1.25 times their length (``route_port_detours.rpt``). In run 20 one capture wire took a 619 um guide for 162 um (``cap_data[1291]``, -1,232 ps) through the channel and back along the west margin on M2 and M3, through routing cells whose M3 the adjustment had closed, while M7 over the slice at that x carried 4 of about 8 tracks. Closing the margins is not enough, and this row stays open.
      - top runs 19 and 19c at global route (runs/denc_route.rst)
    * - 69
      - The tree stage repaired the capture inputs' hold for a straight wire on placement estimates, and the buffers stayed on wires that the route then sent round: fifteen capture inputs of ``u_slice1`` missed setup by up to 89 ps with four or five hold buffers each (run 18).
@@ -388,9 +388,14 @@ A row is closed when its run passes, and runs/ keeps the results.
      - The one-hot head select of the receive buffer drove the 8:1 read of 608 bits through fan-out trees over the whole north band, and the read then crossed the northern memory row to the bank queues and ran through the configuration decode into ``compare_mask``: run 19's route missed setup at SS by 133.9 ps there.
      - high
      - The head read is registered in the head stage (``head_data``, 608 flops, replacing the 8-bit select), loaded on the same gated clock from the entry that becomes the head, with ``frame_data`` where that entry is written on the same edge. An RTL change after freeze, proven equal to the frozen read at every clock after reset.
-     - ``make equiv-rx-head`` and its bad cases, top bench, coverage and mutants; top run 20 for timing
+     - ``make equiv-rx-head`` and its bad cases, top bench, coverage and mutants; top run 20 at global route: no head path into the bank queues among the failing ones, and ``head_data`` into ``compare_mask`` at -57.6 ps (run 19c: -71.0 ps from ``head_select``), the rest of that path being the configuration decode
    * - 73
      - The slice's ECO stage could not repair a routed database: R7 kept one slew pin at 322.7 ps and one M3 spacing marker at ``cap_data[300]``, and the stage only swapped threshold flavours (R6's repair had stopped on ``GRT-0703``).
      - high
      - The stage prices changed nets on placement estimates under the extracted SPEF, gives each extracted slew miss a branch buffer halfway to its load, routes again the nets that the route's last report names, and stops routing when no marker is left that is not against a blockage.
      - slice run R7e (runs/denc_slice_eco.rst) and its sign-off
+   * - 74
+     - The top grid's rails reach the M9 straps through via stacks at every rail, under both straps of every pair, and pdngen drew each level as a 7-cut array 0.71 um across. Under every pair about 20 M3 tracks, the pin layer, are closed, and run 19c's detailed route left 74% of its markers in the central bands within 1.5 um of a pair (M3 shorts and spacing against VDD and VSS, end-of-line on M2 and M4).
+     - high
+     - The stacks are drawn with two cuts a level (``-max_columns 2``), about 0.16 um across. The top's scan-shift drop on run 21's placement is 1.80% on VDD and 1.89% on VSS against the 2.0% limit (run 20 with the old stacks: 1.71% and 1.97%).
+     - top run 21 (global route; detailed route not yet run), own IR check on runs 20 and 21
