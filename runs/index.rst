@@ -318,3 +318,13 @@ slack with ideal clocks until a clock tree exists. Areas include macros.
      - not run
      - 12,840 cells (56.0%)
      - denc_route.rst
+   * - top 21, run 20 with the top grid's rail stacks two cuts a level
+     - ``denc``
+     - detailed placement; tree; global route and two repairs
+     - -1,175.9 (func, one detoured capture wire; head_data into compare_mask -94.1); -12.0 after the tree
+     - -6.76
+     - +9.0 (FF)
+     - 1,736 at the first route; 1,713 after repair
+     - not run
+     - 12,744 cells (55.6%)
+     - denc_route.rst

@@ -35,17 +35,21 @@ project's sign-off, and only SIGNOFF PASS counts.
   review rows 68 to 71, runs/denc_route.rst).
 - Run 20 adds the registered head read: its paths into the bank queues
   no longer fail and those into `compare_mask` miss by 57.6 ps, but one
-  capture wire detoured to 619 um takes its worst setup to -1,232 ps and
-  its port registers' skew to 49.7 ps after the tree. Run 21 (via stacks
-  of two cuts a level) was still running when these figures were taken.
+  capture wire detoured to 619 um takes its worst setup to -1,232 ps.
+  Run 21 draws the grid's rail stacks two cuts a level: the router gains
+  4% of tracks and ends with 1,713 tracks of overflow after repair, the
+  least so far, but one detoured capture wire still misses by 1,176 ps.
+  The detours come from FastRoute's congestion iterations at the memory
+  rows' vertical crossings (131 port wires over 1.25 times their length
+  without them, 690 with them). Run 21 has not been detailed-routed.
 - Run 15 is still the only top whose detailed route went past one pass (cut
   short at 27,609 router violations after four) and that was put through
   `signoff run`, which had not ended when its pass stopped.
 - Every open item is in signoff/pending with its figure.
 
-The figures below come from runs of commit `28152cb` (slice R7e) and
-`6e88f55` (top runs 19 and 19c), and from earlier commits for the rows that
-name earlier runs.
+The figures below come from runs of commit `28152cb` (slice R7e),
+`6e88f55` (top runs 19 and 19c), `807bbcd` (run 20) and `51855e7` (run 21),
+and from earlier commits for the rows that name earlier runs.
 
 **RTL freeze.** The RTL is frozen. Two changes have been made since, each
 with its reason from the routed runs. The receive buffer registers its head
@@ -87,7 +91,7 @@ limits' die-area goals give.
 | SLVT share of instances | at most 28% | slice 12.7% (R7 final), top 21.9% (run 15 final) | runs/denc_slice_signoff.rst, runs/denc_route.rst |
 | Scan chains, at most 400 flops, within 2% | slice 32, top 48 own | slice 325 to 326 within 0.31% (R7 final), top 48 own of 299 to 300 with 47 lockups, and the 128 slice chains through (run 15 final) | runs/denc_slice_signoff.rst, runs/sim.rst |
 | Top clock tree, func setup at SS / hold at FF | 0 ps | -10.1 ps on placement estimates, 2,027 hold cells, capture inputs left to the route (run 19c); run 20 +1.8 ps with port registers at 49.7 ps of skew; not met | runs/denc_route.rst |
-| Top global route overflow | none | run 19c: 1,597 tracks at the first route after the tree, 1,772 after repair, nearly all in slice edge cells (run 18: 1,530, run 19: 3,255); not met | runs/denc_route.rst |
+| Top global route overflow | none | run 21: 1,736 tracks at the first route after the tree, 1,713 after repair, nearly all in slice edge cells (run 19c: 1,772, run 18: 1,530); not met | runs/denc_route.rst |
 | Top detailed route | 0 violations | run 19c: 96,008 after the first pass, 34,031 markers after the second, stopped; run 15: 27,609 after four passes; not met | runs/denc_route.rst |
 | Every mode signed off at both levels | SIGNOFF PASS | slice SIGNOFF PASS (R7e, 29 checks); top FAIL (run 15: lvs, drc, electrical, slack) | signoff/pending, runs/signoff.csv |
 
