@@ -414,3 +414,8 @@ A row is closed when its run passes, and runs/ keeps the results.
      - high
      - The strap bands, as the pin placement keeps clear of them, are to be closed on M7 in the global route. On run 21's tree database that gives 1,835 tracks of overflow against 1,755 and 589 detoured port wires against 714; closing M3 and M5 too gives 3,278. The global route stage closes them on M7 from the next run on; run 21 was routed without it.
      - first routes of run 21's tree database (``build/grt_bands``, ``build/grt_bands_all``)
+   * - 78
+     - The registered head read of the receive buffer (row 72's change) took the top's synthesized netlist to 51,212 logic cells, over the 51,000 that sign-off's ``size`` allows on the planned 34,000; run 21e's sign-off run failed the item. 1,837 of the 2,457 cells added were inverters: one behind each head flop's QN output, one behind an entry flop and one behind the ending OR-AND gate of each bit's 8:1 read.
+     - high
+     - The head register holds its data inverted (``head_data_n``), as the read-out and transmit output registers do, so ``head_data`` comes from the QN outputs and the read maps onto OR-AND gates of the entries' QN outputs. Run 22's netlist has 50,411 logic cells (54,573 cells). ``make equiv-rx-head`` proves the changed buffer equal to the frozen read, ``make equiv-rx-head-bad`` still fails on both bad reads, and the top's bench, coverage and mutants pass on the RTL.
+     - sign-off ``size`` on run 21e's final database; top run 22's synthesis; ``make equiv-rx-head``

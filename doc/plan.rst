@@ -348,6 +348,10 @@ keeps that frame until ``frame_left``. The register was added after top run
 the one-hot head select through the 8:1 read, across the northern memory
 row, to the bank queues and the compare mask. It replaces that select, which
 nothing else read, so the buffer gains 600 flops (608 added, 8 removed).
+Like the read-out and transmit output registers, the head register holds
+its data inverted (``head_data_n``) and drives ``head_data`` from the flops'
+QN outputs, since a true-polarity register needs an inverter a bit behind
+the kit's QN-only scan flop (see Top size).
 
 .. list-table::
    :header-rows: 1
@@ -364,7 +368,7 @@ nothing else read, so the buffer gains 600 flops (608 added, 8 removed).
    * - head stage (``head_plan``)
      - slot plan
      - through ``u_head_gate`` on ``head_free``
-   * - head stage (``head_data``)
+   * - head stage (``head_data_n``, ``head_data`` inverted)
      - 608
      - through ``u_head_gate`` on ``head_free``, from the early read
    * - control (``count``, ``write_pointer``, ``fetch_select``, ``queued``, ``head_valid``, ``next_valid``, ``frame_left``, ``overflow``)
@@ -719,6 +723,18 @@ top within the size check's limit:
   a one-hot position.
 - The read-out and transmit output registers hold their data inverted, which
   saves an inverter a bit behind the QN-only scan flops.
+
+The registered head read of the receive buffer (Receive path) added 600
+flops, and its first netlist, the one that top runs 20 and 21 placed, had
+51,212 logic cells (55,132 cells, 14,977 flops): sign-off's ``size`` on run
+21e's final database failed on it against 51,000. Of the 2,457 cells added,
+1,837 were inverters, one behind each head flop's QN output, one behind an
+entry flop in each bit's 8:1 read, and one behind the OR-AND gate that ends
+it, because the kit's only AND-OR-invert cell of three pairs is an xp33
+cell, which the flow's do-not-use list leaves out. With the head register held inverted the read maps onto
+OR-AND gates of the entries' QN outputs and those inverters are gone: the
+netlist of top run 22 has 50,411 logic cells (54,573 cells), 589 under the
+limit.
 
 The placed top (runs/denc_place.rst) misses setup with a WNS of -951 ps and
 a TNS of -650 ns, before timing repair. The worst path is the scatter's

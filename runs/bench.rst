@@ -96,6 +96,14 @@ bench or a place where the specification leaves the behaviour open.
 - Top: the mirror BIST's descending address bit 7 stuck at 0. The planted
   fault (a read bit stuck at 1) is always found by the first ascending read
   element, and no lower bound is given for the BIST time.
+- Top: a bank queue's ``room_first`` stuck at 1 in the load of a place
+  (``denc_bank_queue``, ``load_first`` of bank 1's place 1). The mutant
+  writes the first waiting slot at the tail when the queue is full, which
+  would overwrite a held slot, so no run of the bench reaches a full
+  queue of bank 1 with a first slot waiting for it; which stimulus would
+  reach it was not worked out. It survives in every top bench run
+  so far, including the one on the head register held inverted (run 22's
+  RTL), and no test was added for it in this pass.
 - Top: ``denc_rx_credit`` without its reset. The output is forced low during
   ``rst_n``, which lasts at least 16 clocks, and the credit register is
   recomputed on the first edge after it.

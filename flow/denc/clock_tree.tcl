@@ -135,6 +135,14 @@ estimate_parasitics -placement
 clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -no_obstruction_aware \
   -buf_list $clock_buffers -root_buf $clock_root_buffer
 delete_clock [get_clocks gated_*]
+
+# CLOCK HOTSPOTS
+# Run 21 placed the receive buffer's entry gates side by side, each with
+# the 12x root buffer of its own tree beside it, and the scan-shift drop on
+# VSS peaked there at 2.04% of the supply (limit 2.0%), about 3 mV above
+# the area round it. Clock gates and 12x clock buffers get four sites of
+# padding on each side, so that the legalizer spreads such a cluster.
+set_placement_padding -masters [list ICGx2_ASAP7_75t_L $clock_root_buffer] -left 4 -right 4
 with_slices_as_cover {
   detailed_placement -max_displacement $legalize_displacement
 }

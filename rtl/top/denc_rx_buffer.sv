@@ -75,6 +75,7 @@ module denc_rx_buffer
   logic [RX_BUFFER_FRAMES-1:0]                  read_select;
   logic                                         load_written;
   logic [FRAME_BITS-1:0]                        head_read;
+  logic [FRAME_BITS-1:0]                        head_data_n;      // head_data inverted
 
   // SLOT PLAN
   // Works out, for each slot, its bank and the earlier slots of the frame in the same
@@ -239,8 +240,11 @@ module denc_rx_buffer
     .gated_clk (head_clk)
   );
 
+  // The head register holds the frame inverted, because the kit's flop has only a
+  // QN output and a true-polarity register would need an inverter on every one of
+  // its 608 bits.
   always_ff @(posedge head_clk) begin
-    head_data <= head_read;
+    head_data_n <= ~head_read;
     if (next_valid) begin
       head_plan <= next_plan;
     end else begin
@@ -248,6 +252,7 @@ module denc_rx_buffer
     end
   end
 
+  assign head_data = ~head_data_n;
   assign head_kind = head_plan.kind;
   assign head_mask = head_plan.mask;
   assign head_bank = head_plan.bank;
