@@ -615,6 +615,21 @@ Some points about the views:
   own constraints in ``sdc/`` find at run time. The ``mbist`` file leaves out
   the case analysis on the BIST mode registers, which lie inside the block,
   so at the boundary it equals ``func``.
+- Read back on these constraints with its SS Liberty view, the slice's
+  ``scan_out`` ports show -221.8 ps in the four at-speed modes (+600.4 ps
+  in shift). The path launches on the falling edge at an exit lockup, and
+  its arc (340.7 ps) already holds the slice's clock insertion. The
+  read-back takes the 266.6 ps output budget from the clock port rather
+  than from the registers' mean arrival (205.1 ps later at SS), and it
+  applies the late derate a second time, since the view was written with
+  it and the boundary constraints carry it too, together with the driving
+  cell on ``clk`` (about 32 ps of pessimism with the derate). Sign-off of
+  the slice times the same path at +30.4 ps, and on the top's run 21e
+  database, with the flow's extraction, the die ``scan_out`` ports fed by
+  ``u_slice0`` and ``u_slice1`` have +179.6 ps and +188.8 ps in ``func``.
+  The read-back judges no slack, and the boundary constraints have not
+  been changed: a chip that times a copy on them must add the insertion
+  delay as clock latency and take the derate off once.
 - The kit has one set of extraction rules, so the three parasitics files of
   a level hold the same values.
 - The timing views of a final database rest on sign-off's parasitics, the
