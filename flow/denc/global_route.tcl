@@ -27,62 +27,150 @@ for {set level [[[ord::get_db_tech] findLayer $min_routing_layer] getRoutingLeve
 }
 
 # PINS OVER THE SLICES
-# The pins on M7 were spread in the order of the slice pins that their
-# nets lead to, before placement. Each port's buffer now stands beside its
-# register, somewhere along the channel or notch edge, and a net whose pin
-# and buffer differ in x needs a horizontal run where there is none over a
-# slice. The pins above each slice keep their places as a set but are
-# handed out again in the order of their buffers' x.
-set over_slice_level [[[ord::get_db_tech] findLayer $over_slice_layer] getRoutingLevel]
+# Over a slice the top has no horizontal layer, so a port wire whose pin
+# and buffer lie in different routing cells needs its jog in the notch or
+# the margin. Where those were full the router sent the wire round the
+# slice (run 21: cap_data[1712], 0.38 um between pin and buffer, 288 um of
+# guide for 75 um). Each group of pins over a slice edge is dealt out
+# again over the free tracks of its span, in its buffers' order, with the
+# least total distance from pin to buffer.
+proc nearest_tracks {targets slots} {
+  set count [llength $targets]
+  set free [llength $slots]
+  set none 1e18
+  set previous [lrepeat [expr {$free + 1}] 0.0]
+  set choices {}
+  for {set pin 1} {$pin <= $count} {incr pin} {
+    set target [lindex $targets [expr {$pin - 1}]]
+    set cost [lrepeat [expr {$free + 1}] $none]
+    set taken [lrepeat [expr {$free + 1}] 0]
+    set last [expr {$free - $count + $pin}]
+    for {set slot $pin} {$slot <= $last} {incr slot} {
+      set skip [lindex $cost [expr {$slot - 1}]]
+      set use [expr {[lindex $previous [expr {$slot - 1}]] + abs([lindex $slots [expr {$slot - 1}]] - $target)}]
+      if {$use <= $skip} {
+        lset cost $slot $use
+        lset taken $slot 1
+      } else {
+        lset cost $slot $skip
+      }
+    }
+    lappend choices $taken
+    set previous $cost
+  }
+  set chosen {}
+  set slot $free
+  for {set pin $count} {$pin >= 1} {incr pin -1} {
+    set taken [lindex $choices [expr {$pin - 1}]]
+    while {![lindex $taken $slot]} {
+      incr slot -1
+    }
+    set chosen [linsert $chosen 0 [lindex $slots [expr {$slot - 1}]]]
+    incr slot -1
+  }
+  return $chosen
+}
+
+set over_slice [[ord::get_db_tech] findLayer $over_slice_layer]
+set over_slice_level [$over_slice getRoutingLevel]
+set half_width [expr {[$over_slice getWidth] / 2}]
+set die_height [[[ord::get_db_block] getDieArea] yMax]
 set slice_spans {}
 foreach entry [slice_instances] {
   set slice_box [[lindex $entry 1] getBBox]
   lappend slice_spans [lindex $entry 0] [$slice_box xMin] [$slice_box xMax]
 }
 set groups [dict create]
+set fixed [dict create north {} south {}]
 foreach bterm [[ord::get_db_block] getBTerms] {
-  set bpins [$bterm getBPins]
-  if {[llength $bpins] != 1 || [$bterm getNet] eq "NULL"} {
+  set boxes {}
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      if {[[$box getTechLayer] getRoutingLevel] == $over_slice_level} {
+        lappend boxes $box
+      }
+    }
+  }
+  if {[llength $boxes] == 0} {
     continue
   }
-  set box [lindex [[lindex $bpins 0] getBoxes] 0]
-  if {[[$box getTechLayer] getRoutingLevel] != $over_slice_level} {
-    continue
-  }
-  set cells [[$bterm getNet] getITerms]
-  if {[llength $cells] != 1} {
-    continue
-  }
-  lassign [[lindex $cells 0] getAvgXY] found cell_x
+  set box [lindex $boxes 0]
   set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set edge [expr {([$box yMin] + [$box yMax]) / 2 > $die_height / 2 ? "north" : "south"}]
   set column ""
   foreach {number low high} $slice_spans {
     if {$pin_x >= $low && $pin_x <= $high} {
       set column $number
     }
   }
-  if {$column eq ""} {
+  set cells [expr {[$bterm getNet] eq "NULL" ? {} : [[$bterm getNet] getITerms]}]
+  if {$column eq "" || [llength $boxes] != 1 || [llength [$bterm getBPins]] != 1 || [llength $cells] != 1} {
+    foreach box $boxes {
+      dict lappend fixed $edge [expr {([$box xMin] + [$box xMax]) / 2}]
+    }
     continue
   }
-  set edge [expr {$pin_y > [[[ord::get_db_block] getDieArea] yMax] / 2 ? "north" : "south"}]
-  dict lappend groups $edge/$column [list $bterm $cell_x [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]
+  lassign [[lindex $cells 0] getAvgXY] found cell_x
+  dict lappend groups $edge/$column [list $bterm $cell_x [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
-set reordered 0
+
+set reach [ord::microns_to_dbu [expr {$strap_width + $strap_spacing / 2 + 0.128}]]
+set bands [lmap pair [strap_pairs 0] {list [expr {$pair - $reach}] [expr {$pair + $reach}]}]
+set tracks [[[ord::get_db_block] findTrackGrid $over_slice] getGridX]
+set pitch [$over_slice getPitch]
+set moved 0
+set before 0
+set after 0
+set far_before 0
+set far_after 0
+set cell_size [ord::microns_to_dbu 0.57]
 dict for {group members} $groups {
-  set boxes [lmap member [lsort -integer -index 0 [lmap member $members {list [lindex $member 2 0] [lindex $member 2]}]] {lindex $member 1}]
-  set ports [lmap member [lsort -integer -index 1 $members] {lindex $member 0}]
-  foreach bterm $ports box $boxes {
+  set edge [lindex [split $group /] 0]
+  set low [tcl::mathfunc::min {*}[lmap member $members {expr {([lindex $member 2] + [lindex $member 4]) / 2}}]]
+  set high [tcl::mathfunc::max {*}[lmap member $members {expr {([lindex $member 2] + [lindex $member 4]) / 2}}]]
+  set slots {}
+  foreach track $tracks {
+    if {$track < $low || $track > $high} {
+      continue
+    }
+    set blocked 0
+    foreach band $bands {
+      if {$track > [lindex $band 0] && $track < [lindex $band 1]} {
+        set blocked 1
+      }
+    }
+    foreach other [dict get $fixed $edge] {
+      if {abs($other - $track) < $pitch} {
+        set blocked 1
+      }
+    }
+    if {!$blocked} {
+      lappend slots $track
+    }
+  }
+  set members [lsort -integer -index 1 $members]
+  if {[llength $slots] < [llength $members]} {
+    error "$group: [llength $members] pins over the slice and [llength $slots] free tracks"
+  }
+  set chosen [nearest_tracks [lmap member $members {lindex $member 1}] $slots]
+  foreach member $members track $chosen {
+    lassign $member bterm cell_x x_low y_low x_high y_high
+    set old_distance [expr {abs(($x_low + $x_high) / 2 - $cell_x)}]
+    set new_distance [expr {abs($track - $cell_x)}]
+    incr before $old_distance
+    incr after $new_distance
+    incr far_before [expr {$old_distance > $cell_size / 2}]
+    incr far_after [expr {$new_distance > $cell_size / 2}]
     set old [lindex [$bterm getBPins] 0]
-    set layer [[lindex [$old getBoxes] 0] getTechLayer]
     odb::dbBPin_destroy $old
     set bpin [odb::dbBPin_create $bterm]
-    odb::dbBox_create $bpin $layer {*}$box
+    odb::dbBox_create $bpin $over_slice [expr {$track - $half_width}] $y_low [expr {$track + $half_width}] $y_high
     $bpin setPlacementStatus FIRM
-    incr reordered
+    incr moved
   }
 }
-puts "pins over the slices handed out in their buffers' order: $reordered in [dict size $groups] groups"
+puts [format "pins over the slices dealt out by their buffers: %d in %d groups, mean distance to the buffer %.3f um (was %.3f), %d more than 0.285 um off (was %d)" \
+  $moved [dict size $groups] [expr {$after / 1000.0 / max($moved, 1)}] [expr {$before / 1000.0 / max($moved, 1)}] $far_after $far_before]
 
 # CLOCK RULES
 # The tree's root nets carry double spacing. With overflow left after its
