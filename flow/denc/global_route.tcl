@@ -114,40 +114,60 @@ foreach bterm [[ord::get_db_block] getBTerms] {
   dict lappend groups $edge/$column [list $bterm $cell_x [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
 
+# The router closes M7 in every routing cell that a strap band touches,
+# and takes a tenth of the tracks of every other cell. Run 21's tree
+# database overflowed on M7 in the cells at the band edges, where the pins
+# took tracks that the router did not have (capacity 1 or 2, 4 to 6 pins).
+# Pins keep out of those cells, and each other cell takes at most nine
+# tenths of its tracks.
 set reach [ord::microns_to_dbu [expr {$strap_width + $strap_spacing / 2 + 0.128}]]
 set bands [lmap pair [strap_pairs 0] {list [expr {$pair - $reach}] [expr {$pair + $reach}]}]
 set tracks [[[ord::get_db_block] findTrackGrid $over_slice] getGridX]
 set pitch [$over_slice getPitch]
+set cell_size [ord::microns_to_dbu 0.57]  ;# the router's cell on this kit
 set moved 0
 set before 0
 set after 0
 set far_before 0
 set far_after 0
-set cell_size [ord::microns_to_dbu 0.57]
 dict for {group members} $groups {
   set edge [lindex [split $group /] 0]
   set low [tcl::mathfunc::min {*}[lmap member $members {expr {([lindex $member 2] + [lindex $member 4]) / 2}}]]
   set high [tcl::mathfunc::max {*}[lmap member $members {expr {([lindex $member 2] + [lindex $member 4]) / 2}}]]
-  set slots {}
+  set cells [dict create]
   foreach track $tracks {
-    if {$track < $low || $track > $high} {
-      continue
-    }
-    set blocked 0
-    foreach band $bands {
-      if {$track > [lindex $band 0] && $track < [lindex $band 1]} {
-        set blocked 1
-      }
-    }
-    foreach other [dict get $fixed $edge] {
-      if {abs($other - $track) < $pitch} {
-        set blocked 1
-      }
-    }
-    if {!$blocked} {
-      lappend slots $track
+    if {$track >= $low && $track <= $high} {
+      dict lappend cells [expr {$track / $cell_size}] $track
     }
   }
+  set slots {}
+  dict for {cell cell_tracks} $cells {
+    set left [expr {$cell * $cell_size}]
+    set right [expr {$left + $cell_size}]
+    set touched 0
+    foreach band $bands {
+      if {$right > [lindex $band 0] && $left < [lindex $band 1]} {
+        set touched 1
+      }
+    }
+    if {$touched} {
+      continue
+    }
+    set open {}
+    foreach track $cell_tracks {
+      set taken 0
+      foreach other [dict get $fixed $edge] {
+        if {abs($other - $track) < $pitch} {
+          set taken 1
+        }
+      }
+      if {!$taken} {
+        lappend open $track
+      }
+    }
+    lappend slots {*}[lrange $open 0 [expr {int(0.9 * [llength $cell_tracks]) - 1}]]
+  }
+  set slots [lsort -integer $slots]
   set members [lsort -integer -index 1 $members]
   if {[llength $slots] < [llength $members]} {
     error "$group: [llength $members] pins over the slice and [llength $slots] free tracks"
