@@ -137,11 +137,11 @@ clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -no_obstruction_
 delete_clock [get_clocks gated_*]
 
 # CLOCK HOTSPOTS
-# Run 21 placed the receive buffer's entry gates side by side, each with
-# the 12x root buffer of its own tree beside it, and the scan-shift drop on
-# VSS peaked there at 2.04% of the supply (limit 2.0%), about 3 mV above
-# the area round it. Clock gates and 12x clock buffers get four sites of
-# padding on each side, so that the legalizer spreads such a cluster.
+# Clock gates and 12x clock buffers get four sites of padding on each side,
+# so that the legalizer spreads a cluster such as the receive buffer's
+# entry gates. It was added for a 2.04% VSS shift drop that run 21 showed
+# there on its placed database, before the tree. On the tree databases the
+# drop is 1.83% without the padding (run 21) and 1.84% with it (run 22).
 set_placement_padding -masters [list ICGx2_ASAP7_75t_L $clock_root_buffer] -left 4 -right 4
 with_slices_as_cover {
   detailed_placement -max_displacement $legalize_displacement
