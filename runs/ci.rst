@@ -2,9 +2,8 @@ CI on a clean checkout
 ======================
 
 ``bash .ci/run`` (``make ci THREADS=8``) ran on a fresh clone of commit
-"CI on 5e09bab ..." (0d08cc0), the last of its session, with an empty
-build folder and an empty HOME. It exited 0
-in 19 min 55 s (23:36:59 to 23:56:54 UTC).
+"CI on 5e09bab ..." (0d08cc0), with an empty build folder and an empty
+HOME. It exited 0 in 19 min 55 s (23:36:59 to 23:56:54 UTC).
 
 ``bash .ci/run`` (``make ci THREADS=8``) ran with ``CI=true`` under
 ``nice`` on a fresh clone of commit "Run 21e: the top's ECO on run 21's
