@@ -419,3 +419,8 @@ A row is closed when its run passes, and runs/ keeps the results.
      - high
      - The head register holds its data inverted (``head_data_n``), as the read-out and transmit output registers do, so ``head_data`` comes from the QN outputs and the read maps onto OR-AND gates of the entries' QN outputs. Run 22's netlist has 50,411 logic cells (54,573 cells). ``make equiv-rx-head`` proves the changed buffer equal to the frozen read, ``make equiv-rx-head-bad`` still fails on both bad reads, and the top's bench, coverage and mutants pass on the RTL.
      - sign-off ``size`` on run 21e's final database; top run 22's synthesis; ``make equiv-rx-head``
+   * - 79
+     - The pins over the slices kept the places that the pin stage spread evenly over the free M7 tracks, handed out again only in their buffers' order. Two in three stood more than half a routing cell from their buffer (2,042 of 3,803 on run 21), and over a slice a jog has no horizontal layer. The pins near the strap bands stood in routing cells that the band's closure leaves with 1 or 2 tracks of capacity, under 4 to 6 pins, and those cells carried M7's overflow on run 21's tree database.
+     - medium
+     - The global route deals each group out again over the free tracks of its span with the least total distance to the buffers, keeps out of every routing cell that a band touches and takes at most nine tenths of any other cell's tracks (the router's M7 adjustment). On run 21's tree database the overflow falls from 1,835 to 1,763 tracks; the detoured port wires stay at 589, so the detours have another cause (runs/denc_route.rst, Run 22).
+     - first routes of run 21's tree database (``build/grt_pins``, ``build/grt_pins2``), top run 22's global route
