@@ -91,7 +91,7 @@ limits' die-area goals give.
 | Mutants caught, top / slice | 26 of 30, 14 of 20 control | top 28 of 30 and 18 of 20, slice 26 of 30 and 18 of 20 | `make bench` (runs/bench.rst) |
 | RTL coverage, lines and branches | 90% | 100% and 100% at both levels | `make bench` (runs/bench.rst) |
 | Slice cells (synthesis) | 78,000 (1.5 x 52,000 planned) | 30,053 (27,711 logic) | runs/denc_slice_synth.rst |
-| Top logic cells (synthesis) | 51,000 (1.5 x 34,000 planned) | 48,139 (signoff `size`, 14,535 registers); corrected estimate about 48,000 | doc/plan.rst (Top size), run 6 |
+| Top logic cells (synthesis) | 51,000 (1.5 x 34,000 planned) | 50,411 (signoff `size --only`, 15,135 registers; run 21's netlist had 51,212 and failed); corrected estimate about 48,000 before the registered head read | doc/plan.rst (Top size), run 22 |
 | Slice outline W, notch | multiples of 8.64 um | 155.52 um, 86.40 um | doc/floorplan.rst |
 | Top die | 111,370 um2 (limit goal) | 333.72 x 333.72 um, 111,369 um2 | doc/floorplan_top.rst |
 | Slice and die pins on the top's routing tracks | every pin | 0 of 5,136 slice pins and 0 of 4,169 die pins off track (run 18 on slice R7's abstract; run 15 had 832 and 128) | `make own-pin-tracks`, doc/floorplan_top.rst |
