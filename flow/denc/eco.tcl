@@ -391,6 +391,55 @@ with_slices_as_cover {
 }
 global_connect
 
+# STRAIGHT GUIDES FOR THE PORT WIRES TAKEN ROUND
+# The incremental route gave run 21's detoured port wires the same guides
+# again, to the micron, and seven capture wires in u_slice1's notch stayed
+# at about 290 um for 75 um (-308.9 ps after the ECO). Over a slice each
+# pin has an M7 track of its own, so such a wire gets a guide straight
+# along its pin's routing cell column to its buffer's row, a jog on M6 in
+# that row where the buffer stands in another column, and a via stack down
+# to the buffer. The detailed router's repair passes settle what the
+# straight guide crowds.
+proc straight_guides {net} {
+  set tech [ord::get_db_tech]
+  set cell 570
+  set bterm [lindex [$net getBTerms] 0]
+  set pin [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+  lassign [[lindex [$net getITerms] 0] getAvgXY] found buffer_x buffer_y
+  set pin_column [expr {(([$pin xMin] + [$pin xMax]) / 2) / $cell}]
+  set pin_row [expr {(([$pin yMin] + [$pin yMax]) / 2) / $cell}]
+  set column [expr {$buffer_x / $cell}]
+  set row [expr {$buffer_y / $cell}]
+  foreach guide [$net getGuides] {
+    odb::dbGuide_destroy $guide
+  }
+  set guides {}
+  lappend guides [list M7 M7 $pin_column [expr {min($pin_row, $row)}] $pin_column [expr {max($pin_row, $row)}] 1]
+  lappend guides [list M6 M7 $pin_column $row $pin_column $row 0]
+  if {$column != $pin_column} {
+    lappend guides [list M6 M6 [expr {min($column, $pin_column)}] $row [expr {max($column, $pin_column)}] $row 0]
+  }
+  foreach {layer above} {M5 M6 M4 M5 M3 M4 M2 M3 M1 M2} {
+    lappend guides [list $layer $above $column $row $column $row [expr {$layer eq "M1"}]]
+  }
+  set die [[ord::get_db_block] getDieArea]
+  foreach entry $guides {
+    lassign $entry layer above low_column low_row high_column high_row term
+    set box [odb::Rect]
+    $box init [expr {$low_column * $cell}] [expr {$low_row * $cell}] \
+      [expr {min(($high_column + 1) * $cell, [$die xMax])}] [expr {min(($high_row + 1) * $cell, [$die yMax])}]
+    set guide [odb::dbGuide_create $net [$tech findLayer $layer] [$tech findLayer $above] $box 0]
+    $guide setIsConnectedToTerm $term
+  }
+}
+dict for {name -} $detoured_nets {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [llength [$net getBTerms]] == 1 && [llength [$net getITerms]] == 1} {
+    straight_guides $net
+  }
+}
+puts "ECO: [dict size $detoured_nets] port wires taken round given straight guides"
+
 # WIRES
 proc destroy_wires {nets} {
   set count 0
