@@ -70,7 +70,10 @@ read (`head_data`, 608 flops in place of the 8-bit head select), because
 run 19's route missed setup by 133.9 ps from that select across the
 northern memory row. It is proven equal to the frozen read at every clock
 after reset (`make equiv-rx-head`, with its bad cases), and the top's bench,
-coverage and mutants pass on it (design review row 72). The transmit select pairs the slices that face
+coverage and mutants pass on it (design review row 72). Its register holds
+the data inverted (`head_data_n`) since run 22, because with an inverter
+behind every QN output run 21's netlist had 51,212 logic cells against the
+size check's 51,000; the same proof covers it (design review row 78). The transmit select pairs the slices that face
 one band first (`u_pair_south`, `u_pair_north`) before an OR. Paired by side
 in runs 16 to 17, it sent the group buses along the notch side edges, where
 those runs overflowed (design review rows 54 and 66). It is proven equal to
@@ -100,7 +103,7 @@ limits' die-area goals give.
 | Slice port register skew / clock slew | 44.4 ps / 60 ps at TT | pass at every corner (R7e sign-off `clocks`) | runs/denc_slice_signoff.rst |
 | Slice static drop, functional workload | 1.0% | pass (signoff `ir`, R7e), 77.7 mW | runs/denc_slice_signoff.rst, runs/signoff.csv |
 | Slice scan-shift drop at 50% toggle | 1.0% | 0.24% VDD, 0.24% VSS at 22.71 mW (R7e final, memories at their full planned power) | runs/denc_slice_signoff.rst |
-| Top scan-shift drop at 50% toggle | 2.0% | run 21 placed, each slice at R7e's 22.71 mW and every memory at its full planned power: 1.92% VDD, 2.04% VSS; not met (earlier figures, run 15's 1.78% / 1.80% among them, had the memories understated) | runs/denc_slice_signoff.rst, runs/denc_route.rst |
+| Top scan-shift drop at 50% toggle | 2.0% | run 22's tree database, each slice at R7e's 22.71 mW and every memory at its full planned power: 1.82% VDD, 1.84% VSS (run 21's tree 1.82% / 1.83%; its placed database before the tree 2.04% VSS); not yet on a final top | runs/denc_route.rst (Run 22) |
 | SLVT share of instances | at most 28% | slice 12.7% (R7 final), top 21.9% (run 15 final) | runs/denc_slice_signoff.rst, runs/denc_route.rst |
 | Scan chains, at most 400 flops, within 2% | slice 32, top 48 own | slice 325 to 326 within 0.31% (R7 final), top 48 own of 299 to 300 with 47 lockups, and the 128 slice chains through (run 15 final) | runs/denc_slice_signoff.rst, runs/sim.rst |
 | Top clock tree, func setup at SS / hold at FF | 0 ps | -10.1 ps on placement estimates, 2,027 hold cells, capture inputs left to the route (run 19c); run 20 +1.8 ps with port registers at 49.7 ps of skew; not met | runs/denc_route.rst |
