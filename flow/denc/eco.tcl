@@ -476,39 +476,11 @@ if {[llength $disturbed] > 0} {
 
 # ROUTE
 # The router can stop on a pin that has lost its access point beside a
-# new cell (DRT-1231), on a net that was not touched, so the nets that it
-# names lose their wires as well and the route starts again.
-set attempts 0
-while {[catch {detailed_route -output_drc $reports/12_route_drc.rpt -drc_report_iter_step 1 \
-                 -verbose 1 -single_step_dr} message]} {
-  incr attempts
-  set named [dict create]
-  foreach word [regexp -all -inline {[^\s(){},]+} $message] {
-    set net [$block findNet $word]
-    if {$net eq "NULL" && [regexp {^(.+)/([^/]+)$} $word -> inst_name pin_name]} {
-      set inst [$block findInst $inst_name]
-      if {$inst ne "NULL" && [$inst findITerm $pin_name] ne "NULL"} {
-        set net [[$inst findITerm $pin_name] getNet]
-      }
-    }
-    if {$net ne "NULL" && $net ne "" && [$net getSigType] ni {POWER GROUND}} {
-      dict set named [$net getName] $net
-    }
-  }
-  if {$attempts > 3 || ![dict size $named]} {
-    error "ECO route failed: $message"
-  }
-  puts "ECO: route stopped ($message), wires of [destroy_wires [dict values $named]] more nets removed"
-  foreach name [dict keys $named] {
-    dict set touched $name [dict get $named $name]
-  }
-}
-
-# The first pass routes the touched nets, incrementally, since the block
-# has kept wires. The passes after it are the router's repair passes in
-# its own order, which work only where markers are, and the route ends
-# when none is left. Its passes that rip up every net are left out, so
-# that the kept nets stay where they are.
+# new or moved cell (DRT-1231). Run 22's first ECO stopped in its first
+# pass on a scan enable pin between a moved cell and a scan enable buffer.
+# The cell of each such pin gets two sites of padding and is legalized
+# again, every cell that moves and the cell itself lose the wires of their
+# nets, and the route starts again.
 proc open_markers {reports} {
   set newest ""
   foreach file [glob -nocomplain $reports/12_route_drc.rpt-*.rpt] {
@@ -530,14 +502,86 @@ proc open_markers {reports} {
   close $channel
   return $count
 }
-file delete {*}[glob -nocomplain $reports/12_route_drc.rpt-*.rpt]
 
+proc pins_without_access {} {
+  set log $::env(TOP_BUILD)/logs/12_eco.log
+  set pins {}
+  if {[file exists $log]} {
+    set channel [open $log]
+    foreach line [split [read $channel] "\n"] {
+      if {[regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin]} {
+        lappend pins $pin
+      }
+    }
+    close $channel
+  }
+  return [lsort -unique $pins]
+}
+
+proc give_access {pins} {
+  global block touched legalize_displacement
+  set cells {}
+  foreach pin $pins {
+    if {[regexp {^(.+)/[^/]+$} $pin -> name]} {
+      set inst [$block findInst $name]
+      if {$inst ne "NULL"} {
+        lappend cells $inst
+        set_placement_padding -instances [list [sta::find_instance [string map {\\ ""} $name]]] -left 2 -right 2
+      }
+    }
+  }
+  set places [dict create]
+  foreach inst [$block getInsts] {
+    dict set places [$inst getName] [$inst getLocation]
+  }
+  with_slices_as_cover {
+    detailed_placement -max_displacement $legalize_displacement
+  }
+  foreach inst [$block getInsts] {
+    if {[dict exists $places [$inst getName]] && [dict get $places [$inst getName]] ne [$inst getLocation]} {
+      lappend cells $inst
+    }
+  }
+  set nets [dict create]
+  foreach inst $cells {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set nets [$net getName] $net
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  return "[llength $cells] cells padded or moved, wires of [destroy_wires [dict values $nets]] nets removed"
+}
+
+file delete {*}[glob -nocomplain $reports/12_route_drc.rpt-*.rpt]
 set route_start [clock seconds]
+set attempts 0
+set seen {}
+while {[catch {
+  detailed_route -output_drc $reports/12_route_drc.rpt -drc_report_iter_step 1 -verbose 1 -single_step_dr
+  drt::step_dr 7 0 3 8 0 8 0.95 3 1
+} message]} {
+  incr attempts
+  set pins [lmap pin [pins_without_access] {expr {$pin in $seen ? [continue] : $pin}}]
+  if {$attempts > 3 || [llength $pins] == 0} {
+    error "ECO route failed: $message"
+  }
+  lappend seen {*}$pins
+  puts "ECO: route stopped ($message) on [llength $pins] pins without access, [give_access $pins]"
+  file delete {*}[glob -nocomplain $reports/12_route_drc.rpt-*.rpt]
+}
+
+# The first pass routes the touched nets, incrementally, since the block
+# has kept wires. The passes after it are the router's repair passes in
+# its own order, which work only where markers are, and the route ends
+# when none is left. Its passes that rip up every net are left out, so
+# that the kept nets stay where they are.
 set passes 56
 if {[info exists ::env(ECO_ROUTE_PASSES)]} {
   set passes $::env(ECO_ROUTE_PASSES)
 }
-drt::step_dr 7 0 3 8 0 8 0.95 3 1
 set left [open_markers $reports]
 puts "ECO: route pass 0 (touched nets) [drt::detailed_route_num_drvs] violations, $left markers"
 for {set pass 1} {$pass <= $passes && $left != 0} {incr pass} {
