@@ -480,7 +480,10 @@ if {[llength $disturbed] > 0} {
 # pass on a scan enable pin between a moved cell and a scan enable buffer.
 # The cell of each such pin gets two sites of padding and is legalized
 # again, every cell that moves and the cell itself lose the wires of their
-# nets, and the route starts again.
+# nets, and the route starts again. The session's log may not hold the
+# router's message yet when the route stops, so the pins that a stopped
+# attempt named can be given in its log (ECO_ACCESS_LOG) and are padded
+# before the first route.
 proc open_markers {reports} {
   set newest ""
   foreach file [glob -nocomplain $reports/12_route_drc.rpt-*.rpt] {
@@ -503,8 +506,7 @@ proc open_markers {reports} {
   return $count
 }
 
-proc pins_without_access {} {
-  set log $::env(TOP_BUILD)/logs/12_eco.log
+proc pins_without_access {log} {
   set pins {}
   if {[file exists $log]} {
     set channel [open $log]
@@ -559,12 +561,18 @@ file delete {*}[glob -nocomplain $reports/12_route_drc.rpt-*.rpt]
 set route_start [clock seconds]
 set attempts 0
 set seen {}
+if {[info exists ::env(ECO_ACCESS_LOG)]} {
+  set seen [pins_without_access $::env(ECO_ACCESS_LOG)]
+  if {[llength $seen] > 0} {
+    puts "ECO: [llength $seen] pins without access in $::env(ECO_ACCESS_LOG), [give_access $seen]"
+  }
+}
 while {[catch {
   detailed_route -output_drc $reports/12_route_drc.rpt -drc_report_iter_step 1 -verbose 1 -single_step_dr
   drt::step_dr 7 0 3 8 0 8 0.95 3 1
 } message]} {
   incr attempts
-  set pins [lmap pin [pins_without_access] {expr {$pin in $seen ? [continue] : $pin}}]
+  set pins [lmap pin [pins_without_access $::env(TOP_BUILD)/logs/12_eco.log] {expr {$pin in $seen ? [continue] : $pin}}]
   if {$attempts > 3 || [llength $pins] == 0} {
     error "ECO route failed: $message"
   }
