@@ -177,14 +177,14 @@ and the top's sign-off. Times are wall-clock, with the threads above.
      - 2 min
      - estimate
    * - top clock tree and repair
-     - 26 min
-     - top runs 16b and 17 (25 min 38 s and 26 min 44 s on 4 threads)
+     - 23 min
+     - top run 22 (8 threads; runs 16b and 17 took 25 min 38 s and 26 min 44 s on 4)
    * - top global route and two repairs
-     - 1 h
-     - top run 19c (4 threads)
+     - 24 min
+     - top run 22 (8 threads; run 19c took about 1 h on 4)
    * - top detailed route
-     - 2 h
-     - estimate; run 21 took 1 h 38 min on 8 threads for its first four passes and stood at 8,749 violations, and no top route has reached zero
+     - 1 h 23 min
+     - top run 22's first four passes (12 threads, 30.9 GB, 11,380 violations left; run 21 took 1 h 38 min on 8 threads); no top route has reached zero
    * - top ECO
      - 1 h
      - estimate; run 21's ECO took about 35 min to its first route pass on 12 threads, and its route passes are the rest
