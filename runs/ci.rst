@@ -2,6 +2,15 @@ CI on a clean checkout
 ======================
 
 ``bash .ci/run`` (``make ci THREADS=8``) ran on a fresh clone of commit
+"Top ECO: pins without access named in a stopped attempt's log ..."
+(12a5d74), with an empty build folder and an empty HOME, while run 22's
+ECO used 12 threads of the same machine. It exited 0 in 19 min 53 s
+(04:44:08 to 05:04:01 UTC). The bench, coverage and mutants passed at
+both levels on the inverted head register, and early sign-off passed at
+both levels on the new top netlist. CI does not run the top's global
+route or ECO stages, which this commit and the ones before it changed.
+
+``bash .ci/run`` (``make ci THREADS=8``) ran on a fresh clone of commit
 "CI on 5e09bab ..." (0d08cc0), with an empty build folder and an empty
 HOME. It exited 0 in 19 min 55 s (23:36:59 to 23:56:54 UTC).
 
