@@ -23,46 +23,40 @@ project's sign-off, and only SIGNOFF PASS counts.
   again the capture pin net with R7's last spacing marker. Its full `signoff
   run` in all five modes ends in **SIGNOFF PASS** (29 checks pass, setup
   +13.1 ps at SS, hold +7.2 ps at FF; runs/denc_slice_signoff.rst).
-- The top's latest judged run is 19c, run 18's placement on slice R7's
-  abstract and final timing views, with the capture inputs' hold left to
-  the route stage, the kit's delay cells for hold, the vertical layers
-  closed in the east and west die margins and a second repair. After
-  repair its global route leaves 1,772 tracks of overflow, nearly all in
-  the slices' edge cells, and func setup at -109.4 ps on route estimates
-  (run 18: -227.0 ps). Its detailed route had 96,008 violations after the
-  first pass and 34,031 markers after the second, three quarters of them
-  around the via stacks of the M9 strap pairs, so it was stopped (design
-  review rows 68 to 71, runs/denc_route.rst).
-- Run 20 adds the registered head read: its paths into the bank queues
-  no longer fail and those into `compare_mask` miss by 57.6 ps, but one
-  capture wire detoured to 619 um takes its worst setup to -1,232 ps.
-  Run 21 draws the grid's rail stacks two cuts a level: the router gains
-  4% of tracks and ends with 1,713 tracks of overflow after repair, the
-  least so far, but one detoured capture wire still misses by 1,176 ps.
-  The detours come from FastRoute's congestion iterations at the memory
-  rows' vertical crossings (131 port wires over 1.25 times their length
-  without them, 690 with them). Run 21's detailed route ended its fourth
-  pass at 8,749 violations (run 19c: 34,031 markers after two).
-- The top now has an ECO stage on the routed database, written as the
-  slice's. On run 21's route it took func setup on the extracted wires
-  from -218.9 ps (TNS -47.32 ns) to -308.9 ps (TNS -2.12 ns): every path
-  is within 19 ps but seven detoured capture wires in `u_slice1`'s notch.
-  Its 15 route passes left 2,708 markers, 1,980 of them port wires on M7
-  and M6 under the via stacks of the M9 strap pairs over the slices, so the
-  global route now closes M7 in those bands for the next route (design
-  review rows 76 and 77, runs/denc_route.rst).
-- The own scan-shift drop check had understated every memory's power. With
-  that fixed the slice keeps its margin (0.24%), but the top's VSS rail
-  misses on run 21's grid: 2.04% against 2.0% (design review row 75).
-- Run 15 is still the only top whose detailed route went past one pass (cut
-  short at 27,609 router violations after four) and that was put through
-  `signoff run`, which had not ended when its pass stopped.
+- The top's latest run is 22, from synthesis on slice R7e's views. Its
+  head register is held inverted, which takes the netlist to 50,411 logic
+  cells under the size check's 51,000 (run 21's 51,212 failed `size` in
+  run 21e's sign-off run). Its global route closes M7 in the strap pairs'
+  bands and deals the pins over the slices out nearest their buffers, out
+  of the routing cells that the bands touch. After the tree and two
+  repairs its global route leaves func setup at -248.4 ps on route
+  estimates (run 21: -1,175.9 ps), still on detoured capture wires (567 of
+  3,805 port wires over 1.25 times their length), and its detailed route
+  stood at 11,380 violations after four passes on 12 threads (run 21:
+  8,749), with half the markers of run 21 over `u_slice1` and more in the
+  northern notches (runs/denc_route.rst, Run 22).
+- The top's ECO stage repairs on extracted wires and routes again only
+  what it changed. It now gives the detoured port wires that miss slew or
+  setup straight guides, since the incremental global route gave them the
+  same detours again, and it pads a cell whose pin the router finds
+  without access. Run 22's ECO was running when these figures were taken.
+  Run 21e (the ECO on run 21's route) ended at -308.9 ps on seven detoured
+  capture wires, every other path within 19 ps, and 2,708 router markers.
+- The own scan-shift drop check passes on the tree databases (run 22:
+  1.82% VDD, 1.84% VSS, limit 2.0%); run 21's 2.04% was its placed
+  database before the tree.
+- No top database has been routed without markers, so no top has been
+  through a complete `signoff run`. Run 21e's was stopped after its first
+  checks (size failed, as above; placement is open under its 'tool:' row;
+  lock, design, coverage, grid and bench passed).
 - Every open item is in signoff/pending with its figure.
 
 The figures below come from runs of commit `28152cb` (slice R7e),
 `6e88f55` (top runs 19 and 19c), `807bbcd` (run 20), `51855e7` (run 21),
-`af894b9` (run 21's ECO, 21e) and `95ee4a3` (the corrected scan-shift drop),
-and from earlier commits for the rows that name earlier runs.
+`af894b9` (run 21's ECO, 21e), `95ee4a3` (the corrected scan-shift drop)
+and `dee006f` (run 22's synthesis, placement, tree, global and detailed
+route; its ECO runs on `12a5d74`), and from earlier commits for the rows
+that name earlier runs.
 
 **RTL freeze.** The RTL is frozen. Two changes have been made since, each
 with its reason from the routed runs. The receive buffer registers its head
