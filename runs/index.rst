@@ -338,3 +338,13 @@ slack with ideal clocks until a clock tree exists. Areas include macros.
      - 2,708 router markers, 1,980 of them port wires on M7 and M6 against the strap pairs' stacks
      - 12,744 cells before the ECO, 166 added
      - denc_route.rst
+   * - top 22, head register held inverted, M7 closed in the strap bands, pins over the slices dealt out by their buffers, R7e's views
+     - ``denc``
+     - synthesis to detailed route (four passes, 12 threads); ECO
+     - -248.4 (func, global route after two repairs, detoured capture wire ``cap_data[1763]``); -246.5 extracted after the detailed route
+     - -1.38 (route estimates); -49.12 (extracted)
+     - +10.0 (FF, route estimates); +1.1 (extracted)
+     - 1,988 at the first route
+     - 73,746 router violations after the first pass, 11,380 after the fourth
+     - 15,228 registers, 51.0% of the rows
+     - denc_route.rst
