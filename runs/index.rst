@@ -346,5 +346,5 @@ slack with ideal clocks until a clock tree exists. Areas include macros.
      - +10.0 (FF, route estimates); +1.1 (extracted)
      - 1,988 at the first route
      - 73,746 router violations after the first pass, 11,380 after the fourth
-     - 15,228 registers, 51.0% of the rows
+     - 15,228 sequential cells, 51.0% of the rows
      - denc_route.rst
