@@ -100,10 +100,10 @@ limits' die-area goals give.
 | Top scan-shift drop at 50% toggle | 2.0% | run 22's tree database, each slice at R7e's 22.71 mW and every memory at its full planned power: 1.82% VDD, 1.84% VSS (run 21's tree 1.82% / 1.83%; its placed database before the tree 2.04% VSS); not yet on a final top | runs/denc_route.rst (Run 22) |
 | SLVT share of instances | at most 28% | slice 12.7% (R7 final), top 21.9% (run 15 final) | runs/denc_slice_signoff.rst, runs/denc_route.rst |
 | Scan chains, at most 400 flops, within 2% | slice 32, top 48 own | slice 325 to 326 within 0.31% (R7 final), top 48 own of 299 to 300 with 47 lockups, and the 128 slice chains through (run 15 final) | runs/denc_slice_signoff.rst, runs/sim.rst |
-| Top clock tree, func setup at SS / hold at FF | 0 ps | -10.1 ps on placement estimates, 2,027 hold cells, capture inputs left to the route (run 19c); run 20 +1.8 ps with port registers at 49.7 ps of skew; not met | runs/denc_route.rst |
-| Top global route overflow | none | run 21: 1,736 tracks at the first route after the tree, 1,713 after repair, nearly all in slice edge cells (run 19c: 1,772, run 18: 1,530); not met | runs/denc_route.rst |
-| Top detailed route | 0 violations | run 21: 62,204 after the first pass, 8,749 after the fourth, 2,708 after its ECO's 15 passes, most of them port wires under the strap pairs' stacks; not met; run 19c: 96,008 after the first pass, 34,031 markers after the second, stopped; run 15: 27,609 after four passes; not met | runs/denc_route.rst |
-| Top setup and hold after routing, func, extracted | 0 ps or better | run 21e: setup -308.9 ps at SS (TNS -2.12 ns) on seven detoured capture wires, every other path within 19 ps; hold -3.7 ps at FF; not met | runs/denc_route.rst |
+| Top clock tree, func setup at SS / hold at FF | 0 ps | run 22: -32.1 ps on placement estimates, 1,996 hold cells, capture inputs left to the route, port registers -10.9 to +36.4 ps from the mean at SS; run 19c -10.1 ps; not met | runs/denc_route.rst |
+| Top global route overflow | none | run 22: 1,988 tracks at the first route after the tree (run 21: 1,736, 1,713 after repair), most in the northern notches above the memory row, the horizontal channel and the southern landing rows; not met | runs/denc_route.rst |
+| Top detailed route | 0 violations | run 22: 73,746 after the first pass, 11,380 after the fourth (12 threads, 1 h 23 min), its ECO's route passes running at the end of this record; run 21: 8,749 after four passes and 2,708 after its ECO's 15 passes; not met | runs/denc_route.rst |
+| Top setup and hold after routing, func, extracted | 0 ps or better | run 21e: setup -308.9 ps at SS (TNS -2.12 ns) on seven detoured capture wires, every other path within 19 ps; hold -3.7 ps at FF; run 22 before its ECO: -246.5 ps (TNS -49.12 ns), hold +1.1 ps; not met | runs/denc_route.rst |
 | Every mode signed off at both levels | SIGNOFF PASS | slice SIGNOFF PASS (R7e, 29 checks); top FAIL (run 15: lvs, drc, electrical, slack) | signoff/pending, runs/signoff.csv |
 
 ## Release
