@@ -186,8 +186,8 @@ and the top's sign-off. Times are wall-clock, with the threads above.
      - 1 h 23 min
      - top run 22's first four passes (12 threads, 30.9 GB, 11,380 violations left; run 21 took 1 h 38 min on 8 threads); no top route has reached zero
    * - top ECO
-     - 1 h
-     - estimate; run 21's ECO took about 35 min to its first route pass on 12 threads, and its route passes are the rest
+     - 2 h 45 min
+     - estimate; run 22's third ECO attempt took 14 min to its route on 12 threads, 1 h 27 min for its first two route passes, and run 21's twelve later passes took 1 h 2 min
    * - top final database and GDS
      - 15 min
      - estimate
@@ -198,7 +198,7 @@ and the top's sign-off. Times are wall-clock, with the threads above.
      - 20 min
      - estimate
    * - total
-     - 8 h 59 min
+     - 9 h 28 min
      -
 
 Off the critical path, the top's synthesis (9 min) and placement (26 min)
