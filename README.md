@@ -110,12 +110,14 @@ limits' die-area goals give.
 
 Release 1.0 has not been cut, because the top is not signed off. The slice
 (R7e) passes `signoff run` in all five modes, and `signoff run --release`
-on its final database passes too. The top's latest judged run
-(19c) routes globally with 1,772 tracks of overflow in the slices' edge
-cells and misses setup by 109.4 ps on route estimates, and no detailed route
-since run 15 has gone past three passes. `make handoff`, the netlist
-simulations and `signoff run --release` wait for the top's final database,
-and `make signoff` has not run from a clean checkout.
+on its final database passes too. The top's latest run (22) routes
+globally with 1,988 tracks of overflow and misses setup by 248.4 ps on
+route estimates on detoured capture wires, and its routed database still
+had markers when its ECO's route passes were running. `make handoff` on
+the top, the top's netlist simulations and `signoff run --release` wait
+for a top database without markers, and `make signoff` has not run from
+a clean checkout. Every open item is in signoff/pending with its figure
+and cause.
 
 ## Using it
 
