@@ -39,7 +39,7 @@ project's sign-off, and only SIGNOFF PASS counts.
   what it changed. It now gives the detoured port wires that miss slew or
   setup straight guides, since the incremental global route gave them the
   same detours again, and it pads a cell whose pin the router finds
-  without access. Run 22's ECO was running when these figures were taken.
+  without access. Run 22's ECO routed past the access fault but was stopped after four of its 14 route passes (6,691 markers), because it could not end in time, and it wrote nothing; it runs again from the same database.
   Run 21e (the ECO on run 21's route) ended at -308.9 ps on seven detoured
   capture wires, every other path within 19 ps, and 2,708 router markers.
 - The own scan-shift drop check passes on the tree databases (run 22:
@@ -102,7 +102,7 @@ limits' die-area goals give.
 | Scan chains, at most 400 flops, within 2% | slice 32, top 48 own | slice 325 to 326 within 0.31% (R7 final), top 48 own of 299 to 300 with 47 lockups, and the 128 slice chains through (run 15 final) | runs/denc_slice_signoff.rst, runs/sim.rst |
 | Top clock tree, func setup at SS / hold at FF | 0 ps | run 22: -32.1 ps on placement estimates, 1,996 hold cells, capture inputs left to the route, port registers -10.9 to +36.4 ps from the mean at SS; run 19c -10.1 ps; not met | runs/denc_route.rst |
 | Top global route overflow | none | run 22: 1,988 tracks at the first route after the tree (run 21: 1,736, 1,713 after repair), most in the northern notches above the memory row, the horizontal channel and the southern landing rows; not met | runs/denc_route.rst |
-| Top detailed route | 0 violations | run 22: 73,746 after the first pass, 11,380 after the fourth (12 threads, 1 h 23 min), its ECO's route passes running at the end of this record; run 21: 8,749 after four passes and 2,708 after its ECO's 15 passes; not met | runs/denc_route.rst |
+| Top detailed route | 0 violations | run 22: 73,746 after the first pass, 11,380 after the fourth (12 threads, 1 h 23 min), its ECO stopped unwritten after four route passes at 6,691 markers; run 21: 8,749 after four passes and 2,708 after its ECO's 15 passes; not met | runs/denc_route.rst |
 | Top setup and hold after routing, func, extracted | 0 ps or better | run 21e: setup -308.9 ps at SS (TNS -2.12 ns) on seven detoured capture wires, every other path within 19 ps; hold -3.7 ps at FF; run 22 before its ECO: -246.5 ps (TNS -49.12 ns), hold +1.1 ps; not met | runs/denc_route.rst |
 | Every mode signed off at both levels | SIGNOFF PASS | slice SIGNOFF PASS (R7e, 29 checks); top FAIL (run 15: lvs, drc, electrical, slack) | signoff/pending, runs/signoff.csv |
 
@@ -112,8 +112,8 @@ Release 1.0 has not been cut, because the top is not signed off. The slice
 (R7e) passes `signoff run` in all five modes, and `signoff run --release`
 on its final database passes too. The top's latest run (22) routes
 globally with 1,988 tracks of overflow and misses setup by 248.4 ps on
-route estimates on detoured capture wires, and its routed database still
-had markers when its ECO's route passes were running. `make handoff` on
+route estimates on detoured capture wires, and its ECO was stopped
+after four route passes at 6,691 markers, with nothing written. `make handoff` on
 the top, the top's netlist simulations and `signoff run --release` wait
 for a top database without markers, and `make signoff` has not run from
 a clean checkout. Every open item is in signoff/pending with its figure
