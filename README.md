@@ -48,9 +48,10 @@ project's sign-off, and only SIGNOFF PASS counts.
 - No top database has been routed without markers. A `signoff run` on run
   21e's final database ran for 38 minutes before this record closed:
   fourteen checks pass (bench, mutants, coverage, equiv, rtl, gatesim,
-  crossings, power and grid among them), and size, lvs, ir (5.39%
-  functional static drop against 2%), electrical, slack and drc fail
-  (runs/denc_route.rst, Sign-off of run 21e).
+  crossings, power and grid among them), size (51,212 cells) and ir
+  (5.39% functional static drop against 2%) fail, and lvs, electrical,
+  slack and drc stay open under their pending rows (runs/denc_route.rst,
+  Sign-off of run 21e).
 - Every open item is in signoff/pending with its figure.
 
 The figures below come from runs of commit `28152cb` (slice R7e),
@@ -106,7 +107,7 @@ limits' die-area goals give.
 | Top global route overflow | none | run 22: 1,988 tracks at the first route after the tree (run 21: 1,736, 1,713 after repair), most in the northern notches above the memory row, the horizontal channel and the southern landing rows; not met | runs/denc_route.rst |
 | Top detailed route | 0 violations | run 22: 73,746 after the first pass, 11,380 after the fourth (12 threads, 1 h 23 min), its ECO stopped unwritten after four route passes at 6,691 markers; run 21: 8,749 after four passes and 2,708 after its ECO's 15 passes; not met | runs/denc_route.rst |
 | Top setup and hold after routing, func, extracted | 0 ps or better | run 21e: setup -308.9 ps at SS (TNS -2.12 ns) on seven detoured capture wires, every other path within 19 ps; hold -3.7 ps at FF; run 22 before its ECO: -246.5 ps (TNS -49.12 ns), hold +1.1 ps; not met | runs/denc_route.rst |
-| Every mode signed off at both levels | SIGNOFF PASS | slice SIGNOFF PASS (R7e, 29 checks); top not signed off (run 21e, partial run: size, lvs, ir, electrical, slack and drc fail) | signoff/pending, runs/denc_route.rst |
+| Every mode signed off at both levels | SIGNOFF PASS | slice SIGNOFF PASS (R7e, 29 checks); top not signed off (run 21e, partial run: size and ir fail; lvs, electrical, slack and drc open) | signoff/pending, runs/denc_route.rst |
 
 ## Release
 
