@@ -2,6 +2,11 @@ CI on a clean checkout
 ======================
 
 ``bash .ci/run`` (``make ci THREADS=8``) ran on a fresh clone of commit
+"Run 21e sign-off record ..." (275ff1c), with an empty build folder and an
+empty HOME, beside run 21e's sign-off run (12 jobs). It exited 0 in 21 min
+48 s (07:42:42 to 08:04:30 UTC).
+
+``bash .ci/run`` (``make ci THREADS=8``) ran on a fresh clone of commit
 "Top ECO: pins without access named in a stopped attempt's log ..."
 (12a5d74), with an empty build folder and an empty HOME, while run 22's
 ECO used 12 threads of the same machine. It exited 0 in 19 min 53 s
