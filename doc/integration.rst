@@ -431,9 +431,9 @@ Capture port
 - The emulator marks beat 0 of a snapshot with ``cap_first`` and the last beat
   with ``cap_last``. One beat may carry both. After ``rst_n`` the block drops
   beats until the first ``cap_first``.
-- ``cap_ready`` comes from a register, and the emulator holds its beat while
-  it is 0. It is always 0 in the clock after a ``cap_last`` transfer, so a
-  full snapshot takes at least 129 clocks.
+- ``cap_ready`` comes from a register. It is always 0 in the clock after a
+  ``cap_last`` transfer, so a full snapshot takes at least 129 clocks. A beat
+  that has not transferred may change or be withdrawn.
 - A keyframe request (after ``rst_n`` or a configuration write) stays
   pending until a keyframe snapshot ends normally, with ``cap_last`` on beat
   127. Until then a read-out at the far end may show stale words for the

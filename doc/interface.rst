@@ -191,14 +191,18 @@ stores its new words, whether changed or not.
 - while ``rst_n`` is 0 (at once, with no clock edge needed), and in the clocks
   after the release until the block is out of reset;
 - in the clock after every transfer of a beat with ``cap_last``, so a snapshot
-  always ends with one idle clock (the emulator sees ``cap_ready`` low and holds
-  its next beat);
+  always ends with one idle clock;
 - while a slice has no room for the frames that beats already taken can
   still produce (transmit back-pressure);
 - from a BIST start until the next ``rst_n``.
 
-With ``tx_ready`` held at 1, a complete snapshot takes 129 clocks: 128 beats
-and the idle clock after ``cap_last``.
+A beat that has not transferred may change or be withdrawn.
+
+With ``tx_ready`` held at 1, at most two words of each slice changing on each
+beat and no frame of an earlier snapshot still waiting for ``tx``, a complete
+snapshot takes 129 clocks: 128 beats and the idle clock after ``cap_last``. A
+snapshot with more changed words, such as a keyframe, can take longer, and so
+can the snapshot after it.
 
 Words sent on transmit
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -237,8 +241,10 @@ Latency and throughput
 Latency is counted in clocks, from the edge at which the beat that completes a
 group transfers on the capture port to the edge at which that frame transfers
 on ``tx``, with ``tx_ready`` held at 1 and one slice active. The limit is
-11 clocks, and the design gives 10. The last partial frame of a snapshot is
-also sent within 10 clocks of the ``cap_last`` beat.
+11 clocks. A full group is sent 9 clocks after its beat, 8 when it follows
+another frame of its slice, and 10 when it waits on ``tx`` behind the previous
+snapshot's last frame and marker. The last partial frame of a snapshot is
+sent within 10 clocks of the ``cap_last`` beat.
 
 With ``tx_ready`` at 1 and exactly two words of each slice changing on every
 beat, over four or more back-to-back snapshots, DENC accepts at least 97
@@ -261,7 +267,7 @@ Framing faults
      - The snapshot ends there: flush, marker. Words of the beats not reached keep their stored values
      - ``early_last``
    * - 129th beat of a snapshot and later, no ``cap_last`` (late)
-     - Those beats are dropped. A ``cap_last`` on a dropped beat still ends the snapshot
+     - Those beats are dropped. A ``cap_last`` on a dropped beat still ends the snapshot. A beat with ``cap_first`` is never a late beat: it opens a new snapshot as in the next row
      - ``late_beats``, once per dropped beat
    * - ``cap_first`` inside an open snapshot (missing ``cap_last``)
      - The beat is beat 0 of a new snapshot, and all of its words are sent as changed, because its stored words were read at the wrong address. No marker is sent for the open one: its partial group carries on into the new snapshot's first frame, whose indices then restart from the new beat 0, and the slots of both snapshots lie between the same two markers
@@ -340,8 +346,11 @@ Marker and read-out
 ~~~~~~~~~~~~~~~~~~~
 
 A marker at the head of the buffer waits until every bank queue is empty and
-every write has reached its memory, then leaves and starts a read-out. The
-read-out sends 512 beats on the read-out port. Beat ``m`` carries
+every write has reached its memory, then leaves and starts a read-out. With
+the buffer and the bank queues empty, no read-out running and no BIST run, a
+marker taken at the ``rx`` pins on edge ``e`` leaves on edge ``e+2``, and
+``readout_valid`` is 1 from the clock after edge ``e+5``. The read-out sends
+512 beats on the read-out port. Beat ``m`` carries
 ``readout_data[64*k +: 64]`` = word ``8m + k`` for ``k`` of 0 to 7, and
 ``readout_last`` is 1 on beat 511 only. While a read-out runs, the scatter is
 held: frames that arrive wait in the buffer, so no word of the next cycle is
@@ -645,17 +654,17 @@ testbench must accept either order.
    * - A frame (of any kind) arriving during a read-out
      - It waits in the buffer until the read-out's last beat has transferred, and returns its credit only when it leaves. A second marker starts its read-out after the first one ends
    * - A frame arriving with the buffer full
-     - Dropped and counted in ``rx_overflow``. No credit is returned for it
+     - Dropped and counted in ``rx_overflow`` alone, whatever its kind or mask. No credit is returned for it
    * - A configuration write and a snapshot start
      - The write applies to the snapshot whose ``cap_first`` beat transfers after the edge on which the write lands, as given under Configuration registers
    * - A configuration write during an open snapshot
      - The open snapshot keeps its mask and keyframe setting. The write applies from the next snapshot, which is a keyframe. A write that lands during a keyframe snapshot is kept, so the snapshot after it is a keyframe again
    * - A BIST start during traffic
-     - Capture, scatter, read-out and credits stop from the clock after the synchronized start, as given under Memory BIST, until the next ``rst_n``
+     - Capture, scatter, read-out and credits stop within 4 ``clk`` cycles, as given under Memory BIST, until the next ``rst_n``
    * - ``start`` written to 0 during a BIST run
      - The engines return to idle. ``MBIST_STATUS`` keeps what it holds, and traffic stays stopped until ``rst_n``
    * - A ``LINK_STATUS`` read while events are counted
-     - The copy is frozen at Update-IR. Events after that are counted and appear in the copy frozen by the next Update-IR that selects ``LINK_STATUS``
+     - The copy holds the counts of one ``clk`` edge between the falling edge of ``tck`` in Update-IR and 4 ``tck`` cycles after it. Each counter counts its event within 4 ``clk`` cycles of it at the pins, except ``rx_empty_frames`` and ``rx_reserved_kind``, which count a frame when it reaches the head of the receive buffer with the scatter free. Later events appear in the copy frozen by the next Update-IR that selects ``LINK_STATUS``
    * - Any other TAP access during traffic
      - No effect on traffic
    * - ``rst_n`` alone, in mid-traffic

@@ -296,8 +296,11 @@ completes it and the ``tx`` port:
 A frame that follows another of the same slice leaves the FIFO head after one
 clock on a blind grant, so it keeps the pace of the frame before it. The last
 partial frame of a snapshot is sent in the idle clock after ``cap_last``. The
-``latency`` run times every frame against the limit of 11 and prints 10, both
-for a full group and for that partial frame counted from its ``cap_last``.
+``latency`` run times every frame against the limit of 11. It prints 9 for a
+full group (``latency_full_group_clocks``) and 10 over all frames
+(``latency_clocks``), which the partial frame counted from its ``cap_last``
+takes, and so does a full group queued on ``tx`` behind the previous
+snapshot's last frame and marker.
 One clock remains for a pipeline stage on a long wire. The throughput run
 prints 99.2 beats for every 100 clocks against the limit of 97, and the
 ``fullrate`` run 99.2.

@@ -211,6 +211,9 @@ package denc_ref_model;
     bit          latency_window;
     longint      latency_worst;
     longint      latency_worst_full;
+    longint      latency_worst_full_free;    // full groups not queued behind a marker
+    longint      last_tx_cycle;
+    bit          behind_marker;              // every frame since the last marker left back to back
     longint      latency_worst_partial;      // frames that end a snapshot, counted from its cap_last
     int          latency_frames;
     int          slots_checked;
@@ -225,6 +228,9 @@ package denc_ref_model;
       latency_window = 0;
       latency_worst = 0;
       latency_worst_full = 0;
+      latency_worst_full_free = 0;
+      last_tx_cycle = -2;
+      behind_marker = 0;
       latency_worst_partial = 0;
       latency_frames = 0;
       slots_checked = 0;
@@ -337,6 +343,8 @@ package denc_ref_model;
             return $sformatf("marker while slice %0d still owes %0d words, next %03h",
                              slice, epoch.stream[slice].index.size(), epoch.stream[slice].index[0]);
         void'(epochs.pop_front());
+        last_tx_cycle = cycle;
+        behind_marker = 1;
         counters.markers_sent = saturate(counters.markers_sent);
         markers_checked++;
         return "";
@@ -377,10 +385,14 @@ package denc_ref_model;
         if (stream.index.size() != 0) return $sformatf("frame of %0d slots from slice %0d while it owes %0d more", count, slice, stream.index.size());
         completed = epoch.close_cycle;
       end
+      if (cycle != last_tx_cycle + 1) behind_marker = 0;
+      last_tx_cycle = cycle;
       if (epoch.timed && !epoch.merged) begin
         latency_frames++;
         if (cycle - completed > latency_worst) latency_worst = cycle - completed;
         if (count == SLOTS && cycle - completed > latency_worst_full) latency_worst_full = cycle - completed;
+        if (count == SLOTS && !behind_marker && cycle - completed > latency_worst_full_free)
+          latency_worst_full_free = cycle - completed;
         if (count < SLOTS && cycle - completed > latency_worst_partial) latency_worst_partial = cycle - completed;
       end
       return "";

@@ -1017,13 +1017,19 @@ module denc_tb;
     wait_until_sent();
     model.latency_window = 1'b0;
     $display("FIGURE latency_clocks %0d", model.latency_worst);
-    $display("Latency of %0d frames: worst %0d clocks, %0d for a full group, %0d for a partial frame from its cap_last",
-             model.latency_frames, model.latency_worst, model.latency_worst_full, model.latency_worst_partial);
+    $display("FIGURE latency_full_group_clocks %0d", model.latency_worst_full_free);
+    $display("Latency of %0d frames: worst %0d clocks, %0d for a full group not queued behind a marker, %0d for any full group, %0d for a partial frame from its cap_last",
+             model.latency_frames, model.latency_worst, model.latency_worst_full_free, model.latency_worst_full,
+             model.latency_worst_partial);
     if (model.latency_frames < 100) fail($sformatf("only %0d frames timed", model.latency_frames));
     if (model.latency_worst > 11) fail($sformatf("latency %0d clocks, the limit is 11", model.latency_worst));
 
     // the design's own figures, tighter than the limit
-    if (model.latency_worst_full != 10) fail($sformatf("a full group took %0d clocks at worst, the design gives 10", model.latency_worst_full));
+    // A full group sent in the clock after a marker waited behind the previous snapshot's last frame and marker
+    if (model.latency_worst_full_free != 9)
+      fail($sformatf("a full group took %0d clocks at worst, the design gives 9", model.latency_worst_full_free));
+    if (model.latency_worst_full > 10)
+      fail($sformatf("a full group behind a marker took %0d clocks, the design gives 10", model.latency_worst_full));
     if (model.latency_worst_partial > 10)
       fail($sformatf("a partial frame left %0d clocks after its cap_last, the design sends it within 10", model.latency_worst_partial));
     finish_run();

@@ -155,7 +155,7 @@ limits' die-area goals give.
 |---|---|---|---|
 | Capture throughput, two words a slice a beat | at least 97 beats per 100 clocks | 99.2 | bench run `throughput` (`make bench`) |
 | Full rate, one slice, eight words a beat | at least 97 | 99.2 | bench run `fullrate` |
-| Latency, group completion to transmit | at most 11 clocks | 10 | bench run `latency` |
+| Latency, group completion to transmit | at most 11 clocks | 9 for a full group; 10 for the last partial frame from its `cap_last` and for a full group queued behind the previous snapshot's marker | bench run `latency` (`latency_full_group_clocks`, `latency_clocks`) |
 | Receive, same two lanes every beat | (measured) | 7.42 slots a clock | bench run `rx_conflicts` |
 | Mutants caught, top / slice | 26 of 30, 14 of 20 control | top 29 of 30 and 17 of 20 (run 22 sign-off run, the BIST timing check added; the other survivor is shown equivalent), slice 26 of 30 and 18 of 20 | runs/bench.rst |
 | RTL coverage, lines and branches | 90% | 100% and 100% at both levels | `make bench` (runs/bench.rst) |
@@ -167,7 +167,7 @@ limits' die-area goals give.
 | Slice utilization over the L, final | 50% to 54% | 52.9% (R7 final, own floorplan check) | runs/denc_slice_signoff.rst |
 | Slice setup and hold, all modes, after routing | 0 ps or better | setup +13.1 ps at SS, hold +7.2 ps at FF (R7e sign-off; R7 +13.5 / +7.1 ps) | runs/denc_slice_signoff.rst |
 | Slice port register skew / clock slew | 44.4 ps / 60 ps at TT | pass at every corner (R7e sign-off `clocks`) | runs/denc_slice_signoff.rst |
-| Slice static drop, functional workload | 1.0% | pass (signoff `ir`, R7e), 77.7 mW | runs/denc_slice_signoff.rst, runs/signoff.csv |
+| Slice static drop, functional workload | 1.0% | 0.82% VDD, 0.53% VSS at 77.7 mW, pass (signoff `ir`, R7e); our own all-change analysis with sign-off's power table reads 1.63% VDD at the top-row clock buffers, difference not explained | runs/denc_slice_signoff.rst, runs/signoff.csv, runs/denc_ir.rst |
 | Slice scan-shift drop at 50% toggle | 1.0% | 0.24% VDD, 0.24% VSS at 22.71 mW (R7e final, memories at their full planned power) | runs/denc_slice_signoff.rst |
 | Top scan-shift drop at 50% toggle | 2.0% | run 22's final database, each slice at R7e's 22.71 mW, every memory at its full planned power and each bump a 16 um pad: 0.99% VDD, 1.01% VSS (1.82% / 1.84% on its tree database fed at one point a bump) | runs/denc_ir.rst |
 | Top static drop, functional workload | 2.0% | run 22's sign-off run: 2.92% VDD, 2.95% VSS with 16 um bump pads, the memories counted at their views' energy plus the planned figure (run 21e: 5.39% / 5.34%); not met | runs/denc_ir.rst, runs/denc_route.rst |
