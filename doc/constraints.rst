@@ -14,6 +14,10 @@ Clocks
 ``clk`` runs at 888.8 ps (1.125 GHz) and, in scan shift, at 5.0 ns on the
 same tree. ``tck`` exists at the top only, at 20 ns, and is asynchronous to
 ``clk``. Both clocks carry 27 ps of setup and 8 ps of hold uncertainty.
+The TAP's update registers (the instruction, ``link_select``, ``bist_start``
+and ``status_clear``) take the falling edge of ``tck``, as IEEE 1149.1 asks,
+so the paths between them and the rising-edge TAP registers are timed over
+half a ``tck`` period, 10 ns, in every mode. No exception applies to them.
 
 Clocks are ideal until ``::clock_tree_built`` is set to 1. From then on they
 are propagated, and each port budget counts from the register nearest the
@@ -297,23 +301,36 @@ false path and no clock group.
   ``cap_ready``. OpenSTA does not time through a clear pin, so in the other
   modes only the recovery check at the synchronizer bounds ``rst_n``.
 
-The ``[[crossing]]`` entries name the top's nets between its units.
+The ``[[crossing]]`` entries name the registers and slice pins that launch
+each crossing.
 
 ================== ============== ===================================
 crossing           scheme         from
 ================== ============== ===================================
-BIST start, hold   synchroniser   ``tap_bist_start``, ``link_select``
-engine done, ready synchroniser   ``slice_bist_done``,
-                                  ``mirror_bist_done``,
-                                  ``u_test_bridge.link_hold``
-engine results     qualified      ``slice_bist_fail*``,
-                                  ``mirror_bist_fail*``
-counters copy      qualified      ``link_status``
+BIST start, hold   synchroniser   ``u_tap.bist_start``,
+                                  ``u_tap.link_select``
+engine done, ready synchroniser   ``u_slice*.bist_done``,
+                                  ``u_mirror_bist.done``,
+                                  ``u_test_bridge.copy_kept``
+engine results     qualified      ``u_slice*.bist_fail*``,
+                                  ``u_mirror_bist.fail*``
+counters copy      qualified      ``u_test_bridge.counters_copy``
 reset              reset          ``rst_n`` in func, mbist and tap
 reset, bypassed    other          ``rst_n`` in shift and capture
 TAP reset          other          ``trst_n``, released with ``tms``
                                   high
 ================== ============== ===================================
+
+The engine results are qualified by a copy in ``tck``. ``rst_n`` or a
+falling start clears an engine's done and its result on one ``clk`` edge,
+while the synchronized done follows two ``tck`` edges later. The bridge
+copies the result on the ``tck`` edge that first sees the synchronized done
+and loads that copy into ``MBIST_STATUS`` only if done is still seen three
+edges later. Done was then sampled high a full ``tck`` period before and
+after the copy, and a reset with a new run takes about 800 ``clk`` cycles,
+so the copy is a finished run's result. The counters copy moves only while
+the hold is low, which spans every instruction scan, and ``rst_n`` clears
+the ready flag (``copy_kept``) instead of the copy.
 
 Drivers, loads and derates
 --------------------------

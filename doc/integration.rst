@@ -505,7 +505,8 @@ read-out and credits until the next ``rst_n``. The sequence is:
 4. Assert ``rst_n`` together with the far end's reset.
 
 ``MBIST_STATUS`` survives ``rst_n`` and is cleared by ``trst_n`` or the next
-start.
+start. A Test-Logic-Reset by ``tms`` clears ``start`` and keeps
+``MBIST_STATUS``.
 
 Power and bumps
 ---------------

@@ -446,8 +446,11 @@ register. The block has no pads, so it has no boundary-scan register and no
 EXTEST or SAMPLE/PRELOAD; those belong to the chip's own TAP. Registers
 shift least significant bit first, ``tdi`` is sampled on the rising edge of
 ``tck`` and ``tdo`` changes on the falling edge. Capture-IR loads ``0001``.
-Test-Logic-Reset (``trst_n`` low, or five ``tck`` with ``tms`` at 1) selects
-``IDCODE``.
+Update-IR and Update-DR take effect on the falling edge of ``tck`` in those
+states, so an update stands even when ``tck`` stops low there.
+Test-Logic-Reset, entered with ``trst_n`` low or by five ``tck`` with ``tms``
+at 1, selects ``IDCODE`` and clears ``start``. ``trst_n`` also clears
+``MBIST_STATUS``, while a reset by ``tms`` keeps it.
 
 .. list-table::
    :header-rows: 1
@@ -523,23 +526,26 @@ the lowest number.
 Fields other than done read 0 when fail is 0. Mirror memory ``2k + h`` holds
 the bank addresses whose bit 8 is ``h``, at their bits 7:0.
 
-From the clock after the synchronized start, capture, scatter, read-out and
-credits stop, until the next ``rst_n``: ``cap_ready``, ``readout_valid`` and
-``rx_credit`` are 0, an unfinished read-out is abandoned, and the content of
-every memory is undefined. Frames already inside the transmit path may still
+Within 4 ``clk`` cycles of the falling edge of ``tck`` in the Update-DR that
+writes ``start`` = 1, capture, scatter, read-out and credits stop until the
+next ``rst_n``. No beat transfers on the capture port after the fourth rising
+edge of ``clk`` that follows that falling edge, ``cap_ready``,
+``readout_valid`` and ``rx_credit`` are 0 from then on, an unfinished read-out
+is abandoned, and the content of every memory is undefined. Frames already inside the transmit path may still
 be offered on ``tx``, and their content is undefined. Frames that arrive
 on ``rx`` are still taken into the buffer until it is full, and counted in
 ``rx_overflow`` after that. ``rst_n`` must follow a BIST run before traffic
 resumes.
 
-An engine's result is loaded into ``MBIST_STATUS`` only while ``start`` is
-1, once its synchronized done is seen. Writing ``start`` = 1 while it is
-already 1 changes nothing. Writing ``start`` = 0 returns the engines to idle
-and leaves ``MBIST_STATUS`` as it stands, so an engine that had not finished
-reads done 0. If ``start`` is still 1 when ``rst_n`` is released, the engines
-run again and traffic stays stopped, but ``MBIST_STATUS`` keeps the result of
-the first run, because an engine's fields load only while its done bit there
-is 0.
+An engine's result is loaded into ``MBIST_STATUS`` within 6 ``tck`` cycles of
+its done, if ``start`` stays 1 and done stays high for that time. Writing
+``start`` = 1 while it is already 1 changes nothing. Writing ``start`` = 0, or
+a Test-Logic-Reset, returns the engines to idle and leaves ``MBIST_STATUS``
+as it stands, so an engine that had not finished reads done 0. If ``start``
+is still 1 when ``rst_n`` is released, the engines run again and traffic
+stays stopped. An engine's fields load only while its done bit there is 0,
+so ``MBIST_STATUS`` keeps the first run's result where it was loaded, and
+takes the second run's where ``rst_n`` came before the load.
 
 Link status read
 ~~~~~~~~~~~~~~~~
@@ -549,8 +555,9 @@ counters, also when it was already selected. Bit 0 reads 1 once the copy is
 frozen, which takes at most 4 ``tck`` cycles after Update-IR; the counters
 keep counting behind it. Capture-DR loads bits 64:1 only behind the
 synchronized ready bit, so they read 0 whenever bit 0 reads 0. ``rst_n``
-clears the frozen copy too, so a copy frozen before an ``rst_n`` reads 0
-after it. The ready bit needs ``clk`` to run.
+clears the ready bit and leaves the copy in place, so ``LINK_STATUS`` reads 0
+after an ``rst_n`` until the next Update-IR that selects it. The ready bit
+needs ``clk`` to run.
 
 Resets
 ------
@@ -564,11 +571,11 @@ Resets
      - Keeps
    * - ``rst_n``
      - 16 ``clk`` cycles
-     - Everything clocked by ``clk``: capture, compare state, frames in flight, receive buffer and queues, owed credits (set to 8), counters and their frozen copy, configuration registers (to their reset values), BIST engines
+     - Everything clocked by ``clk``: capture, compare state, frames in flight, receive buffer and queues, owed credits (set to 8), counters and the ``LINK_STATUS`` ready bit, configuration registers (to their reset values), BIST engines
      - The TAP, its instruction, ``MBIST_CONTROL`` and ``MBIST_STATUS``; mirror and lane memory contents
    * - ``trst_n``
      - 2 ``tck`` cycles (40 ns)
-     - The TAP and its registers; a BIST run in progress is stopped within 4 ``clk`` cycles
+     - The TAP and its registers (the instruction, ``start`` and ``MBIST_STATUS``); a BIST run in progress is stopped within 4 ``clk`` cycles
      - Everything else clocked by ``clk``
    * - both together
      - 40 ns and 16 ``clk`` cycles, whichever is longer

@@ -818,13 +818,13 @@ gate passes the clock in shift.
      - ``denc_sync`` on the start level
    * - engine done and result
      - ``clk`` to ``tck``
-     - ``denc_sync`` on each engine's done. The status fields load from the held results when the synchronized done rises.
+     - ``denc_sync`` on each engine's done. The result is copied on the ``tck`` edge that first sees the synchronized done, and the status fields load from that copy if done is still seen three edges later, because ``rst_n`` or a falling start clears done and result on one ``clk`` edge.
    * - ``LINK_STATUS`` hold
      - ``tck`` to ``clk``
-     - The IR decode passes ``denc_sync``. While hold is 1 the copy register keeps its value.
+     - The IR decode, set on the falling edge of ``tck`` in Update-IR, passes ``denc_sync``. While hold is 1 the copy register keeps its value, also through ``rst_n``.
    * - ``LINK_STATUS`` ready
      - ``clk`` to ``tck``
-     - Hold returns through ``denc_sync`` as bit 0. Capture-DR loads this bit, and the copy only while it is 1, so the counter bits read 0 until the copy is frozen.
+     - A flag set once hold has stopped the copy, and cleared by ``rst_n``, returns through ``denc_sync`` as bit 0. Capture-DR loads this bit, and the copy only while it is 1, so the counter bits read 0 until the copy is frozen and after an ``rst_n``.
    * - ``trst_n``
      - pin
      - asynchronous clear of the TAP flops only
@@ -874,8 +874,9 @@ the ``clk`` rate through the wrappers' BIST inputs. March C- takes 10
 operations a word, so a lane engine needs 1,280 clocks and the mirror engine
 2,560 on its single port, within the 3,000 cycles of doc/interface.rst. The
 TAP (IEEE 1149.1, 4-bit IR) carries ``IDCODE``, ``BYPASS``,
-``MBIST_CONTROL``, ``MBIST_STATUS`` and ``LINK_STATUS``. Its ``tdo`` comes from
-a falling-edge flop.
+``MBIST_CONTROL``, ``MBIST_STATUS`` and ``LINK_STATUS``. Its update registers
+(instruction, LINK_STATUS select, ``start`` and the status clear) and ``tdo``
+are falling-edge flops.
 
 The macros and special cells sit behind wrappers: ``denc_sram_1r1w_128x64``
 (fakeregfile_128x64 with the BIST mux), ``denc_sram_sp_256x64`` (fakeram_256x64

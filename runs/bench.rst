@@ -3,10 +3,10 @@ Bench, mutants and coverage
 
 ``make bench`` runs ``signoff run --only lock,design,bench,mutants,coverage``
 at both levels, and CI runs the same target. The figures below come from
-those checks, run with ``-j 2`` on a copy of commit "Record the clean-checkout
-CI run" that carries the bench changes described here. It took about 20 minutes in all,
-most of it the top's mutants (905 s). The lock check was run with
-``make bench SIGNOFF_JOBS=2`` in the checkout and passed at both levels.
+``make bench SIGNOFF_JOBS=6`` on the working tree of the commit that mends
+the TAP's update edges, its Test-Logic-Reset and the test bridge's status
+and link status loads (design review row 88). It took about 10 minutes in
+all, 399 s of it the top's mutants.
 
 .. list-table::
    :header-rows: 1
@@ -20,18 +20,26 @@ most of it the top's mutants (905 s). The lock check was run with
      - 14 of 14
      - 15 of 15
      - 249 of 249, 79 of 79
-     - pass: 26 of 30, 18 of 20
+     - pass: 27 of 30, 18 of 20
    * - ``denc``
      - 14 of 14
      - 16 of 16
-     - 745 of 745, 324 of 324
-     - pass: 28 of 30, 18 of 20
+     - 802 of 802, 359 of 359
+     - pass: 29 of 30, 18 of 20
 
 Figures from the same run::
 
-    bench_throughput_pct=99.2 bench_latency_clocks=10 bench_fullrate_pct=99.2
+    bench_throughput_pct=99.2 bench_latency_clocks=10
+    bench_latency_full_group_clocks=9 bench_fullrate_pct=99.2
     bench_rx_slots_per_clock=7.42 bench_rx_one_bank_slots_per_clock=0.98
     bench_rx_bank_by_frame_slots_per_clock=1.27
+
+The top's draw held six mutants of the TAP, the test bridge and its
+synchronizers, among them ``done_count == 0`` inverted on the result copy,
+and the bench caught all six. The survivors are the three known below
+(``rx_credit``'s reset, ``room_first`` and the slice engine's ``step[5]``).
+The twelve runs now take about 165,000 clocks in all (about 101,000 before),
+because ``bist``, ``resets`` and ``link`` carry the new TAP and bridge tests.
 
 Coverage
 --------

@@ -73,18 +73,18 @@ reason = "TAP registers that hold a level for many clk cycles, each into its own
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_slice*.bist_done", "u_mirror_bist.done", "u_test_bridge.u_hold_sync.q"]
-reason = "engine done levels and the clk side of the link hold, each into its own denc_sync in tck (u_done_sync, u_ready_sync)"
+from = ["u_slice*.bist_done", "u_mirror_bist.done", "u_test_bridge.copy_kept"]
+reason = "engine done levels and the link copy's kept flag, each into its own denc_sync in tck (u_done_sync, u_ready_sync)"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_slice*.bist_fail", "u_slice*.bist_fail_lane", "u_slice*.bist_fail_address", "u_mirror_bist.fail", "u_mirror_bist.fail_memory", "u_mirror_bist.fail_address"]
-reason = "an engine holds its result while done is high, and MBIST_STATUS loads it only once the synchronized done is seen"
+reason = "an engine holds its result from before done rises until done falls, and rst_n or start falling clears both on one clk edge; tck copies the result on the edge that first sees the synchronized done and loads the copy into MBIST_STATUS only if done is still seen three edges later, so done was sampled high a tck period before and after the copy, far shorter than a reset and a new run"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_test_bridge.counters_copy"]
-reason = "the counters copy stops once the synchronized hold is seen, and the ready bit that returns through u_ready_sync marks it as stable"
+reason = "the copy moves only while the synchronized hold is low, which spans every instruction scan, so no Capture-DR finds it moving; rst_n leaves it alone, and the ready bit that returns through u_ready_sync is set only once the hold has stopped the copy and cleared by rst_n"
 
 [[crossing]]
 scheme = "reset"

@@ -675,6 +675,14 @@ module denc_tb;
     @(posedge tck);
   endtask
 
+  // tck rests low in an Update state and runs again into Run-Test/Idle
+  task automatic tap_resume_to_idle();
+    tms = 1'b0;
+    tdi = 1'b0;
+    tck_running = 1'b1;
+    @(posedge tck);
+  endtask
+
   task automatic tap_enter_idle();
     bit unused;
     tap_step(1'b0, 1'b0, unused);
@@ -810,14 +818,35 @@ module denc_tb;
     $display("MBIST_STATUS %016h %0d clocks after the start", captured[MBIST_STATUS_BITS-1:0], capture_cycle - bist_start_cycle);
   endtask
 
-  task automatic check_mbist_status(logic [MBIST_STATUS_BITS-1:0] expected, string when);
-    logic [127:0] captured;
-    tap_instruction(IR_MBIST_STATUS);
-    tap_scan(1'b0, MBIST_STATUS_BITS, '0, captured);
-    if (captured[MBIST_STATUS_BITS-1:0] !== expected)
-      fail($sformatf("MBIST_STATUS %016h %s, expected %016h", captured[MBIST_STATUS_BITS-1:0], when, expected));
+  // MBIST_STATUS must already be selected; a shorter scan reads only the low length bits
+  task automatic read_mbist_status(logic [MBIST_STATUS_BITS-1:0] expected, string when, int length = MBIST_STATUS_BITS);
+    logic [127:0]                 captured;
+    logic [MBIST_STATUS_BITS-1:0] read_mask;
+    logic [MBIST_STATUS_BITS-1:0] seen;
+    read_mask = ~({MBIST_STATUS_BITS{1'b1}} << length);
+    tap_scan(1'b0, length, '0, captured);
+    seen = captured[MBIST_STATUS_BITS-1:0] & read_mask;
+    if (seen !== (expected & read_mask))
+      fail($sformatf("MBIST_STATUS %016h %s, expected %016h", seen, when, expected & read_mask));
     else
-      $display("MBIST_STATUS %016h %s", captured[MBIST_STATUS_BITS-1:0], when);
+      $display("MBIST_STATUS %016h %s", seen, when);
+  endtask
+
+  task automatic check_mbist_status(logic [MBIST_STATUS_BITS-1:0] expected, string when);
+    tap_instruction(IR_MBIST_STATUS);
+    read_mbist_status(expected, when);
+  endtask
+
+  task automatic note_bist_start();
+    bist_requested = 1'b1;
+    bist_start_cycle = cycle;
+    model.bist_started();
+    fork
+      begin
+        wait_clocks(BIST_STOP_CLOCKS);
+        if (bist_requested) bist_quiet = 1'b1;
+      end
+    join_none
   endtask
 
   // MBIST_CONTROL must already be selected; the update edge is where the BIST flags are set
@@ -827,18 +856,81 @@ module denc_tb;
     if (captured[0] !== expected_before) fail($sformatf("MBIST_CONTROL captured start %b, expected %b", captured[0], expected_before));
     @(negedge tck);
     $display("MBIST_CONTROL start %0d written at %0.3f ns (clock %0d)", value, $realtime, cycle);
-    if (value) begin
-      bist_requested = 1'b1;
-      bist_start_cycle = cycle;
-      model.bist_started();
-      fork
-        begin
-          wait_clocks(BIST_STOP_CLOCKS);
-          if (bist_requested) bist_quiet = 1'b1;
-        end
-      join_none
-    end
+    if (value) note_bist_start();
     tap_leave_update();
+  endtask
+
+  bit capture_stop_checked = 1'b0;
+
+  // MBIST_CONTROL must already be selected. Start takes the falling edge in Update-DR, so capture
+  // must stop within 4 clocks of it although tck then rests low there.
+  task automatic write_start_tck_stopped();
+    logic [127:0] captured;
+    longint       taken;
+    tap_scan(1'b0, 1, 128'd1, captured, 1'b1);
+    if (captured[0] !== 1'b0) fail($sformatf("MBIST_CONTROL captured start %b, expected 0", captured[0]));
+    @(negedge tck);
+    tck_running = 1'b0;
+    $display("MBIST_CONTROL start 1 written with tck stopped at %0.3f ns (clock %0d)", $realtime, cycle);
+    note_bist_start();
+    repeat (4) @(posedge clk);
+    #(drive_delay / 2.0);
+    taken = beats_taken;
+    wait_clocks(40);
+    #(drive_delay / 2.0);
+    if (cap_valid !== 1'b1) fail("bench: no beat offered while tck was stopped");
+    if (beats_taken != taken)
+      fail($sformatf("%0d capture transfers in clocks 5 to 44 after the falling tck edge in Update-DR, with tck stopped there",
+                     beats_taken - taken));
+    capture_stop_checked = 1'b1;
+    abort_capture();
+    tap_resume_to_idle();
+  endtask
+
+  // ENGINE DONE AFTER RST_N
+  // With start held at 1 the engines run again from the release of rst_n, so their done comes on a
+  // known edge after it. A slice leaves reset on edge 4, then takes 768 accesses, five gaps between
+  // elements and a drain of 3. The mirror engine leaves on edge 3, then takes 2,560 accesses and a
+  // flush of 4.
+  localparam int SLICE_BIST_DONE_EDGE = 780;
+  localparam int MIRROR_BIST_DONE_EDGE = 2567;
+
+  // rst_n at its minimum with start left at 1
+  task automatic reset_with_start_held(output longint released);
+    enter_link_reset();
+    bist_requested = 1'b1;
+    model.bist_started();
+    check_outputs_forced_low();
+    repeat (16) @(posedge clk);
+    #(drive_delay / 2.0);
+    rst_n = 1'b1;
+    far_reset = 1'b0;
+    far.in_reset = 1'b0;
+    bist_quiet = 1'b1;
+    released = cycle;
+  endtask
+
+  // Start must be 0 on entry, and is 0 again on return. Each point is a fresh run, a first rst_n
+  // that restarts the engines on a known edge, a second rst_n the offset after one engine's done,
+  // and a status read once the run after it has finished: the planted fault must be reported.
+  // The last offset lands after the result has been taken but before it is loaded.
+  task automatic reset_after_bist_done(logic [MBIST_STATUS_BITS-1:0] expected, string engine, int done_edge, int length);
+    real    offsets[5] = '{4.0, 14.0, 24.0, 34.0, 80.0};
+    longint released;
+    tap_instruction(IR_MBIST_CONTROL);
+    foreach (offsets[point]) begin
+      write_mbist_start(1'b1, 1'b0);
+      wait_clocks(20);
+      reset_with_start_held(released);
+      repeat (done_edge) @(posedge clk);
+      #(offsets[point]);
+      reset_with_start_held(released);
+      tap_instruction(IR_MBIST_STATUS);
+      while (cycle < released + done_edge + 200) @(posedge clk);
+      read_mbist_status(expected, $sformatf("after rst_n %0.0f ns past the %s engine's done", offsets[point], engine), length);
+      tap_instruction(IR_MBIST_CONTROL);
+      write_mbist_start(1'b0, 1'b1);
+    end
   endtask
 
   // Selecting LINK_STATUS freezes the counters; traffic may go on once freeze_link_status returns
@@ -853,21 +945,52 @@ module denc_tb;
     frozen_counters = selected;
   endtask
 
-  task automatic read_link_status(string when);
+  // Without a ready bit the counters must read 0
+  task automatic read_link_status(string when, bit ready = 1'b1);
     logic [127:0] captured;
     counters_t    seen;
+    counters_t    expected;
     tap_scan(1'b0, LINK_STATUS_BITS, '0, captured);
     seen = captured[64:1];
-    if (captured[0] !== 1'b1) fail($sformatf("LINK_STATUS ready bit is %b %s", captured[0], when));
-    if (seen !== frozen_counters)
-      fail($sformatf("LINK_STATUS %s: %s, expected %s", when, counters_text(seen), counters_text(frozen_counters)));
-    else
-      $display("LINK_STATUS %s: %s", when, counters_text(seen));
+    expected = ready ? frozen_counters : '0;
+    if (captured[0] !== ready) fail($sformatf("LINK_STATUS ready bit is %b %s, expected %b", captured[0], when, ready));
+    if (seen !== expected)
+      fail($sformatf("LINK_STATUS %s: %s, expected %s", when, counters_text(seen), counters_text(expected)));
+    if (captured[0] === ready && seen === expected)
+      $display("LINK_STATUS %s: ready %b, %s", when, captured[0], counters_text(seen));
   endtask
 
   task automatic check_link_status(string when);
     freeze_link_status();
     read_link_status(when);
+  endtask
+
+  // LINK_STATUS selected with tck stopped low in Update-IR: the copy is frozen on that falling edge,
+  // so beats counted while tck rests must stay out of it
+  task automatic check_link_freeze_tck_stopped();
+    logic [127:0] captured;
+    tap_scan(1'b1, 4, 128'(IR_LINK_STATUS), captured, 1'b1);
+    if (captured[3:0] !== IR_CAPTURE) fail($sformatf("Capture-IR shifted out %04b, expected 0001", captured[3:0]));
+    @(negedge tck);
+    tck_running = 1'b0;
+    frozen_counters = model.counters;
+    wait_clocks(200);
+    send_stray(100);
+    while (capture_queue.size() != 0) @(posedge clk);
+    wait_clocks(4);
+    if (model.counters.stray_beats == frozen_counters.stray_beats) fail("bench: the stray beats were not counted");
+    tap_resume_to_idle();
+    read_link_status("frozen with tck stopped in Update-IR, read after 100 stray beats");
+  endtask
+
+  // rst_n leaves the frozen copy unreadable until LINK_STATUS is selected again
+  task automatic check_link_status_over_reset();
+    link_reset();
+    read_link_status("after rst_n", 1'b0);
+    wait_link_up();
+    send_stray(6);
+    while (capture_queue.size() != 0) @(posedge clk);
+    check_link_status("selected again after rst_n and 6 stray beats");
   endtask
 
   // Capture-DR follows Update-IR by two tck, which may be before the copy is frozen; the counters then read 0
@@ -1025,7 +1148,7 @@ module denc_tb;
     if (model.latency_worst > 11) fail($sformatf("latency %0d clocks, the limit is 11", model.latency_worst));
 
     // the design's own figures, tighter than the limit
-    // A full group sent in the clock after a marker waited behind the previous snapshot's last frame and marker
+    // Full groups that leave back to back behind a marker waited for the previous snapshot's last frame and marker
     if (model.latency_worst_full_free != 9)
       fail($sformatf("a full group took %0d clocks at worst, the design gives 9", model.latency_worst_full_free));
     if (model.latency_worst_full > 10)
@@ -1430,8 +1553,14 @@ module denc_tb;
       while (!bist_requested) send_snapshot(CHANGE_SOME);
     join
     check_mbist_run(expected);
+
+    // Test-Logic-Reset by tms clears start and keeps the status, so traffic resumes after rst_n
+    tap_logic_reset();
+    check_mbist_status(expected, "after Test-Logic-Reset by tms");
+    link_reset();
+    expect_ready_within(12);
     tap_instruction(IR_MBIST_CONTROL);
-    write_mbist_start(1'b0, 1'b1);
+    write_mbist_start(1'b0, 1'b0);
 
     // the status survives rst_n, and traffic resumes with a keyframe
     link_reset();
@@ -1442,6 +1571,23 @@ module denc_tb;
         send_snapshot(CHANGE_SOME);
       end
     join
+
+    // a start written in mid-traffic with tck stopped in Update-DR
+    tap_instruction(IR_MBIST_CONTROL);
+    fork
+      begin
+        wait_clocks(20 + rng.below(40));
+        write_start_tck_stopped();
+      end
+      while (!capture_stop_checked) send_snapshot(CHANGE_SOME);
+    join
+    write_mbist_start(1'b0, 1'b1);
+
+    // rst_n just after the slice engines' done
+    reset_after_bist_done(expected, "slice", SLICE_BIST_DONE_EDGE, 12 * SLICES);
+    link_reset();
+    wait_link_up();
+    send_snapshot(CHANGE_SOME);
     finish_run();
   endtask
 
@@ -1605,6 +1751,9 @@ module denc_tb;
     tap_reset(2);
     tap_enter_idle();
     check_mbist_status('0, "after trst_n");
+
+    // rst_n just after the mirror engine's done
+    reset_after_bist_done(expected, "mirror", MIRROR_BIST_DONE_EDGE, MBIST_STATUS_BITS);
     link_reset();
     wait_link_up();
     send_snapshot(CHANGE_SOME);
@@ -1632,6 +1781,10 @@ module denc_tb;
     far.loop_delay = 3;
     power_up();
     wait_link_up();
+
+    // the LINK_STATUS copy with tck stopped after its Update-IR, then across rst_n
+    check_link_freeze_tck_stopped();
+    check_link_status_over_reset();
 
     // this end released 20 clocks before the far end, then the reverse
     link_reset(16, 20);
@@ -1721,10 +1874,10 @@ module denc_tb;
       "configuration": begin watchdog_clocks = 20000; run_configuration(); end
       "residuals": begin watchdog_clocks = 6000; run_residuals(); end
       "framing": begin watchdog_clocks = 24000; run_framing(); end
-      "bist": begin watchdog_clocks = 16000; run_bist(); end
-      "resets": begin watchdog_clocks = 30000; run_resets(); end
+      "bist": begin watchdog_clocks = 45000; run_bist(); end
+      "resets": begin watchdog_clocks = 70000; run_resets(); end
       "fullrate": begin watchdog_clocks = 6000; run_full_rate(); end
-      "link": begin watchdog_clocks = 12000; run_link(); end
+      "link": begin watchdog_clocks = 20000; run_link(); end
       default: stop_run($sformatf("unknown test %s", test_name));
     endcase
   end

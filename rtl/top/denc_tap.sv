@@ -79,30 +79,16 @@ module denc_tap
   end
 
   // INSTRUCTION REGISTER
-  // link_select is a register of its own so that the decode reaching the clk
-  // synchronizer never glitches. It falls for every instruction scan, so that
-  // selecting LINK_STATUS again freezes a new copy.
   always_ff @(posedge tck or negedge trst_n) begin
     if (!trst_n) begin
       ir_shift <= '0;
-      instruction <= IR_IDCODE;
-      link_select <= 1'b0;
     end else begin
       case (state)
-        TEST_LOGIC_RESET: begin
-          instruction <= IR_IDCODE;
-          link_select <= 1'b0;
-        end
         CAPTURE_IR: begin
           ir_shift <= 4'b0001;
-          link_select <= 1'b0;
         end
         SHIFT_IR: begin
           ir_shift <= {tdi, ir_shift[IR_BITS-1:1]};
-        end
-        UPDATE_IR: begin
-          instruction <= ir_shift;
-          link_select <= ir_shift == IR_LINK_STATUS;
         end
         default: begin
         end
@@ -156,7 +142,6 @@ module denc_tap
   always_ff @(posedge tck or negedge trst_n) begin
     if (!trst_n) begin
       dr_shift <= '0;
-      bist_start <= 1'b0;
     end else begin
       case (state)
         CAPTURE_DR: begin
@@ -165,9 +150,44 @@ module denc_tap
         SHIFT_DR: begin
           dr_shift <= dr_shifted;
         end
+        default: begin
+        end
+      endcase
+    end
+  end
+
+  // UPDATE REGISTERS
+  // Updates take the falling edge of tck in Update-IR and Update-DR, so that they
+  // stand even when tck stops low in that state. link_select is a register of its
+  // own so that the decode reaching the clk synchronizer never glitches, and it falls
+  // for every instruction scan, so that selecting LINK_STATUS again freezes a new copy.
+  // status_clear is held for the rising edge that leaves Update-DR, where the bridge
+  // takes it.
+  always_ff @(negedge tck or negedge trst_n) begin
+    if (!trst_n) begin
+      instruction <= IR_IDCODE;
+      link_select <= 1'b0;
+      bist_start <= 1'b0;
+      status_clear <= 1'b0;
+    end else begin
+      status_clear <= 1'b0;
+      case (state)
+        TEST_LOGIC_RESET: begin
+          instruction <= IR_IDCODE;
+          link_select <= 1'b0;
+          bist_start <= 1'b0;
+        end
+        CAPTURE_IR: begin
+          link_select <= 1'b0;
+        end
+        UPDATE_IR: begin
+          instruction <= ir_shift;
+          link_select <= ir_shift == IR_LINK_STATUS;
+        end
         UPDATE_DR: begin
           if (instruction == IR_MBIST_CONTROL) begin
             bist_start <= dr_shift[0];
+            status_clear <= dr_shift[0] && !bist_start;   // a start written over start leaves the status
           end
         end
         default: begin
@@ -175,9 +195,6 @@ module denc_tap
       endcase
     end
   end
-
-  // A start written while start is already 1 leaves the status alone.
-  assign status_clear = (state == UPDATE_DR) && (instruction == IR_MBIST_CONTROL) && dr_shift[0] && !bist_start;
 
   // TDO
   assign tdo_next = (state == SHIFT_IR) ? ir_shift[0] : (state == SHIFT_DR) ? dr_shift[0] : 1'b0;

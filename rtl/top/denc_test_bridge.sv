@@ -34,10 +34,14 @@ module denc_test_bridge
   logic [ENGINES-1:0]                  engine_done;
   logic [ENGINES-1:0]                  done_sync;
   logic [ENGINES-1:0][13:0]            engine_result;   // {fail, fields}, slice fields in the low 10 bits
+  logic [ENGINES-1:0][1:0]             done_count;      // tck edges with the synchronized done seen
+  logic [ENGINES-1:0][13:0]            result_copy;
   logic [ENGINES-1:0]                  status_done;
   logic [ENGINES-1:0][13:0]            status_result;
   logic                                link_hold;
   logic                                link_ready;
+  logic                                copy_armed;
+  logic                                copy_kept;
   logic [LINK_STATUS_BITS-1:0]         counters_copy;
 
   // BIST START INTO CLK
@@ -68,8 +72,12 @@ module denc_test_bridge
   assign engine_result[SLICES] = {1'b0, mirror_fail, mirror_fail_address, mirror_fail_memory};
 
   // RESULTS INTO TCK
-  // An engine holds its result while done is high, so the fields are stable when the
-  // synchronized done is seen and are loaded without synchronizers of their own.
+  // rst_n, or start falling, clears an engine's done and its result on one clk edge, so
+  // the synchronized done outlives the result by up to two tck edges. The result is
+  // copied on the tck edge that first sees the synchronized done and loaded only when
+  // done is still seen three edges later, by which time done has been sampled high a
+  // tck period either side of the copy. A reset and a whole new run take far longer
+  // than that, so the copy is the held result of a finished run.
   for (genvar engine = 0; engine < ENGINES; engine++) begin : gen_engine
     denc_sync u_done_sync (
       .clk (tck),
@@ -79,15 +87,31 @@ module denc_test_bridge
 
     always_ff @(posedge tck or negedge trst_n) begin
       if (!trst_n) begin
+        done_count[engine] <= '0;
+      end else if (status_clear || !bist_start || !done_sync[engine]) begin
+        done_count[engine] <= '0;
+      end else if (done_count[engine] != 2'd3) begin
+        done_count[engine] <= done_count[engine] + 2'd1;
+      end
+    end
+
+    always_ff @(posedge tck) begin
+      if (done_count[engine] == 2'd0) begin
+        result_copy[engine] <= engine_result[engine];
+      end
+    end
+
+    always_ff @(posedge tck or negedge trst_n) begin
+      if (!trst_n) begin
         status_done[engine] <= 1'b0;
         status_result[engine] <= '0;
       end else if (status_clear) begin
         status_done[engine] <= 1'b0;
         status_result[engine] <= '0;
-      end else if (bist_start && done_sync[engine] && !status_done[engine]) begin
+      end else if (bist_start && done_sync[engine] && done_count[engine] == 2'd3 && !status_done[engine]) begin
         status_done[engine] <= 1'b1;
-        if (engine_result[engine][12]) begin
-          status_result[engine] <= engine_result[engine];
+        if (result_copy[engine][12]) begin
+          status_result[engine] <= result_copy[engine];
         end
       end
     end
@@ -101,8 +125,9 @@ module denc_test_bridge
   assign mbist_status[SLICES*SLICE_BIST_STATUS_BITS +: MIRROR_BIST_STATUS_BITS] = {status_result[SLICES][11:0], status_result[SLICES][12], status_done[SLICES]};
 
   // LINK STATUS HOLD
-  // The counters copy follows the counters until the synchronized hold arrives, and
-  // the hold returns to tck as the ready bit only after the copy has stopped.
+  // The copy follows the counters only while the hold is low, which spans every
+  // instruction scan, so no Capture-DR can find it moving. rst_n leaves the copy as it
+  // stands and drops the ready bit instead, until the hold falls and rises again.
   denc_sync u_hold_sync (
     .clk (clk),
     .d   (link_select),
@@ -110,16 +135,26 @@ module denc_test_bridge
   );
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      counters_copy <= '0;
-    end else if (!link_hold) begin
+    if (!link_hold) begin
       counters_copy <= counters;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      copy_armed <= 1'b0;
+      copy_kept <= 1'b0;
+    end else begin
+      if (!link_hold) begin
+        copy_armed <= 1'b1;
+      end
+      copy_kept <= link_hold && copy_armed;
     end
   end
 
   denc_sync u_ready_sync (
     .clk (tck),
-    .d   (link_hold),
+    .d   (copy_kept),
     .q   (link_ready)
   );
 
