@@ -469,5 +469,5 @@ A row is closed when its run passes, and runs/ keeps the results.
    * - 88
      - Three faults of the top's test logic, found by simulating the RTL against the DENC interface and IEEE 1149.1. The bridge loaded an engine's status on the tck edge where the synchronized done was 1 and sampled the result on that edge, while ``rst_n`` (or a falling start) clears done and result on one clk edge, so an ``rst_n`` 10 to 45 ns after a slice engine's done (0 to 20 ns for the mirror engine) loaded done 1 with fail 0, and the run after the reset could not load: a failing memory read as good. The LINK_STATUS copy, which ``rst_n`` cleared under a ready bit still set on the tck side, had the same cause. The TAP took Update-IR and Update-DR on the rising edge that leaves those states, so with tck stopped low after the falling edge the instruction, the LINK_STATUS freeze and the start write waited for the next rising edge (100 stray beats counted into a frozen copy, 200 beats captured after a start). Test-Logic-Reset entered by five tck with tms at 1 kept start at 1.
      - high
-     - The TAP's update registers (instruction, LINK_STATUS select, start and a registered status clear) take the falling edge of tck, and Test-Logic-Reset clears start by either way in; a reset by tms keeps ``MBIST_STATUS``. The bridge copies an engine's result on the tck edge that first sees the synchronized done and loads the copy only if done is still seen three edges later, so done was sampled high a tck period either side of the copy. The link copy moves only while the hold is low and is no longer cleared by ``rst_n``; a flag set once the hold has stopped it and cleared by ``rst_n`` returns as the ready bit. The crossing reasons in ``signoff/denc.timing.toml`` say so. New checks in the ``bist``, ``resets`` and ``link`` runs (resets 4 to 80 ns after each engine's done, tck stopped low in Update-IR and Update-DR, a tms reset with start at 1, LINK_STATUS over ``rst_n``) fail on the old RTL and pass on the new; bench, coverage (802 of 802 lines, 359 of 359 branches) and mutants (29 of 30, 18 of 20) pass at the top, and synthesis gives about 50,650 logic cells by our own count (size limit 51,000). The top is laid out again from synthesis (run 27).
+     - The TAP's update registers (instruction, LINK_STATUS select, start and a registered status clear) take the falling edge of tck, and Test-Logic-Reset clears start by either way in; a reset by tms keeps ``MBIST_STATUS``. The bridge copies an engine's result on the tck edge that first sees the synchronized done and loads the copy only if done is still seen three edges later, so done was sampled high a tck period either side of the copy. The link copy moves only while the hold is low and is no longer cleared by ``rst_n``; a flag set once the hold has stopped it and cleared by ``rst_n`` returns as the ready bit. The crossing reasons in ``signoff/denc.timing.toml`` say so. New checks in the ``bist``, ``resets`` and ``link`` runs (resets 4 to 80 ns after each engine's done, tck stopped low in Update-IR and Update-DR, a tms reset with start at 1, LINK_STATUS over ``rst_n``) fail on the old RTL and pass on the new; bench, coverage (802 of 802 lines, 359 of 359 branches) and mutants (29 of 30, 18 of 20) pass at the top, and sign-off's size check on the synthesized netlist counts 50,635 logic cells (limit 51,000). The top is laid out again from synthesis (run 27).
      - RTL simulation against the DENC interface; ``make bench`` on the changed RTL (runs/bench.rst)
