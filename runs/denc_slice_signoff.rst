@@ -889,3 +889,23 @@ Not run
 The top has no routed database, so flat timing across the hierarchy and
 the top's sign-off have not run, and the slice's figures are not recorded
 in runs/signoff.csv while it still has misses.
+
+R7e rebuilt from an empty build folder
+--------------------------------------
+
+The build cache was lost with a change of machine, and the slice was made
+again from the committed files: ``make slice-gds slice-scan-handoff
+SLICE_THREADS=8`` (synthesis to the ECO stage and GDS in about 2 h 35 min,
+the detailed route's pin access and first passes the longest part), then
+``signoff run --only parasitics`` and the whole sign-off. The rebuilt
+database signs off as R7e did, with the same figures::
+
+    SIGNOFF PASS denc_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    setup_slack_ns=0.013127 hold_slack_ns=0.007181 power_mw=77.746 synth_cells=30017
+
+Its registers' mean clock arrival at SS on sign-off's parasitics is 220.7
+ps, as before. The scan hand-off files differ only in the database's
+checksum. The first sign-off run failed ``record`` alone, because the
+bench's new ``latency_full_group_clocks`` figure was not in
+runs/signoff.csv; the run with ``--record`` (``-j 4``, beside the top's
+tree) added it and passed.

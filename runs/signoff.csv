@@ -1,6 +1,7 @@
 name,figure,value
 denc_slice,bench_fullrate_pct,99.2
 denc_slice,bench_latency_clocks,10
+denc_slice,bench_latency_full_group_clocks,9
 denc_slice,bench_rx_across_banks_slots_per_clock,7.42
 denc_slice,bench_rx_bank_by_frame_slots_per_clock,1.27
 denc_slice,bench_rx_one_bank_slots_per_clock,0.98
@@ -15,7 +16,7 @@ denc_slice,excepted_endpoints,0
 denc_slice,exceptions,10
 denc_slice,hold_slack_ns,0.007181
 denc_slice,period_ns,0.8888
-denc_slice,power_mw,77.746
+denc_slice,power_mw,77.7459
 denc_slice,setup_slack_ns,0.013127
 denc_slice,synth_cells,30017
 denc_slice,timed_endpoints,123241
