@@ -479,9 +479,11 @@ if {[llength $disturbed] > 0} {
 # The cell of each such pin gets two sites of padding and is legalized
 # again, every cell that moves and the cell itself lose the wires of their
 # nets, and the route starts again. The session's log may not hold the
-# router's message yet when the route stops, so the pins that a stopped
-# attempt named can be given in its log (ECO_ACCESS_LOG) and are padded
-# before the first route.
+# router's message yet when the route stops (run 27's first two attempts
+# found no pin in it), so the pins are read from the router's messages as
+# they are teed into a string during the route. The pins that a stopped
+# attempt named can also be given in its logs (ECO_ACCESS_LOG, paths
+# separated by spaces) and are padded before the first route.
 proc open_markers {reports} {
   set newest ""
   foreach file [glob -nocomplain $reports/12_route_drc.rpt-*.rpt] {
@@ -504,15 +506,24 @@ proc open_markers {reports} {
   return $count
 }
 
-proc pins_without_access {log} {
+proc pins_in_text {text} {
   set pins {}
-  if {[file exists $log]} {
-    set channel [open $log]
-    foreach line [split [read $channel] "\n"] {
-      if {[regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin]} {
-        lappend pins $pin
-      }
+  foreach line [split $text "\n"] {
+    if {[regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin]} {
+      lappend pins $pin
     }
+  }
+  return [lsort -unique $pins]
+}
+
+proc pins_without_access {logs} {
+  set pins {}
+  foreach log $logs {
+    if {![file exists $log]} {
+      error "ECO: no log $log"
+    }
+    set channel [open $log]
+    lappend pins {*}[pins_in_text [read $channel]]
     close $channel
   }
   return [lsort -unique $pins]
@@ -565,12 +576,18 @@ if {[info exists ::env(ECO_ACCESS_LOG)]} {
     puts "ECO: [llength $seen] pins without access in $::env(ECO_ACCESS_LOG), [give_access $seen]"
   }
 }
-while {[catch {
-  detailed_route -output_drc $reports/12_route_drc.rpt -drc_report_iter_step 1 -verbose 1 -single_step_dr
-  drt::step_dr 7 0 3 8 0 8 0.95 3 1
-} message]} {
+while {1} {
+  utl::teeStringBegin
+  set failed [catch {
+    detailed_route -output_drc $reports/12_route_drc.rpt -drc_report_iter_step 1 -verbose 1 -single_step_dr
+    drt::step_dr 7 0 3 8 0 8 0.95 3 1
+  } message]
+  set route_text [utl::teeStringEnd]
+  if {!$failed} {
+    break
+  }
   incr attempts
-  set pins [lmap pin [pins_without_access $::env(TOP_BUILD)/logs/12_eco.log] {expr {$pin in $seen ? [continue] : $pin}}]
+  set pins [lmap pin [pins_in_text $route_text] {expr {$pin in $seen ? [continue] : $pin}}]
   if {$attempts > 3 || [llength $pins] == 0} {
     error "ECO route failed: $message"
   }
