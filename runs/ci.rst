@@ -2,6 +2,14 @@ CI on a clean checkout
 ======================
 
 ``bash .ci/run`` (``make ci THREADS=8``) ran on a fresh clone of commit
+"Run 27's detailed route read by region and kind ..." (7bfecd3), with an
+empty build folder and an empty HOME, on cores 7 to 14 of a new machine,
+beside the slice's rebuild (8 threads) and the top's synthesis and
+placement (4 threads). It exited 0 in 35 min 22 s (16:48:42 to 17:24:04
+UTC). CI does not run the top's global route stage, which the next commit
+changes.
+
+``bash .ci/run`` (``make ci THREADS=8``) ran on a fresh clone of commit
 "Build estimate: the top's tree, global route and detailed route at run
 25's times ..." (3d9cb81), with an empty build folder and an empty HOME,
 on an otherwise idle machine. It exited 0 in 15 min 46 s (00:28:09 to
