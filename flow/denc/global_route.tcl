@@ -284,6 +284,42 @@ with_slices_as_cover {
   estimate_parasitics -global_routing
   report_slack "global route"
 
+  # FIXED CELLS KEEP THEIR WIDTH
+  # The port buffers stand fixed in landing rows filled to 95%, and the
+  # legalizer moves no fixed cell, so a repair that made one wider in place
+  # left it overlapping its neighbour: run 27's detailed route database had
+  # 23 such overlaps, and its final stage stopped on them (DPL-0033). After
+  # each repair a fixed cell given another width goes back to its own
+  # size, in the fastest threshold flavour of that size.
+  set fixed_masters [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst isFixed] && ![[$inst getMaster] isBlock]} {
+      dict set fixed_masters [$inst getName] [[$inst getMaster] getName]
+    }
+  }
+  proc keep_fixed_widths {fixed_masters label} {
+    set kept 0
+    dict for {name old_master} $fixed_masters {
+      set inst [[ord::get_db_block] findInst $name]
+      if {$inst eq "NULL"} {
+        continue
+      }
+      set master [$inst getMaster]
+      if {[$master getName] eq $old_master
+          || [$master getWidth] == [[[ord::get_db] findMaster $old_master] getWidth]} {
+        continue
+      }
+      set fast_master $old_master
+      regsub {_ASAP7_75t_[LR]$} $old_master _ASAP7_75t_SL fast_master
+      if {[[ord::get_db] findMaster $fast_master] eq "NULL"} {
+        set fast_master $old_master
+      }
+      replace_cell $name $fast_master
+      incr kept
+    }
+    puts "$label: $kept resized fixed cells kept at their width"
+  }
+
   # REPAIR ON ROUTE ESTIMATES
   # Repair that reads the router's parasitics asks the router again for
   # every net it changes. After this stage's own route that cost a whole
@@ -298,6 +334,7 @@ with_slices_as_cover {
   route_parasitics
   global_route -start_incremental
   repair_design -slew_margin 15 -cap_margin 10
+  keep_fixed_widths $fixed_masters "design repair"
   detailed_placement -max_displacement $legalize_displacement
   global_route -end_incremental {*}$congestion_options
 
@@ -309,6 +346,7 @@ with_slices_as_cover {
   repair_timing -setup -repair_tns $place_repair_tns -skip_gate_cloning -skip_buffer_removal
   repair_timing -hold -hold_margin $hold_margin
   unset_path_exceptions -setup -from [get_ports {scan_en test_mode}]
+  keep_fixed_widths $fixed_masters "first repair"
   detailed_placement -max_displacement $legalize_displacement
   # Each incremental route writes the congestion report again, to the file
   # that the first route named, so that file ends with the final overflow.
@@ -329,6 +367,7 @@ with_slices_as_cover {
   repair_timing -setup -repair_tns $place_repair_tns -skip_gate_cloning -skip_buffer_removal
   repair_timing -hold -hold_margin $hold_margin
   unset_path_exceptions -setup -from [get_ports {scan_en test_mode}]
+  keep_fixed_widths $fixed_masters "second repair"
   detailed_placement -max_displacement $legalize_displacement
   global_route -end_incremental {*}$congestion_options
   read_sdc $::env(TOP_SDC)
@@ -338,6 +377,10 @@ with_slices_as_cover {
   # ANTENNAS
   # The kit's LEF has no antenna rules, so this normally finds nothing.
   repair_antennas -iterations 3
+
+  # The detailed route and the final stage take the placement as it
+  # stands, so an overlap left here stops the flow now, not after the route.
+  check_placement -verbose
 }
 check_antennas -report_file $reports/route_antennas.rpt
 
