@@ -488,3 +488,13 @@ slack with ideal clocks until a clock tree exists. Areas include macros.
      - not routed
      - not measured
      - denc_route.rst (Run 25)
+   * - top 27, the RTL of design review row 88 (4 threads for placement, 8 for the tree and route)
+     - ``denc``
+     - placement, tree, global route, detailed route passes 0 to 3; final stage and ECO stopped
+     - +3.8 (placement); -2.1 (func, tree); -138.6 (global route after two repairs, capture input ``cap_data[692]``); -212.9 (extracted, the ECO's input)
+     - -1.53 (route estimates); -98.88 (extracted)
+     - -34.6 (FF, tree); +3.6 (route estimates); -7.0 (extracted)
+     - 832 at the first route, 968 after the repairs
+     - 67,041 after pass 0, 9,719 after pass 3, 7,102 markers at the stage's end
+     - 1,297 hold cells in the tree
+     - denc_route.rst (Run 27; Run 27's final stage and ECO)
