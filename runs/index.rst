@@ -498,3 +498,13 @@ slack with ideal clocks until a clock tree exists. Areas include macros.
      - 67,041 after pass 0, 9,719 after pass 3, 7,102 markers at the stage's end
      - 1,297 hold cells in the tree
      - denc_route.rst (Run 27; Run 27's final stage and ECO)
+   * - top 28, run 27 with fixed cells kept at their width in the global route (4 threads for placement, 8 for the tree and route)
+     - ``denc``
+     - placement; the tree and route had not completed when this row was written
+     - +3.8 (placement)
+     - 0.00 (placement)
+     - +19.9 (SS, placement)
+     - not routed yet
+     - not routed yet
+     - 51.2% of the rows (placement)
+     - denc_route.rst (Run 28)

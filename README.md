@@ -29,7 +29,18 @@ project's sign-off, and only SIGNOFF PASS counts.
   estimates (the receive buffer's head clock gate enable) and hold +3.6
   ps at FF. Its detailed route (four passes, 8 threads) logged 67,041,
   26,966, 26,757 and 9,719 violations and 7,102 at its end (runs 25 and
-  26: 7,863 and 7,541); no ECO or sign-off run has followed yet.
+  26: 7,863 and 7,541). Its final stage stopped on 23 fixed port buffers
+  that the global route's repairs had widened in place (DPL-0033), and
+  its ECO stopped twice on a pin without access (DRT-1231); the build
+  folder was then lost with a change of machine, so run 27 has no final
+  database and no sign-off run.
+- Run 28 is run 27 made again with one change: the global route puts
+  every fixed cell that a repair widened back to its own width, so that
+  the routed database passes the final stage's placement check without
+  the ECO. Slice R7e and run 28's placement were made again from the
+  committed files (placement func setup +3.8 ps at SS, as run 27); its
+  tree, route, final stage and sign-off run have not completed, so no
+  layout of the top's present RTL has a sign-off run.
 - Run 22 (the RTL before row 88) is the latest top with a sign-off run:
   **SIGNOFF FAIL**, 18 checks pass; ir 2.92% VDD and 2.95% VSS against
   2.0%, setup -178.4 ps at SS, hold -71.2 ps on capture inputs, 5,564
@@ -59,7 +70,7 @@ project's sign-off, and only SIGNOFF PASS counts.
 The figures come from runs of commit `28152cb` (slice R7e), `342f905`
 (its rebuild), `dee006f`, `12a5d74` and `8bf8a3e` (run 22's layout, ECO
 and sign-off run), `592114f`, `4368f12` and `97be877` (runs 25 and 26),
-`e8190b5` (run 27) and earlier commits for the rows that name earlier
+`e8190b5` (run 27), `18e4b37` (run 28) and earlier commits for the rows that name earlier
 runs.
 
 **RTL freeze.** The RTL is frozen. Three changes have been made since, each
