@@ -909,3 +909,21 @@ checksum. The first sign-off run failed ``record`` alone, because the
 bench's new ``latency_full_group_clocks`` figure was not in
 runs/signoff.csv; the run with ``--record`` (``-j 4``, beside the top's
 tree) added it and passed.
+
+R7e rebuilt on a new machine
+----------------------------
+
+The build folder was lost again with the next change of machine. ``make
+slice-gds slice-scan-handoff SLICE_THREADS=8`` made the slice again from
+the committed files in 4 h 39 min (beside a CI run and the top's
+placement; the ECO stage alone 5,742 s), with the ECO's figures as R7e's
+(runs/denc_route.rst, Run 28). ``signoff run --only parasitics`` (``-j 6``)
+took about 5 minutes, and the whole sign-off (``-j 6``, beside the top's
+tree on 8 threads) 36 min 52 s at 7.9 GB::
+
+    SIGNOFF PASS denc_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    setup_slack_ns=0.013127 hold_slack_ns=0.007181 power_mw=77.746 synth_cells=30017
+
+The registers' mean clock arrival in the top's views is 220.7 ps at SS
+and 135.8 ps at FF, each view written in a session of its own, as
+before. The scan hand-off files differ only in the database's checksum.
