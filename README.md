@@ -20,8 +20,10 @@ project's sign-off, and only SIGNOFF PASS counts.
   pins above the macro stack) through the ECO stage, which repairs the
   routed database. Its `signoff run` in all five modes ends in **SIGNOFF
   PASS** (28 checks pass, setup +13.1 ps at SS, hold +7.2 ps at FF, 77.7
-  mW). Rebuilt from an empty build folder (its files as at `e8190b5`), it
-  signed off again with the same figures (runs/denc_slice_signoff.rst).
+  mW). Rebuilt from an empty build folder twice (its files as at
+  `e8190b5`, then at `7bfecd3` on a new machine), it signed off again with
+  the same figures, the second time with 29 checks passing
+  (runs/denc_slice_signoff.rst).
 - The top's RTL changed after every earlier layout (design review row 88),
   so the top is laid out again from synthesis as run 27, with the flow of
   run 26. Run 27's global route: 832 tracks of overflow at the first route
