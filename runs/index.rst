@@ -500,11 +500,11 @@ slack with ideal clocks until a clock tree exists. Areas include macros.
      - denc_route.rst (Run 27; Run 27's final stage and ECO)
    * - top 28, run 27 with fixed cells kept at their width in the global route (4 threads for placement, 8 for the tree and route)
      - ``denc``
-     - placement; the tree and route had not completed when this row was written
-     - +3.8 (placement)
-     - 0.00 (placement)
-     - +19.9 (SS, placement)
+     - placement and tree; the global route had not completed when this row was written
+     - +3.8 (placement); -2.1 (func, tree)
+     - 0.00 (placement); -0.00 (func, tree)
+     - +19.9 (SS, placement); -34.6 (FF, tree)
      - not routed yet
      - not routed yet
-     - 51.2% of the rows (placement)
+     - 51.2% of the rows (placement); 1,297 hold cells in the tree
      - denc_route.rst (Run 28)

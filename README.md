@@ -40,9 +40,11 @@ project's sign-off, and only SIGNOFF PASS counts.
   every fixed cell that a repair widened back to its own width, so that
   the routed database passes the final stage's placement check without
   the ECO. Slice R7e and run 28's placement were made again from the
-  committed files (placement func setup +3.8 ps at SS, as run 27); its
-  tree, route, final stage and sign-off run have not completed, so no
-  layout of the top's present RTL has a sign-off run.
+  committed files, and its placement and tree repeat run 27's figures
+  (func setup +3.8 ps at SS after placement; -2.1 ps at SS and hold
+  -34.6 ps at FF after the tree, 1,297 hold cells). Its route, final
+  stage and sign-off run have not completed, so no layout of the top's
+  present RTL has a sign-off run.
 - Run 22 (the RTL before row 88) is the latest top with a sign-off run:
   **SIGNOFF FAIL**, 18 checks pass; ir 2.92% VDD and 2.95% VSS against
   2.0%, setup -178.4 ps at SS, hold -71.2 ps on capture inputs, 5,564
