@@ -42,11 +42,12 @@ SIGNOFF_STEPS := slice-place slice-build top-place slice-parasitics top-build de
                  chains own-checks simulations flat-timing handoff
 
 # Threads and jobs are pinned, so that two runs route alike. The slice's
-# back end takes 10 threads beside the top's placement on 4, the top's back
-# end 8 beside the slice's sign-off on 6 jobs, and the top's sign-off 8
-# jobs beside the simulations (3) and the own checks (2). The two detailed
+# back end takes 8 threads, on which slice R7e was built, beside the top's
+# placement on 4, the top's back end 8 beside the slice's sign-off on 6
+# jobs, and the top's sign-off 8 jobs beside the simulations (3) and the
+# own checks (2). The two detailed
 # routes never overlap, because the top's tree waits for the final slice.
-SIGNOFF_SLICE_THREADS := 10
+SIGNOFF_SLICE_THREADS := 8
 SIGNOFF_TOP_PLACE_THREADS := 4
 SIGNOFF_TOP_THREADS := 8
 SIGNOFF_SLICE_JOBS := 6

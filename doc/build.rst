@@ -125,8 +125,8 @@ alike. The machine has 15 cores and 47 GB.
      - Peak memory
    * - slice back end
      - slice detailed route, top synthesis and placement
-     - 10 + 4
-     - slice route 15.7 GB at 6 threads (run R1), not recorded at 10
+     - 8 + 4 (8 is the count that slice R7e was built on)
+     - the slice's whole build 22.8 GB at 8 threads (R7e rebuilt on a new machine)
    * - top back end
      - top tree, global and detailed route, slice sign-off
      - 8 + 6 jobs
