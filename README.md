@@ -37,14 +37,21 @@ project's sign-off, and only SIGNOFF PASS counts.
   folder was then lost with a change of machine, so run 27 has no final
   database and no sign-off run.
 - Run 28 is run 27 made again with one change: the global route puts
-  every fixed cell that a repair widened back to its own width, so that
-  the routed database passes the final stage's placement check without
-  the ECO. Slice R7e and run 28's placement were made again from the
-  committed files, and its placement and tree repeat run 27's figures
-  (func setup +3.8 ps at SS after placement; -2.1 ps at SS and hold
-  -34.6 ps at FF after the tree, 1,297 hold cells). Its route, final
-  stage and sign-off run have not completed, so no layout of the top's
-  present RTL has a sign-off run.
+  every fixed cell that a repair widened back to its own width (19 cells
+  in its second repair), so that the routed database passes the final
+  stage's placement check without the ECO. Its placement, tree and global
+  route repeat run 27's figures (832 tracks of overflow at the first
+  route, func setup -138.6 ps at SS and hold +3.6 ps at FF after the
+  repairs). Its detailed route (five passes, 8 threads, 3 h 39 min) ends
+  at 7,081 markers, 4,442 of them in `u_slice1`'s notch; its final stage
+  passed its placement check, and on extracted parasitics reads func
+  setup -218.8 ps at SS on capture inputs behind hold cells and hold -6.1
+  ps at FF. On that database the scan hand-off and chain check, the
+  netlist simulations (X reset, scan shift, memory BIST through the TAP),
+  the VT mix, the pin tracks and the scan-shift IR drop (0.99% / 1.01%
+  against 2%) pass, and the rows' utilization (56.8% against 50%) fails.
+  Its sign-off run in all five modes was still running when this was
+  written (runs/denc_route.rst, Run 28).
 - Run 22 (the RTL before row 88) is the latest top with a sign-off run:
   **SIGNOFF FAIL**, 18 checks pass; ir 2.92% VDD and 2.95% VSS against
   2.0%, setup -178.4 ps at SS, hold -71.2 ps on capture inputs, 5,564
@@ -123,14 +130,14 @@ limits' die-area goals give.
 | Slice port register skew / clock slew | 44.4 ps / 60 ps at TT | pass at every corner (R7e sign-off `clocks`) | runs/denc_slice_signoff.rst |
 | Slice static drop, functional workload | 1.0% | 0.82% VDD, 0.53% VSS at 77.7 mW, pass (signoff `ir`, R7e); our own all-change analysis with sign-off's power table reads 1.63% VDD at the top-row clock buffers, difference not explained | runs/denc_slice_signoff.rst, runs/signoff.csv, runs/denc_ir.rst |
 | Slice scan-shift drop at 50% toggle | 1.0% | 0.24% VDD, 0.24% VSS at 22.71 mW (R7e final, memories at their full planned power) | runs/denc_slice_signoff.rst |
-| Top scan-shift drop at 50% toggle | 2.0% | run 22's final database, each slice at R7e's 22.71 mW, every memory at its full planned power and each bump a 16 um pad: 0.99% VDD, 1.01% VSS (1.82% / 1.84% on its tree database fed at one point a bump) | runs/denc_ir.rst |
+| Top scan-shift drop at 50% toggle | 2.0% | run 28's final database (`make own-ir`): 0.99% VDD, 1.01% VSS at 126.0 mW; run 22's final database, each slice at R7e's 22.71 mW, every memory at its full planned power and each bump a 16 um pad: 0.99% VDD, 1.01% VSS (1.82% / 1.84% on its tree database fed at one point a bump) | runs/denc_ir.rst |
 | Top static drop, functional workload | 2.0% | run 22's sign-off run: 2.92% VDD, 2.95% VSS with 16 um bump pads, the memories counted at their views' energy plus the planned figure (run 21e: 5.39% / 5.34%); not met | runs/denc_ir.rst, runs/denc_route.rst |
-| SLVT share of instances | at most 28% | slice 12.7% (R7 final), top 22.8% (run 22 final) | runs/denc_slice_signoff.rst, `make own-vt` |
-| Scan chains, at most 400 flops, within 2% | slice 32, top 48 own | slice 325 to 326 within 0.31% (R7e final), top 48 own of 311 to 312 with 46 lockups, and the 128 slice chains through (run 22 final), all shifted in the netlist simulation | handoff/, runs/sim.rst |
-| Top clock tree, func setup at SS / hold at FF | 0 ps | run 27 (the RTL of design review row 88): -2.1 ps / -34.6 ps with 1,297 hold cells; run 23: -24.4 ps / -36.8 ps on placement estimates with 1,289 hold cells (run 22: -32.1 ps / -43.5 ps, 1,996), capture inputs left to the route, port registers -9.5 to +28.2 ps from the mean at SS; run 24h: -5.1 ps / -37.0 ps with 1,256 hold cells, the slices 30.3 to 35.5 ps ahead of the registers' mean at SS and 14.1 to 15.7 ps ahead at FF with the route factors; run 25: -7.8 ps / -39.7 ps with 1,186 hold cells, the slices 28.1 to 44.8 ps ahead at SS and 11.2 to 20.5 ps at FF; not met | runs/denc_route.rst |
+| SLVT share of instances | at most 28% | slice 12.7% (R7 final), top 22.5% (run 28 final; run 22: 22.8%) | runs/denc_slice_signoff.rst, `make own-vt` |
+| Scan chains, at most 400 flops, within 2% | slice 32, top 48 own | slice 325 to 326 within 0.31% (R7e final), top 48 own of 311 to 312 with 47 lockups, spread 0.32%, and the 128 slice chains through (run 28 final; run 22: 46 lockups), all shifted in the netlist simulation | handoff/, runs/sim.rst |
+| Top clock tree, func setup at SS / hold at FF | 0 ps | runs 27 and 28 (the RTL of design review row 88): -2.1 ps / -34.6 ps with 1,297 hold cells; run 23: -24.4 ps / -36.8 ps on placement estimates with 1,289 hold cells (run 22: -32.1 ps / -43.5 ps, 1,996), capture inputs left to the route, port registers -9.5 to +28.2 ps from the mean at SS; run 24h: -5.1 ps / -37.0 ps with 1,256 hold cells, the slices 30.3 to 35.5 ps ahead of the registers' mean at SS and 14.1 to 15.7 ps ahead at FF with the route factors; run 25: -7.8 ps / -39.7 ps with 1,186 hold cells, the slices 28.1 to 44.8 ps ahead at SS and 11.2 to 20.5 ps at FF; not met | runs/denc_route.rst |
 | Flat timing across the hierarchy, every mode, SS and FF | 0 ps or better | slice R7e with top run 22 (`make own-flat-timing`, the two levels' SPEF joined at the slice pins): setup -178.4 ps and hold -71.2 ps at SS, hold -65.9 ps at FF, as in the top's sign-off; through a slice pin setup -58.2 ps at SS (`group_ready` into the slices' head clock gates) and hold +10.7 ps; not met | runs/flat_timing.rst |
-| Top global route overflow | none | run 27: 832 tracks at the first route and 968 after the repairs; run 25 (M7 with no tracks kept back): 839 tracks at the first route and 936 after the repairs, 713 of them in routing cells with no capacity; run 24h: 1,880 tracks at the first route after the tree (run 23: 1,930, run 22: 1,988); in run 24's report 1,389 of 2,357 tracks lie in routing cells with no capacity, mostly port wires stepping sideways over a slice, where only M7 is open to the top; not met | runs/denc_route.rst |
-| Top detailed route | 0 violations | run 27: 9,719 after the fourth pass and 7,102 at the stage's end (8 threads); run 26: 7,541 after the fourth pass (12 threads, 1 h 04 min); run 25: 64,770 after the first pass, 7,863 after the fourth (12 threads, 1 h 03 min), most in the read-out band under the strap pairs, and 18,930 markers after the first repair pass of its ECO, which was stopped; run 22: 73,746 after the first pass, 11,380 after the fourth (12 threads, 1 h 23 min), and 5,564 markers after its ECO's six route passes (2 h 43 min); run 21: 2,708 after its ECO's 15 passes; not met | runs/denc_route.rst |
+| Top global route overflow | none | runs 27 and 28: 832 tracks at the first route and 968 after the repairs; run 25 (M7 with no tracks kept back): 839 tracks at the first route and 936 after the repairs, 713 of them in routing cells with no capacity; run 24h: 1,880 tracks at the first route after the tree (run 23: 1,930, run 22: 1,988); in run 24's report 1,389 of 2,357 tracks lie in routing cells with no capacity, mostly port wires stepping sideways over a slice, where only M7 is open to the top; not met | runs/denc_route.rst |
+| Top detailed route | 0 violations | run 28: 9,700 after the fourth pass and 7,081 at the stage's end (8 threads, 3 h 39 min); run 27: 9,719 after the fourth pass and 7,102 at the stage's end (8 threads); run 26: 7,541 after the fourth pass (12 threads, 1 h 04 min); run 25: 64,770 after the first pass, 7,863 after the fourth (12 threads, 1 h 03 min), most in the read-out band under the strap pairs, and 18,930 markers after the first repair pass of its ECO, which was stopped; run 22: 73,746 after the first pass, 11,380 after the fourth (12 threads, 1 h 23 min), and 5,564 markers after its ECO's six route passes (2 h 43 min); run 21: 2,708 after its ECO's 15 passes; not met | runs/denc_route.rst |
 | Top setup and hold after routing, func, extracted | 0 ps or better | run 22 sign-off: setup -178.4 ps at SS (TNS -10.12 ns, `u_rx_buffer/head_mask` into `u_config/compare_mask`), hold -71.2 ps at SS and -65.9 ps at FF on capture inputs; run 21e: -308.8 ps / -3.0 ps; not met | runs/denc_route.rst |
 | Every mode signed off at both levels | SIGNOFF PASS | slice SIGNOFF PASS (R7e, 29 checks); top SIGNOFF FAIL (run 22: 18 pass; routing, clocks, levels and record fail; ir, slack, electrical, drc, lvs shorts, placement and macros open) | signoff/pending, runs/denc_route.rst |
 
