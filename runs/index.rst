@@ -498,13 +498,13 @@ slack with ideal clocks until a clock tree exists. Areas include macros.
      - 67,041 after pass 0, 9,719 after pass 3, 7,102 markers at the stage's end
      - 1,297 hold cells in the tree
      - denc_route.rst (Run 27; Run 27's final stage and ECO)
-   * - top 28, run 27 with fixed cells kept at their width in the global route (4 threads for placement, 8 for the tree and route)
+   * - top 28, run 27 with fixed cells kept at their width in the global route (4 threads for placement, 8 for the tree, route and final stage)
      - ``denc``
-     - placement and tree; the global route had not completed when this row was written
-     - +3.8 (placement); -2.1 (func, tree)
-     - 0.00 (placement); -0.00 (func, tree)
-     - +19.9 (SS, placement); -34.6 (FF, tree)
-     - not routed yet
-     - not routed yet
-     - 51.2% of the rows (placement); 1,297 hold cells in the tree
+     - placement, tree, global route, detailed route passes 0 to 4, final stage and GDS (no ECO); sign-off run in progress when this row was written
+     - +3.8 (placement); -2.1 (func, tree); -138.6 (global route after two repairs, capture input ``cap_data[692]``); -218.8 (func, final stage, extracted, ``cap_data[732]``)
+     - 0.00 (placement); -1.52 (route estimates); -102.99 (final stage, extracted)
+     - +19.9 (SS, placement); -34.6 (FF, tree); +3.6 (route estimates); -6.1 (FF, final stage, extracted)
+     - 832 at the first route, 968 after the repairs
+     - 66,888 after pass 0, 9,700 after pass 3, 7,081 markers after pass 4
+     - 56.8% of the rows (final); 1,297 hold cells in the tree
      - denc_route.rst (Run 28)
