@@ -192,3 +192,13 @@ minutes with ``bash .ci/run``.
    * - early sign-off, top, on its synthesized netlist
      - lock, sdc, constrained, exceptions pass; the 128 slice scan outputs
        have no driver yet, which an early run allows
+
+CI on commit 6cd6e20
+--------------------
+
+``.ci/run`` on a clean clone of commit 6cd6e20 (run 28's records), with
+an empty HOME, pinned to four cores beside run 28's sign-off run, exited 0
+in 1,988 s (33 min 8 s), ending at 09:44:51 UTC. The commits after it
+change only records (runs/, README.md, signoff/pending row texts and
+runs/signoff.csv); ``signoff run --only lock,design`` was run at both
+levels on the pending rows' new text and passes.
