@@ -50,12 +50,12 @@ project's sign-off, and only SIGNOFF PASS counts.
   netlist simulations (X reset, scan shift, memory BIST through the TAP),
   the VT mix, the pin tracks and the scan-shift IR drop (0.99% / 1.01%
   against 2%) pass, and the rows' utilization (56.8% against 50%) fails.
-  Its sign-off run in all five modes had not ended when the session
-  stopped: of the checks that had ended, 15 pass, and slack (setup -218.2
-  ps at SS on capture inputs, hold -6.1 ps at FF), electrical, ir (2.86%
-  / 2.95% against 2.0%), drc, routing, lvs (328 shorts from the router's
-  markers) and the two 'tool:' rows (placement, macros) are open; the top
-  is not signed off (runs/denc_route.rst, Run 28).
+  Its sign-off run in all five modes: **SIGNOFF FAIL**, 19 checks pass;
+  slack (setup -218.2 ps at SS on capture inputs, hold -6.1 ps at FF),
+  clocks (port register skew 96.1 ps against 44.4 ps), electrical, ir
+  (2.86% / 2.95% against 2.0%), drc, routing, lvs (328 shorts from the
+  router's markers) and the two 'tool:' rows (placement, macros) are
+  open; the top is not signed off (runs/denc_route.rst, Run 28).
 - Run 22 (the RTL before row 88) is the latest top with a sign-off run:
   **SIGNOFF FAIL**, 18 checks pass; ir 2.92% VDD and 2.95% VSS against
   2.0%, setup -178.4 ps at SS, hold -71.2 ps on capture inputs, 5,564
