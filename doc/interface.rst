@@ -241,9 +241,9 @@ Latency and throughput
 Latency is counted in clocks, from the edge at which the beat that completes a
 group transfers on the capture port to the edge at which that frame transfers
 on ``tx``, with ``tx_ready`` held at 1 and one slice active. The limit is
-11 clocks. A full group is sent 9 clocks after its beat, 8 when it follows
-another frame of its slice, and 10 when it waits on ``tx`` behind the previous
-snapshot's last frame and marker. The last partial frame of a snapshot is
+11 clocks. A full group is sent 9 clocks after its beat when no earlier frame
+of its slice and no marker is in the transmit path, and otherwise 8 to 10
+clocks after it. The last partial frame of a snapshot is
 sent within 10 clocks of the ``cap_last`` beat.
 
 With ``tx_ready`` at 1 and exactly two words of each slice changing on every
@@ -555,9 +555,11 @@ counters, also when it was already selected. Bit 0 reads 1 once the copy is
 frozen, which takes at most 4 ``tck`` cycles after Update-IR; the counters
 keep counting behind it. Capture-DR loads bits 64:1 only behind the
 synchronized ready bit, so they read 0 whenever bit 0 reads 0. ``rst_n``
-clears the ready bit and leaves the copy in place, so ``LINK_STATUS`` reads 0
-after an ``rst_n`` until the next Update-IR that selects it. The ready bit
-needs ``clk`` to run.
+clears the ready bit and leaves the copy in place. A Capture-DR on either of
+the first two rising edges of ``tck`` after the first rising edge of ``clk``
+with ``rst_n`` at 0 may still load the copy frozen before the reset, with bit 0
+at 1. Later ones read 0 until the next Update-IR that selects
+``LINK_STATUS``. The ready bit needs ``clk`` to run.
 
 Resets
 ------
@@ -763,7 +765,4 @@ These points rest on the RTL alone, with no directed run:
   the frame reaches the pins, and the testbench writes well clear of a
   snapshot start);
 - a frame at ``rx_valid`` while ``rx_link_up`` is 0, and a fall of
-  ``rx_link_up`` while ``rst_n`` stays high, which the PCS rules exclude;
-- a ``LINK_STATUS`` copy frozen before an ``rst_n`` and read after it;
-- the result kept in ``MBIST_STATUS`` when the engines run a second time
-  across ``rst_n`` with ``start`` still 1.
+  ``rx_link_up`` while ``rst_n`` stays high, which the PCS rules exclude.

@@ -293,8 +293,9 @@ completes it and the ``tx`` port:
   because the registered ready follows the head by one clock
 - the output stage
 
-A frame that follows another of the same slice leaves the FIFO head after one
-clock on a blind grant, so it keeps the pace of the frame before it. The last
+A frame that follows another of the same slice can leave the FIFO head after
+one clock on a blind grant, or wait behind the frame before it, so it is sent 8
+to 10 clocks after its beat, as the interface's latency rule says. The last
 partial frame of a snapshot is sent in the idle clock after ``cap_last``. The
 ``latency`` run times every frame against the limit of 11. It prints 9 for a
 full group (``latency_full_group_clocks``) and 10 over all frames
@@ -824,7 +825,7 @@ gate passes the clock in shift.
      - The IR decode, set on the falling edge of ``tck`` in Update-IR, passes ``denc_sync``. While hold is 1 the copy register keeps its value, also through ``rst_n``.
    * - ``LINK_STATUS`` ready
      - ``clk`` to ``tck``
-     - A flag set once hold has stopped the copy, and cleared by ``rst_n``, returns through ``denc_sync`` as bit 0. Capture-DR loads this bit, and the copy only while it is 1, so the counter bits read 0 until the copy is frozen and after an ``rst_n``.
+     - A flag set once hold has stopped the copy, and cleared by ``rst_n``, returns through ``denc_sync`` as bit 0. Capture-DR loads this bit, and the copy only while it is 1, so the counter bits read 0 until the copy is frozen. After an ``rst_n``, a Capture-DR on either of the first two rising edges of ``tck`` after the first rising edge of ``clk`` with ``rst_n`` at 0 may still load the whole copy frozen before the reset, with bit 0 at 1, and later ones read 0 until the next Update-IR that selects ``LINK_STATUS``.
    * - ``trst_n``
      - pin
      - asynchronous clear of the TAP flops only
