@@ -8,6 +8,63 @@ slice pins (``scripts/stitch_spef.py``), and times the whole design in
 each mode at SS and FF with the top's mode constraints. It reports the
 worst paths of the whole design and the worst paths that pass a slice pin.
 
+make own-flat-timing on slice R7e and top run 28
+------------------------------------------------
+
+``make own-flat-timing OWN_THREADS=4`` ran in full on
+``build/signoff/denc_slice`` (R7e) and ``build/signoff/denc`` (run 28's
+final database with no ECO, 7,081 router markers): ten sessions one
+after the other, four threads each, 14:40 to 15:19 UTC (39 min). In every
+session the SPEF join passed (5,132 slice pins joined on 5,057 top nets;
+``test_mode`` has no wire inside the slice) and the annotation check
+passed (0 drivers without parasitics, 0 partly without). The budgets count
+from the registers that the top's sign-off chose
+(``u_tx_output/skid_data[320]`` at SS, ``u_readout/beat_data_n[104]`` at
+FF). The target fails, as it must while the top misses timing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup, whole design (ps)
+     - Hold, whole design (ps)
+     - Setup through a slice pin (ps)
+     - Hold through a slice pin (ps)
+   * - func, capture, mbist, tap
+     - SS
+     - -218.2
+     - +19.2
+     - -47.2
+     - +50.8
+   * - func, capture, mbist, tap
+     - FF
+     - +52.4
+     - -6.1
+     - +84.7
+     - -2.1
+   * - shift
+     - SS
+     - +146.7
+     - +19.2
+     - +231.4
+     - +50.8
+   * - shift
+     - FF
+     - +223.1
+     - -6.1
+     - +485.3
+     - -2.1
+
+The whole design reads as the top's sign-off of the same database does:
+setup -218.2 ps at SS on ``cap_data[732]`` and hold -6.1 ps at FF. Through
+a slice pin, setup at SS is -47.2 ps on ``u_tx_arbiter/group_ready[0]``
+into the enable of ``u_slice0``'s head FIFO clock gate ``u_icg_8`` (run 22:
+-58.2 ps on the same kind of path into ``u_slice3``), and hold at FF is
+-2.1 ps from ``u_capture/s0_data[795]`` into
+``u_slice1/g_lane[4].u_lane/s1_word[27]``, a path that the top's sign-off
+times against the slice view and passes.
+
 make own-flat-timing on slice R7e and top run 22
 ------------------------------------------------
 
