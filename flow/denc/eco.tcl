@@ -219,6 +219,7 @@ with_slices_as_cover {
   if {$before_setup < 0} {
     repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_gate_cloning -skip_buffer_removal
   }
+  puts "ECO: port register hold cells [hold_at_port_registers 8.0]"
   if {[sta::worst_slack -min] < 0} {
     repair_timing -hold -hold_margin 8
   }

@@ -711,3 +711,88 @@ proc apply_route_adjustments {} {
     set_global_routing_layer_adjustment $layer $adjustment
   }
 }
+
+# HOLD AT THE PORT REGISTERS
+# An input port's hold delay belongs beside the register that it feeds.
+# The resizer's hold repair put its delay cell after the port buffer, where
+# it drove the whole port wire: on run 28's routed top, cap_data[732] had
+# an HB4xp67 driving 14.8 fF with a 346 ps output slew, 230 ps at SS, and
+# a second one beside its S0 register, 220 ps at SS, for 177 ps at FF
+# where about 50 ps were wanted (setup -218.8 ps at SS). Here each data
+# pin of a register on a port buffer's net that misses hold at FF by less
+# than the margin gets a delay cell at the pin, which drives only the pin:
+# the smallest of port_hold_cells whose delay at FF covers the miss, and
+# another one in front of it while the miss stays. The ports are the
+# inputs with a budget, so clock, reset, scan, test and TAP inputs are
+# left to the resizer. Returns the number of cells put in.
+proc hold_at_port_registers {margin} {
+  global port_hold_cells
+  set block [ord::get_db_block]
+  set quiet {clk tck rst_n trst_n scan_en test_mode tms tdi scan_in*}
+  set inserted 0
+  for {set pass 0} {$pass < 3} {incr pass} {
+    set wanted {}
+    foreach bterm [$block getBTerms] {
+      set name [$bterm getName]
+      if {[$bterm getIoType] ne "INPUT" || [tcl::mathop::+ {*}[lmap pattern $quiet {string match $pattern $name}]]} {
+        continue
+      }
+      set net [$bterm getNet]
+      if {$net eq "NULL"} {
+        continue
+      }
+      foreach first [$net getITerms] {
+        set output [[$first getInst] getFirstOutput]
+        if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+          continue
+        }
+        # The register may sit behind the delay cells of an earlier pass.
+        set nets [list [$output getNet]]
+        while {[llength $nets] > 0} {
+          set nets [lassign $nets branch]
+          foreach load [$branch getITerms] {
+            if {![$load isInputSignal]} {
+              continue
+            }
+            set inst [$load getInst]
+            if {[string match port_hold* [$inst getName]]} {
+              lappend nets [[$inst getFirstOutput] getNet]
+            } elseif {[[$inst getMaster] isSequential] && [[$load getMTerm] getName] eq "D"} {
+              lappend wanted $load
+            }
+          }
+        }
+      }
+    }
+    set short {}
+    foreach load $wanted {
+      set pin [get_pins [[$load getInst] getName]/D]
+      set slack [expr {[get_property $pin slack_min] * 1e12}]
+      if {$slack < $margin} {
+        lappend short [list $load $pin [expr {$margin - $slack}]]
+      }
+    }
+    puts [format "hold at the port registers, pass %d: %d register data pins on input ports, %d short of %.1f ps" \
+      $pass [llength $wanted] [llength $short] $margin]
+    if {[llength $short] == 0} {
+      break
+    }
+    foreach entry $short {
+      lassign $entry load pin miss
+      set cell [lindex $port_hold_cells end 0]
+      foreach candidate $port_hold_cells {
+        lassign $candidate master delay
+        if {$delay >= $miss} {
+          set cell $master
+          break
+        }
+      }
+      lassign [$load getAvgXY] found x y
+      insert_buffer -load_pins $pin -buffer_cell $cell \
+        -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+        -buffer_name port_hold -net_name port_hold
+      incr inserted
+    }
+  }
+  return $inserted
+}

@@ -344,6 +344,7 @@ with_slices_as_cover {
   # Buffer removal is left out: on run 17 it stopped the session in
   # dbNet::mergeNet (signal 11 in UnbufferMove::removeBuffer).
   repair_timing -setup -repair_tns $place_repair_tns -skip_gate_cloning -skip_buffer_removal
+  puts "port register hold cells: [hold_at_port_registers $hold_margin]"
   repair_timing -hold -hold_margin $hold_margin
   unset_path_exceptions -setup -from [get_ports {scan_en test_mode}]
   keep_fixed_widths $fixed_masters "first repair"
@@ -365,6 +366,7 @@ with_slices_as_cover {
   global_route -start_incremental
   drop_test_control_setup
   repair_timing -setup -repair_tns $place_repair_tns -skip_gate_cloning -skip_buffer_removal
+  puts "port register hold cells: [hold_at_port_registers $hold_margin]"
   repair_timing -hold -hold_margin $hold_margin
   unset_path_exceptions -setup -from [get_ports {scan_en test_mode}]
   keep_fixed_widths $fixed_masters "second repair"

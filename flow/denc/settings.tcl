@@ -123,3 +123,14 @@ set hold_margin 10.0                   ;# ps, since flat timing reads hold a few
 # registers (run 19: 8,232 BUFx2 in the route stage, 1,392 of them in one
 # 30 um square of landing rows).
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+# Delay cells that hold_at_port_registers puts beside a port register, in
+# order, each with its delay at FF in ps, early derate taken, driving one
+# SDFHx1 data pin at 20 ps input slew (Liberty of the kit, LVT flavour,
+# whose delay at FF is about half that at SS: HB4xp67 40.0 ps at FF and
+# 77.5 at SS, where the RVT one takes 47.9 and 101.5).
+set port_hold_cells {
+  {HB1xp67_ASAP7_75t_L 17.8}
+  {HB2xp67_ASAP7_75t_L 24.5}
+  {HB3xp67_ASAP7_75t_L 31.1}
+  {HB4xp67_ASAP7_75t_L 38.0}
+}
