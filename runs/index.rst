@@ -500,7 +500,7 @@ slack with ideal clocks until a clock tree exists. Areas include macros.
      - denc_route.rst (Run 27; Run 27's final stage and ECO)
    * - top 28, run 27 with fixed cells kept at their width in the global route (4 threads for placement, 8 for the tree, route and final stage)
      - ``denc``
-     - placement, tree, global route, detailed route passes 0 to 4, final stage and GDS (no ECO); sign-off run in progress when this row was written
+     - placement, tree, global route, detailed route passes 0 to 4, final stage and GDS (no ECO); sign-off run in all five modes: SIGNOFF FAIL, 19 checks pass
      - +3.8 (placement); -2.1 (func, tree); -138.6 (global route after two repairs, capture input ``cap_data[692]``); -218.8 (func, final stage, extracted, ``cap_data[732]``)
      - 0.00 (placement); -1.52 (route estimates); -102.99 (final stage, extracted)
      - +19.9 (SS, placement); -34.6 (FF, tree); +3.6 (route estimates); -6.1 (FF, final stage, extracted)
@@ -508,3 +508,13 @@ slack with ideal clocks until a clock tree exists. Areas include macros.
      - 66,888 after pass 0, 9,700 after pass 3, 7,081 markers after pass 4
      - 56.8% of the rows (final); 1,297 hold cells in the tree
      - denc_route.rst (Run 28)
+   * - top 29, run 28's tree database through a global route that puts each input port's hold delay beside its register (8 threads)
+     - ``denc``
+     - global route; detailed route in progress when this row was written
+     - -127.5 (func, global route after two repairs, capture input ``cap_data[757]``)
+     - -1.92 (route estimates)
+     - +3.6 (route estimates)
+     - 832 at the first route, 897 after the repairs
+     - not yet routed
+     - 57.1% of the rows (global route); 3,510 delay cells beside the port registers
+     - denc_route.rst (Run 29)
