@@ -10,7 +10,7 @@ memories each) do the compare and packing; the top (`denc`) holds the
 transmit arbiter, the receive scatter, the mirror, read-out, memory BIST and an
 IEEE 1149.1 TAP. The kit is ASAP7 and the clock 1.125 GHz.
 
-![Top run 22, the final stage on its ECO's database, which still has 5,564 router markers](runs/denc_final_r22.png)
+![Top run 28, the final stage on its detailed route's database, which still has 7,081 router markers](runs/denc_final.png)
 
 The slice is signed off; the top is not. The `signoff` command is the
 project's sign-off, and only SIGNOFF PASS counts.
@@ -56,7 +56,14 @@ project's sign-off, and only SIGNOFF PASS counts.
   (2.86% / 2.95% against 2.0%), drc, routing, lvs (328 shorts from the
   router's markers) and the two 'tool:' rows (placement, macros) are
   open; the top is not signed off (runs/denc_route.rst, Run 28).
-- Run 22 (the RTL before row 88) is the latest top with a sign-off run:
+- Run 29 takes run 28's tree and puts each input port's hold delay beside
+  its register in the global route, since on run 28's routed database the
+  resizer's first delay cell drove the port wire (230 ps at SS on
+  `cap_data[732]`, where about 50 ps at FF were wanted). Its global route
+  reads func setup -127.5 ps at SS (run 28: -138.6 ps), hold +3.6 ps and
+  897 tracks of overflow (968); its detailed route was running when this
+  was written (runs/denc_route.rst, Run 29).
+- Run 22 (the RTL before row 88), the top before run 28 with a sign-off run:
   **SIGNOFF FAIL**, 18 checks pass; ir 2.92% VDD and 2.95% VSS against
   2.0%, setup -178.4 ps at SS, hold -71.2 ps on capture inputs, 5,564
   router markers after its ECO, port register skew 55.3 ps against 44.4
@@ -85,7 +92,7 @@ project's sign-off, and only SIGNOFF PASS counts.
 The figures come from runs of commit `28152cb` (slice R7e), `342f905`
 (its rebuild), `dee006f`, `12a5d74` and `8bf8a3e` (run 22's layout, ECO
 and sign-off run), `592114f`, `4368f12` and `97be877` (runs 25 and 26),
-`e8190b5` (run 27), `18e4b37` (run 28) and earlier commits for the rows that name earlier
+`e8190b5` (run 27), `18e4b37` (run 28), `cb4af71` (run 29) and earlier commits for the rows that name earlier
 runs.
 
 **RTL freeze.** The RTL is frozen. Three changes have been made since, each
@@ -135,33 +142,30 @@ limits' die-area goals give.
 | Slice static drop, functional workload | 1.0% | 0.82% VDD, 0.53% VSS at 77.7 mW, pass (signoff `ir`, R7e); our own all-change analysis with sign-off's power table reads 1.63% VDD at the top-row clock buffers, difference not explained | runs/denc_slice_signoff.rst, runs/signoff.csv, runs/denc_ir.rst |
 | Slice scan-shift drop at 50% toggle | 1.0% | 0.24% VDD, 0.24% VSS at 22.71 mW (R7e final, memories at their full planned power) | runs/denc_slice_signoff.rst |
 | Top scan-shift drop at 50% toggle | 2.0% | run 28's final database (`make own-ir`): 0.99% VDD, 1.01% VSS at 126.0 mW; run 22's final database, each slice at R7e's 22.71 mW, every memory at its full planned power and each bump a 16 um pad: 0.99% VDD, 1.01% VSS (1.82% / 1.84% on its tree database fed at one point a bump) | runs/denc_ir.rst |
-| Top static drop, functional workload | 2.0% | run 22's sign-off run: 2.92% VDD, 2.95% VSS with 16 um bump pads, the memories counted at their views' energy plus the planned figure (run 21e: 5.39% / 5.34%); not met | runs/denc_ir.rst, runs/denc_route.rst |
+| Top static drop, functional workload | 2.0% | run 28's sign-off run: 2.86% VDD, 2.95% VSS with 16 um bump pads and the landing-row stacks, the memories counted at their views' energy plus the planned figure (run 22: 2.92% / 2.95%; run 21e: 5.39% / 5.34%); not met | runs/denc_ir.rst, runs/denc_route.rst |
 | SLVT share of instances | at most 28% | slice 12.7% (R7 final), top 22.5% (run 28 final; run 22: 22.8%) | runs/denc_slice_signoff.rst, `make own-vt` |
 | Scan chains, at most 400 flops, within 2% | slice 32, top 48 own | slice 325 to 326 within 0.31% (R7e final), top 48 own of 311 to 312 with 47 lockups, spread 0.32%, and the 128 slice chains through (run 28 final; run 22: 46 lockups), all shifted in the netlist simulation | handoff/, runs/sim.rst |
 | Top clock tree, func setup at SS / hold at FF | 0 ps | runs 27 and 28 (the RTL of design review row 88): -2.1 ps / -34.6 ps with 1,297 hold cells; run 23: -24.4 ps / -36.8 ps on placement estimates with 1,289 hold cells (run 22: -32.1 ps / -43.5 ps, 1,996), capture inputs left to the route, port registers -9.5 to +28.2 ps from the mean at SS; run 24h: -5.1 ps / -37.0 ps with 1,256 hold cells, the slices 30.3 to 35.5 ps ahead of the registers' mean at SS and 14.1 to 15.7 ps ahead at FF with the route factors; run 25: -7.8 ps / -39.7 ps with 1,186 hold cells, the slices 28.1 to 44.8 ps ahead at SS and 11.2 to 20.5 ps at FF; not met | runs/denc_route.rst |
-| Flat timing across the hierarchy, every mode, SS and FF | 0 ps or better | slice R7e with top run 22 (`make own-flat-timing`, the two levels' SPEF joined at the slice pins): setup -178.4 ps and hold -71.2 ps at SS, hold -65.9 ps at FF, as in the top's sign-off; through a slice pin setup -58.2 ps at SS (`group_ready` into the slices' head clock gates) and hold +10.7 ps; not met | runs/flat_timing.rst |
-| Top global route overflow | none | runs 27 and 28: 832 tracks at the first route and 968 after the repairs; run 25 (M7 with no tracks kept back): 839 tracks at the first route and 936 after the repairs, 713 of them in routing cells with no capacity; run 24h: 1,880 tracks at the first route after the tree (run 23: 1,930, run 22: 1,988); in run 24's report 1,389 of 2,357 tracks lie in routing cells with no capacity, mostly port wires stepping sideways over a slice, where only M7 is open to the top; not met | runs/denc_route.rst |
+| Flat timing across the hierarchy, every mode, SS and FF | 0 ps or better | slice R7e with top run 28 (`make own-flat-timing`, the two levels' SPEF joined at the slice pins): setup -218.2 ps at SS and hold -6.1 ps at FF, as in the top's sign-off; through a slice pin setup -47.2 ps at SS (`group_ready` into a slice's head clock gate) and hold -2.1 ps at FF (run 22: -58.2 ps and +10.7 ps); not met | runs/flat_timing.rst |
+| Top global route overflow | none | run 29 (delay cells beside the port registers): 832 tracks at the first route and 897 after the repairs; runs 27 and 28: 832 and 968; run 25 (M7 with no tracks kept back): 839 and 936, 713 of them in routing cells with no capacity; run 24h: 1,880 tracks at the first route after the tree (run 23: 1,930, run 22: 1,988); in run 24's report 1,389 of 2,357 tracks lie in routing cells with no capacity, mostly port wires stepping sideways over a slice, where only M7 is open to the top; not met | runs/denc_route.rst |
 | Top detailed route | 0 violations | run 28: 9,700 after the fourth pass and 7,081 at the stage's end (8 threads, 3 h 39 min); run 27: 9,719 after the fourth pass and 7,102 at the stage's end (8 threads); run 26: 7,541 after the fourth pass (12 threads, 1 h 04 min); run 25: 64,770 after the first pass, 7,863 after the fourth (12 threads, 1 h 03 min), most in the read-out band under the strap pairs, and 18,930 markers after the first repair pass of its ECO, which was stopped; run 22: 73,746 after the first pass, 11,380 after the fourth (12 threads, 1 h 23 min), and 5,564 markers after its ECO's six route passes (2 h 43 min); run 21: 2,708 after its ECO's 15 passes; not met | runs/denc_route.rst |
-| Top setup and hold after routing, func, extracted | 0 ps or better | run 22 sign-off: setup -178.4 ps at SS (TNS -10.12 ns, `u_rx_buffer/head_mask` into `u_config/compare_mask`), hold -71.2 ps at SS and -65.9 ps at FF on capture inputs; run 21e: -308.8 ps / -3.0 ps; not met | runs/denc_route.rst |
-| Every mode signed off at both levels | SIGNOFF PASS | slice SIGNOFF PASS (R7e, 29 checks); top SIGNOFF FAIL (run 22: 18 pass; routing, clocks, levels and record fail; ir, slack, electrical, drc, lvs shorts, placement and macros open) | signoff/pending, runs/denc_route.rst |
+| Top setup and hold after routing, func, extracted | 0 ps or better | run 28 sign-off (no ECO): setup -218.2 ps at SS (TNS -102.6 ns, capture input `cap_data[732]` behind two hold cells, the first of them driving the port wire), hold -6.1 ps at FF; run 29's global route, with the delay beside the port registers: -127.5 ps on route estimates (run 28: -138.6 ps); run 22 sign-off: -178.4 ps / -71.2 ps; not met | runs/denc_route.rst |
+| Every mode signed off at both levels | SIGNOFF PASS | slice SIGNOFF PASS (R7e, 29 checks); top SIGNOFF FAIL (run 28: 19 pass; slack, clocks, electrical, ir, drc, routing, lvs shorts, placement and macros open) | signoff/pending, runs/denc_route.rst |
 
 ## Release
 
 Release 1.0 has not been cut, because the top is not signed off. The slice
 (R7e) passes `signoff run` in all five modes, and `signoff run --release`
-on its final database passes too. The top's latest routed run (22) ends
-its ECO at 5,564 router markers, and its sign-off run fails routing and
-leaves ir, slack, electrical, drc and lvs shorts open. The netlist
-simulations now pass on both levels' final netlists, and the scan
-hand-off files are written from both final databases. The top's views
-(`make handoff`) and flat timing (`make own-flat-timing`) read the top's
-sign-off report, which run 22's run wrote only late in a session; `make
-own-flat-timing` has since run on it in full, and `make handoff` wrote
-and read back the views of both levels from their final databases
-(runs/denc_route.rst, Hand-off views of run 22), views that still carry
-the route's markers. `signoff run --release` on the top and `make signoff` from
-a clean checkout have not run. Every open item is in signoff/pending with
-its figure and cause.
+on its final database passes too. The top's latest sign-off run is run
+28's, on its routed database with no ECO (7,081 router markers): it fails,
+with slack, clocks, electrical, ir, drc, routing and lvs shorts open. On
+that database the netlist simulations pass on both levels' final
+netlists, the scan hand-off files are written, and `make own-flat-timing`
+and `make own-overlaps` ran in full. The top's views (`make handoff`) were
+last written from run 22's final database and still carry its route's
+markers (runs/denc_route.rst, Hand-off views of run 22). `signoff run
+--release` on the top and `make signoff` from a clean checkout have not
+run. Every open item is in signoff/pending with its figure and cause.
 
 ## Using it
 
