@@ -471,3 +471,8 @@ A row is closed when its run passes, and runs/ keeps the results.
      - high
      - The TAP's update registers (instruction, LINK_STATUS select, start and a registered status clear) take the falling edge of tck, and Test-Logic-Reset clears start by either way in; a reset by tms keeps ``MBIST_STATUS``. The bridge copies an engine's result on the tck edge that first sees the synchronized done and loads the copy only if done is still seen three edges later, so done was sampled high a tck period either side of the copy. The link copy moves only while the hold is low and is no longer cleared by ``rst_n``; a flag set once the hold has stopped it and cleared by ``rst_n`` returns as the ready bit. The crossing reasons in ``signoff/denc.timing.toml`` say so. New checks in the ``bist``, ``resets`` and ``link`` runs (resets 4 to 80 ns after each engine's done, tck stopped low in Update-IR and Update-DR, a tms reset with start at 1, LINK_STATUS over ``rst_n``) fail on the old RTL and pass on the new; bench, coverage (802 of 802 lines, 359 of 359 branches) and mutants (29 of 30, 18 of 20) pass at the top, and sign-off's size check on the synthesized netlist counts 50,635 logic cells (limit 51,000). The top is laid out again from synthesis (run 27).
      - RTL simulation against the DENC interface; ``make bench`` on the changed RTL (runs/bench.rst)
+   * - 89
+     - On run 28's routed database, the capture input ``cap_data[732]`` missed setup by 218.8 ps at SS behind two ``HB4xp67`` hold cells. The resizer's hold repair had put the first after the port buffer, where it drove the whole port wire (14.8 fF, 346 ps output slew, 230.0 ps at SS), and the second beside the register (220.4 ps). Together they gave 176.7 ps at FF, where the path missed hold by about 37 ps without them.
+     - high
+     - Before the resizer's hold repair, the global route stage gives each data pin of a register on an input port's buffer net that misses hold at FF a delay cell at the pin, the smallest of four LVT delay cells whose delay at FF covers the miss, and another in front of it while the miss stays (``hold_at_port_registers``); the ECO stage calls it too. Run 29's global route on run 28's tree: func setup -127.5 ps at SS against -138.6 ps, hold +3.6 ps, 897 tracks of overflow against 968. The global route still takes some of the short nets between two such cells round the crowded read-out band (12.7 fF, 159.4 ps at SS on ``cap_data[757]``).
+     - top run 29's global route; its detailed route and extracted timing (runs/denc_route.rst, Run 29)
