@@ -202,3 +202,13 @@ in 1,988 s (33 min 8 s), ending at 09:44:51 UTC. The commits after it
 change only records (runs/, README.md, signoff/pending row texts and
 runs/signoff.csv); ``signoff run --only lock,design`` was run at both
 levels on the pending rows' new text and passes.
+
+CI on commit 60192b3
+--------------------
+
+``.ci/run`` on a clean clone of commit 60192b3 (run 29's global route
+stage and its record), with an empty HOME, pinned to four cores beside run
+29's detailed route, exited 0 in 1,974 s (32 min 54 s), ending at 16:55:11
+UTC. CI does not run the top's global route or ECO stages, which commit
+cb4af71 changed; the commits after 60192b3 change the README, the design
+review table and the records.
