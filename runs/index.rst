@@ -510,11 +510,11 @@ slack with ideal clocks until a clock tree exists. Areas include macros.
      - denc_route.rst (Run 28)
    * - top 29, run 28's tree database through a global route that puts each input port's hold delay beside its register (8 threads)
      - ``denc``
-     - global route; detailed route in progress when this row was written
-     - -127.5 (func, global route after two repairs, capture input ``cap_data[757]``)
-     - -1.92 (route estimates)
-     - +3.6 (route estimates)
+     - global route, detailed route passes 0 to 4, final stage and GDS (no ECO, no sign-off run)
+     - -127.5 (func, global route after two repairs, capture input ``cap_data[757]``); -159.8 (func, final stage, extracted, ``cap_data[757]``)
+     - -1.92 (route estimates); -98.52 (final stage, extracted)
+     - +3.6 (route estimates); -12.3 (FF, final stage, extracted)
      - 832 at the first route, 897 after the repairs
-     - not yet routed
-     - 57.1% of the rows (global route); 3,510 delay cells beside the port registers
+     - 65,454 after pass 0, 8,607 after pass 3, 6,072 markers after pass 4
+     - 57.1% of the rows (final); 3,510 delay cells beside the port registers
      - denc_route.rst (Run 29)
