@@ -61,8 +61,13 @@ project's sign-off, and only SIGNOFF PASS counts.
   resizer's first delay cell drove the port wire (230 ps at SS on
   `cap_data[732]`, where about 50 ps at FF were wanted). Its global route
   reads func setup -127.5 ps at SS (run 28: -138.6 ps), hold +3.6 ps and
-  897 tracks of overflow (968); its detailed route was running when this
-  was written (runs/denc_route.rst, Run 29).
+  897 tracks of overflow (968). Its detailed route (four passes, 8
+  threads, 3 h 35 min) ends at 6,072 markers (run 28: 7,081), 3,306 of
+  them in `u_slice1`'s notch (4,442). Its final stage, on extracted
+  parasitics, reads func setup -159.8 ps at SS (run 28: -218.8 ps), still
+  on a capture input whose first delay cell drives a net taken round the
+  read-out band, and hold -12.3 ps at FF. No ECO and no sign-off run have
+  been run on it (runs/denc_route.rst, Run 29).
 - Run 22 (the RTL before row 88), the top before run 28 with a sign-off run:
   **SIGNOFF FAIL**, 18 checks pass; ir 2.92% VDD and 2.95% VSS against
   2.0%, setup -178.4 ps at SS, hold -71.2 ps on capture inputs, 5,564
@@ -148,8 +153,8 @@ limits' die-area goals give.
 | Top clock tree, func setup at SS / hold at FF | 0 ps | runs 27 and 28 (the RTL of design review row 88): -2.1 ps / -34.6 ps with 1,297 hold cells; run 23: -24.4 ps / -36.8 ps on placement estimates with 1,289 hold cells (run 22: -32.1 ps / -43.5 ps, 1,996), capture inputs left to the route, port registers -9.5 to +28.2 ps from the mean at SS; run 24h: -5.1 ps / -37.0 ps with 1,256 hold cells, the slices 30.3 to 35.5 ps ahead of the registers' mean at SS and 14.1 to 15.7 ps ahead at FF with the route factors; run 25: -7.8 ps / -39.7 ps with 1,186 hold cells, the slices 28.1 to 44.8 ps ahead at SS and 11.2 to 20.5 ps at FF; not met | runs/denc_route.rst |
 | Flat timing across the hierarchy, every mode, SS and FF | 0 ps or better | slice R7e with top run 28 (`make own-flat-timing`, the two levels' SPEF joined at the slice pins): setup -218.2 ps at SS and hold -6.1 ps at FF, as in the top's sign-off; through a slice pin setup -47.2 ps at SS (`group_ready` into a slice's head clock gate) and hold -2.1 ps at FF (run 22: -58.2 ps and +10.7 ps); not met | runs/flat_timing.rst |
 | Top global route overflow | none | run 29 (delay cells beside the port registers): 832 tracks at the first route and 897 after the repairs; runs 27 and 28: 832 and 968; run 25 (M7 with no tracks kept back): 839 and 936, 713 of them in routing cells with no capacity; run 24h: 1,880 tracks at the first route after the tree (run 23: 1,930, run 22: 1,988); in run 24's report 1,389 of 2,357 tracks lie in routing cells with no capacity, mostly port wires stepping sideways over a slice, where only M7 is open to the top; not met | runs/denc_route.rst |
-| Top detailed route | 0 violations | run 28: 9,700 after the fourth pass and 7,081 at the stage's end (8 threads, 3 h 39 min); run 27: 9,719 after the fourth pass and 7,102 at the stage's end (8 threads); run 26: 7,541 after the fourth pass (12 threads, 1 h 04 min); run 25: 64,770 after the first pass, 7,863 after the fourth (12 threads, 1 h 03 min), most in the read-out band under the strap pairs, and 18,930 markers after the first repair pass of its ECO, which was stopped; run 22: 73,746 after the first pass, 11,380 after the fourth (12 threads, 1 h 23 min), and 5,564 markers after its ECO's six route passes (2 h 43 min); run 21: 2,708 after its ECO's 15 passes; not met | runs/denc_route.rst |
-| Top setup and hold after routing, func, extracted | 0 ps or better | run 28 sign-off (no ECO): setup -218.2 ps at SS (TNS -102.6 ns, capture input `cap_data[732]` behind two hold cells, the first of them driving the port wire), hold -6.1 ps at FF; run 29's global route, with the delay beside the port registers: -127.5 ps on route estimates (run 28: -138.6 ps); run 22 sign-off: -178.4 ps / -71.2 ps; not met | runs/denc_route.rst |
+| Top detailed route | 0 violations | run 29: 8,607 after the fourth pass and 6,072 at the stage's end (8 threads, 3 h 35 min); run 28: 9,700 after the fourth pass and 7,081 at the stage's end (8 threads, 3 h 39 min); run 27: 9,719 after the fourth pass and 7,102 at the stage's end (8 threads); run 26: 7,541 after the fourth pass (12 threads, 1 h 04 min); run 25: 64,770 after the first pass, 7,863 after the fourth (12 threads, 1 h 03 min), most in the read-out band under the strap pairs, and 18,930 markers after the first repair pass of its ECO, which was stopped; run 22: 73,746 after the first pass, 11,380 after the fourth (12 threads, 1 h 23 min), and 5,564 markers after its ECO's six route passes (2 h 43 min); run 21: 2,708 after its ECO's 15 passes; not met | runs/denc_route.rst |
+| Top setup and hold after routing, func, extracted | 0 ps or better | run 28 sign-off (no ECO): setup -218.2 ps at SS (TNS -102.6 ns, capture input `cap_data[732]` behind two hold cells, the first of them driving the port wire), hold -6.1 ps at FF; run 29 (the delay beside the port registers), final stage on extracted parasitics, no sign-off run: setup -159.8 ps at SS (TNS -98.52 ns), hold -12.3 ps at FF; run 22 sign-off: -178.4 ps / -71.2 ps; not met | runs/denc_route.rst |
 | Every mode signed off at both levels | SIGNOFF PASS | slice SIGNOFF PASS (R7e, 29 checks); top SIGNOFF FAIL (run 28: 19 pass; slack, clocks, electrical, ir, drc, routing, lvs shorts, placement and macros open) | signoff/pending, runs/denc_route.rst |
 
 ## Release
