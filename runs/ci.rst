@@ -212,3 +212,5 @@ stage and its record), with an empty HOME, pinned to four cores beside run
 UTC. CI does not run the top's global route or ECO stages, which commit
 cb4af71 changed; the commits after 60192b3 change the README, the design
 review table and the records.
+``signoff run --only lock,design`` at both levels on the tree at 34426d8
+(the pending rows' new text) passes.
