@@ -124,6 +124,57 @@ foreach iterm $gate_pins {
 }
 puts "clock gates taken off clk: [llength $gate_pins]"
 
+# S0 BRANCHES
+# The S0 registers of the capture inputs are taken off clk by landing
+# region (south band and horizontal channel arms, west and east), each
+# behind a root buffer at its registers' centre whose output gets a clock
+# of its own for the build, as the gates' outputs do. The builder then
+# gives each region a tree of its own, and the search below hangs its root
+# where the region's mean arrival comes s0_clock_lead before the
+# registers' mean (settings.tcl). On the common tree the S0 registers came
+# 25 ps after the mean on run 29's routed wires, and each capture input
+# then needed one or two delay cells for hold, in the landing rows.
+set die_middle_y [expr {[[$block getDieArea] yMax] / 2}]
+set die_middle_x [expr {[[$block getDieArea] xMax] / 2}]
+set arm_bottom [expr {$die_middle_y - [ord::microns_to_dbu [expr {2 * $channel_width}]]}]
+set s0_regions [dict create]
+foreach iterm [[$block findNet clk] getITerms] {
+  set inst [$iterm getInst]
+  if {[[$inst getMaster] isSequential] && [regexp "^($s0_branch_pattern)" [$inst getName]]} {
+    lassign [$iterm getAvgXY] found x y
+    dict lappend s0_regions [expr {$y < $arm_bottom ? "south" : "arm"}]_[expr {$x < $die_middle_x ? "west" : "east"}] $iterm
+  }
+}
+set s0_root_pins {}
+set s0_root_master [[ord::get_db] findMaster $clock_root_buffer]
+dict for {region iterms} $s0_regions {
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found x y
+    incr sum_x $x
+    incr sum_y $y
+    $iterm disconnect
+  }
+  set buffer [odb::dbInst_create $block $s0_root_master s0_clock_root_$region]
+  $buffer setLocation [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block s0_clock_$region]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  foreach iterm $iterms {
+    $iterm connect $net
+  }
+  create_clock -name gated_[llength [get_clocks gated_*]] -period $clock_period \
+    [get_pins s0_clock_root_$region/Y]
+  lappend s0_root_pins [$buffer findITerm A]
+  puts [format "S0 branch %s: %d registers, root at %.1f, %.1f um" $region [llength $iterms] \
+    [ord::dbu_to_microns [expr {$sum_x / [llength $iterms]}]] [ord::dbu_to_microns [expr {$sum_y / [llength $iterms]}]]]
+}
+if {[dict size $s0_regions] == 0} {
+  error "no S0 register on clk matches $s0_branch_pattern"
+}
+
 # REGISTER AND SLICE TREE
 # The slices are macro sinks, and the builder balances them with the
 # insertion delay of their Liberty view (max_clock_tree_path): the delay
@@ -373,6 +424,13 @@ proc gate_miss {iterm corner mean} {
   return [expr {[mean_arrival [dict get $gated_pins $iterm] [expr {$corner eq "ss" ? "max" : "min"}]] - $mean}]
 }
 
+# An S0 root's miss is its registers' mean against s0_clock_lead before
+# the registers' mean.
+proc s0_miss {iterm corner mean} {
+  global s0_clock_lead
+  return [expr {[gate_miss $iterm $corner $mean] + $s0_clock_lead}]
+}
+
 set insertion [dict create ss [view_insertion ss] ff [view_insertion ff]]
 # The pin and the registers' mean each take their route factor
 # (settings.tcl), so that the miss is the one that the routed top will have.
@@ -402,6 +460,21 @@ foreach iterm $gate_pins {
   }
   dict set gated_pins $iterm $pins
 }
+set s0_roots [dict create]
+foreach iterm $s0_root_pins {
+  lassign [[$iterm getInst] getLocation] x y
+  dict set s0_roots $iterm [tree_nets [nearest_register $register_iterms $x $y]]
+  set pins {}
+  foreach sink [clock_sinks [[[$iterm getInst] findITerm Y] getNet]] {
+    if {[dict exists $sta_pins $sink]} {
+      lappend pins [dict get $sta_pins $sink]
+    }
+  }
+  if {[llength $pins] == 0} {
+    error "no register below [[$iterm getInst] getName]"
+  }
+  dict set gated_pins $iterm $pins
+}
 # Each slice pin hangs on its own macro path, where the builder's buffers
 # lead toward it. Run 24e tried it on the register path instead: the root
 # delay chain stands at the clock port, so the taps there drove unbuffered
@@ -427,6 +500,7 @@ foreach entry [slice_instances] {
 set tap_buffers [dict create]
 with_late_arrivals {
   hang_on_best_taps $gates gate_miss BUFx4_ASAP7_75t_L
+  hang_on_best_taps $s0_roots s0_miss BUFx4_ASAP7_75t_L
   hang_on_best_taps $slices slice_miss $memory_clock_buffer
 }
 

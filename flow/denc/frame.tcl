@@ -174,6 +174,7 @@ proc open_top {database {corners {ss}}} {
   read_db $database
   read_sdc $::env(TOP_SDC)
   set_kit_rc
+  set_wire_rc -clock -resistance [lindex $::top_clock_wire_rc 0] -capacitance [lindex $::top_clock_wire_rc 1]
   set_kit_dont_use
 }
 

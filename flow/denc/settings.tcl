@@ -44,17 +44,31 @@ set congestion_iterations 10
 set route_allow_congestion 1
 set route_iterations 64                ;# detailed route passes at most
 
+# CLOCK WIRE PRICE
+# The top's stages price clock wires at the kit's clock correlation (51.4
+# Ohm/um, 0.145 fF/um), where the slice flow takes M5's 19.3 Ohm/um. Read
+# on run 29's final database against its extracted wires (sign-off's
+# extraction gives the same arrivals), M5's price put the latest receive
+# input register (u_rx_input/link_up) 56 ps after the registers' mean at
+# SS where the routed tree clocks it 109 ps after, and the S0 registers
+# 5 ps after where they come 25 ps after; at the kit's price the same
+# estimates read 119 and 17 ps, so the tree sees the late branches that
+# sign-off's port register skew finds. The routed level-5 clock nets carry
+# 2.3 to 3.7 kOhm, about 53 Ohm for each um of their pins' half perimeter.
+set top_clock_wire_rc {5.13971E-02 1.44549E-01}   ;# kOhm/um and fF/um, as the kit's own file gives them
+
 # CLOCK ROUTE FACTORS
-# The tree is balanced on placement estimates. On run 22's final database,
-# with sign-off's parasitics in place of them, the top registers' mean late
-# clock arrival came 7.8% later at SS (627.1 against 581.6 ps) and 7.7%
-# later at FF (363.5 against 337.6 ps), while the slice pins, which the
-# estimates load with the view's whole pin capacitance, came 0.9% earlier
-# at SS and 6.9% earlier at FF (means of the four pins, 257.6 against
-# 259.9 ps and 180.8 against 194.1 ps). The tree weighs each against the
-# other with these factors (runs/flat_timing.rst).
-set clock_route_factor {ss 1.078 ff 1.077}
-set slice_pin_route_factor {ss 0.991 ff 0.931}
+# The tree is balanced on placement estimates, and the routed top clocks
+# its registers and the slice pins somewhat apart from them. On run 29's
+# final database, with the extracted wires in place of the estimates at
+# the price above, the top registers' mean late clock arrival came 0.1%
+# earlier at SS (625.3 against 626.1 ps) and 5.8% earlier at FF (370.1
+# against 392.9 ps), and the four slice pins 3.9% earlier at SS and 9.0%
+# earlier at FF (416.4 to 420.4 against 432.0 to 437.8 ps at SS). The tree
+# weighs each against the other with these factors. At M5's price (to run
+# 29) they were 1.078 / 1.077 and 0.991 / 0.931, read on run 22.
+set clock_route_factor {ss 0.999 ff 0.942}
+set slice_pin_route_factor {ss 0.961 ff 0.910}
 
 # FILL
 # Fill only: decap cells would stand on the rails that the router has
@@ -114,6 +128,17 @@ set clock_root_buffer BUFx12f_ASAP7_75t_L
 set memory_clock_buffer BUFx8_ASAP7_75t_L
 set slice_chain_limit 16                ;# delay buffers between a slice tap and its pin at most
 set memory_clock_lead 40.0             ;# ps at FF, ahead of the registers' mean arrival
+# S0 registers of the capture inputs, on branches of their own, come
+# s0_clock_lead before the registers' mean at SS and FF. On run 29's routed
+# wires they came 25 ps after it, and each capture input needed one or two
+# delay cells for hold in front of its register, where the setup of the
+# capture inputs is the tightest on the top. The same edge, earlier, takes
+# the picoseconds from the hold of S0 into the slices, which had 8.7 ps
+# (slice 1), 33.4, 42.0 and 71.0 ps at FF on run 29's extracted wires and
+# about 286 ps of setup, so the lead stays small and any hold cell that it
+# calls for stands on a path with setup to spare.
+set s0_branch_pattern {u_capture/s0_}
+set s0_clock_lead 10.0                 ;# ps, at SS and FF
 set clock_latency_limit 888.8          ;# ps at SS, one period
 set hold_margin 10.0                   ;# ps, since flat timing reads hold a few ps worse
 # The kit's delay cells, which its list of cells not to use bars with every
