@@ -476,3 +476,8 @@ A row is closed when its run passes, and runs/ keeps the results.
      - high
      - Before the resizer's hold repair, the global route stage gives each data pin of a register on an input port's buffer net that misses hold at FF a delay cell at the pin, the smallest of four LVT delay cells whose delay at FF covers the miss, and another in front of it while the miss stays (``hold_at_port_registers``); the ECO stage calls it too. Run 29's global route on run 28's tree: func setup -127.5 ps at SS against -138.6 ps, hold +3.6 ps, 897 tracks of overflow against 968. The global route still takes some of the short nets between two such cells round the crowded read-out band (12.7 fF, 159.4 ps at SS on ``cap_data[757]``).
      - top run 29's global route; its detailed route and extracted timing (runs/denc_route.rst, Run 29)
+   * - 90
+     - Run 29's sign-off read port register skew of 100.5 ps at SS against 44.4 ps (``u_rx_input/link_up`` 100.5 ps after the mean), and its capture inputs needed 3,510 delay cells for hold. The tree priced clock wires at M5's 19.3 Ohm/um. On run 29's final database its estimates put ``link_up`` 56.1 ps and the S0 registers 5.1 ps after the registers' mean at SS, where the extracted wires put them 108.6 and 25.3 ps after, so the tree could not see the late branches.
+     - high
+     - Every top stage prices clock wires at the kit's correlation (51.4 Ohm/um), at which the same estimates read 119.1 and 16.9 ps, and the route factors are read again at that price. The S0 registers get four branches of their own, hung ``s0_clock_lead`` (10 ps) before the registers' mean. Run 30 on run 29's placement: 153 hold cells in the tree (1,297), 985 delay cells beside the port registers (3,510), func setup -48.7 ps at SS after the global route's repairs (-127.5 ps) with no capture input among the violating endpoints. Open: the tree's estimates still put 157 read-out output registers up to 58 ps before the mean at SS, because the root chain's taps step about 27 ps.
+     - top run 30's tree and global route; its detailed route and extracted timing (runs/denc_route.rst, Run 30)
