@@ -518,3 +518,13 @@ slack with ideal clocks until a clock tree exists. Areas include macros.
      - 65,454 after pass 0, 8,607 after pass 3, 6,072 markers after pass 4
      - 57.1% of the rows (final); 3,510 delay cells beside the port registers
      - denc_route.rst (Run 29)
+   * - top 30, run 29's placement with clock wires priced at the kit's correlation and S0 branches in the tree (8 threads for the tree and global route, 14 for the detailed route)
+     - ``denc``
+     - tree, global route; detailed route running when this row was written
+     - +2.3 (func, tree); -48.7 (func, global route after two repairs, ``u_mirror/bank_write_enable[0]`` into ``u_rx_buffer/queued[3]``)
+     - -0.48 (route estimates)
+     - -39.2 (FF, tree, capture inputs left to the route); +10.0 (route estimates)
+     - 866 at the first route, 891 after the repairs
+     - 
+     - 56.6% of the rows (global route); 153 hold cells in the tree; 985 delay cells beside the port registers
+     - denc_route.rst (Run 30)

@@ -68,6 +68,17 @@ project's sign-off, and only SIGNOFF PASS counts.
   on a capture input whose first delay cell drives a net taken round the
   read-out band, and hold -12.3 ps at FF. No ECO and no sign-off run have
   been run on it (runs/denc_route.rst, Run 29).
+- Run 30 takes run 29's placement through a tree that prices clock wires
+  at the kit's clock correlation (51.4 Ohm/um), at which the placement
+  estimates put the late receive and S0 branches where run 29's extracted
+  wires do, and hangs the S0 registers on four branches of their own 10 ps
+  before the registers' mean (design review row 90). Its tree puts in 153
+  hold cells (run 28: 1,297), and its global route 985 delay cells beside
+  the port registers (run 29: 3,510) and reads func setup -48.7 ps at SS
+  after the repairs (-127.5 ps), with no capture input among the violating
+  endpoints, and 891 tracks of overflow (897). Its detailed route had not
+  ended when this was written; no final stage, ECO or sign-off run has
+  been run on it (runs/denc_route.rst, Run 30).
 - Run 22 (the RTL before row 88), the top before run 28 with a sign-off run:
   **SIGNOFF FAIL**, 18 checks pass; ir 2.92% VDD and 2.95% VSS against
   2.0%, setup -178.4 ps at SS, hold -71.2 ps on capture inputs, 5,564
