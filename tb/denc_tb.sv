@@ -1316,7 +1316,75 @@ module denc_tb;
     if (!tx_hold) fail("bench: the frame of slice 0 never went out");
     else if (owed_at_hold == 0) fail("bench: slice 1 had sent everything before tx_ready fell");
     tx_hold = 1'b0;
+    wait_quiet();
+    fill_with_last_beat();
     finish_run();
+  endtask
+
+  // GROUP FIFO FILLED BY A CYCLE'S LAST BEAT
+  // Each trial sends a cycle in which one slice changes four words on beat 0 and all eight on
+  // every later beat. From beat 1 on, every beat gives one full frame and keeps four words back,
+  // and beat 127 gives two frames: its full frame and the flush of the four. tx_ready falls once
+  // the block has taken beat hold_beat and rises FILL_STALL_CLOCKS later. The stall starts one
+  // beat later in each trial, so that in one trial beat 127 is the last beat that the slice's
+  // ready lets in before its group FIFO fills, and both its frames must still find room there.
+  // In a trial whose beat 127 was taken before tx_ready rose, the data frames that leave after
+  // the stall are what the block held for the slice. Their largest count over those trials must
+  // be the group FIFO's depth and the transmit output stage's two entries, which shows that one
+  // trial filled the FIFO to its last entry. The far end does not loop these frames back, so no
+  // read-out follows.
+  localparam int FILL_FIRST_HOLD_BEAT = 118;
+  localparam int FILL_TRIALS = 8;
+  localparam int FILL_STALL_CLOCKS = 60;
+  localparam int GROUP_FIFO_FRAMES = 11;      // the group FIFO's depth: its head register and ten entries
+  localparam int OUTPUT_STAGE_FRAMES = 2;     // the transmit output stage's register and skid
+
+  task automatic fill_with_last_beat();
+    int held;
+    int held_most;
+    int held_trial;
+    longint frames_at_release;
+    bit cycle_taken;
+    held_most = -1;
+    held_trial = -1;
+    far.loopback = 1'b0;
+    for (int trial = 0; trial < FILL_TRIALS; trial++) begin
+      int slice;
+      int hold_beat;
+      slice = trial % SLICES;
+      hold_beat = FILL_FIRST_HOLD_BEAT + trial;
+      fork
+        for (int beat = 0; beat < BEATS; beat++)
+          push_beat(beat, beat == 0, beat == BEATS - 1, slice_changes(slice, beat == 0 ? 4 : LANES));
+        begin
+          while (!model.snapshot_open || model.beat < hold_beat) @(posedge clk);
+          tx_hold = 1'b1;
+          wait_clocks(FILL_STALL_CLOCKS);
+          frames_at_release = tx_frames;
+          cycle_taken = capture_queue.size() == 0 && !model.snapshot_open;
+          tx_hold = 1'b0;
+        end
+      join
+      wait_until_sent();
+      if (cycle_taken) begin
+        // one marker ends the cycle; the other slices' empty last frames are retired inside the block
+        held = int'(tx_frames - frames_at_release) - 1;
+        $display("Group FIFO fill, trial %0d (slice %0d, tx_ready low after beat %0d): %0d data frames held",
+                 trial, slice, hold_beat, held);
+        if (held > held_most) begin
+          held_most = held;
+          held_trial = trial;
+        end
+      end else begin
+        $display("Group FIFO fill, trial %0d (slice %0d, tx_ready low after beat %0d): beat 127 not taken in the stall",
+                 trial, slice, hold_beat);
+      end
+      wait_quiet();
+    end
+    $display("FIGURE fill_held_frames %0d", held_most);
+    if (held_most != GROUP_FIFO_FRAMES + OUTPUT_STAGE_FRAMES)
+      fail($sformatf("bench: at most %0d frames of one slice held in a stall (trial %0d), the group FIFO and the output stage hold %0d",
+                     held_most, held_trial, GROUP_FIFO_FRAMES + OUTPUT_STAGE_FRAMES));
   endtask
 
   task automatic run_configuration();
@@ -1870,7 +1938,7 @@ module denc_tb;
       "latency": begin watchdog_clocks = 6000; run_latency(); end
       "allchange": begin watchdog_clocks = 9000; run_allchange(); end
       "rx_conflicts": begin watchdog_clocks = 9000; run_receive_conflicts(); end
-      "flow_control": begin watchdog_clocks = 12000; run_flow_control(); end
+      "flow_control": begin watchdog_clocks = 14000; run_flow_control(); end
       "configuration": begin watchdog_clocks = 20000; run_configuration(); end
       "residuals": begin watchdog_clocks = 6000; run_residuals(); end
       "framing": begin watchdog_clocks = 24000; run_framing(); end
