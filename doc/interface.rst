@@ -756,7 +756,9 @@ testbench compares the block with its reference model in twelve runs
 levels. They cover the framing faults, the bank conflicts, configuration
 writes between and inside snapshots, BIST in mid-traffic, each reset alone
 and both together at their minimum lengths, a reset in each clock of the
-BIST start crossing and an access in the first cycle after each reset.
+BIST start crossing, an access in the first cycle after each reset, and a
+slice's group FIFO filled to its last entry by a cycle's last beat and its
+flush frame while ``tx_ready`` is 0 (``flow_control``).
 
 These points rest on the RTL alone, with no directed run:
 

@@ -435,7 +435,8 @@ What the models leave out
   the directions apart from the shared reset.
 - Capture beats and the slice pipeline. A snapshot is one step, and at this
   size a slice sends one frame a snapshot, so the carry of a partial group
-  into the next beat, the group FIFO depth and ``cap_ready`` are not covered.
+  into the next beat, the group FIFO depth and ``cap_ready`` are not covered
+  here. The bench's ``flow_control`` run fills a group FIFO to its last entry.
 - Framing faults other than ``early_last``, configuration frames (the cycle
   model treats them as frames that leave without writing), the compare mask,
   BIST and the TAP.

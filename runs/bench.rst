@@ -3,10 +3,12 @@ Bench, mutants and coverage
 
 ``make bench`` runs ``signoff run --only lock,design,bench,mutants,coverage``
 at both levels, and CI runs the same target. The figures below come from
-``make bench SIGNOFF_JOBS=6`` on the working tree of the commit that mends
-the TAP's update edges, its Test-Logic-Reset and the test bridge's status
-and link status loads (design review row 88). It took about 10 minutes in
-all, 399 s of it the top's mutants.
+``make bench SIGNOFF_JOBS=8`` on the working tree of the commit that adds the
+group FIFO fill trials to the ``flow_control`` run (below). It took 7 min 32 s
+in all, 343 s of it the top's mutants. The mutant and coverage figures are the
+same as on the RTL of design review row 88, which the earlier run of this page
+measured with ``SIGNOFF_JOBS=6`` (about 10 minutes, 399 s of it the top's
+mutants).
 
 .. list-table::
    :header-rows: 1
@@ -31,6 +33,7 @@ Figures from the same run::
 
     bench_throughput_pct=99.2 bench_latency_clocks=10
     bench_latency_full_group_clocks=9 bench_fullrate_pct=99.2
+    bench_fill_held_frames=13
     bench_rx_slots_per_clock=7.42 bench_rx_one_bank_slots_per_clock=0.98
     bench_rx_bank_by_frame_slots_per_clock=1.27
 
@@ -38,8 +41,56 @@ The top's draw held six mutants of the TAP, the test bridge and its
 synchronizers, among them ``done_count == 0`` inverted on the result copy,
 and the bench caught all six. The survivors are the three known below
 (``rx_credit``'s reset, ``room_first`` and the slice engine's ``step[5]``).
-The twelve runs now take about 165,000 clocks in all (about 101,000 before),
-because ``bist``, ``resets`` and ``link`` carry the new TAP and bridge tests.
+The twelve runs take 167,243 clocks in all: about 101,000 before the TAP and
+bridge tests went into ``bist``, ``resets`` and ``link``, about 165,000 after
+them, and ``flow_control`` grew from 6,858 to 8,818 clocks with the group FIFO
+fill trials.
+
+Group FIFO filled by a cycle's last beat
+----------------------------------------
+
+A one-line fault passed every test in CI: in the slice's group FIFO, the ready
+count took ``stage_pending[0]`` (S1) twice in place of ``stage_pending[1]``
+(S2). The count then misses a frame whenever S2 holds a changed word or a
+flush while S1 is empty, and a slice's ready can rise one clock before the
+FIFO has room for what may still come. No run filled a group FIFO to its last
+entry: a monitor on a scratch copy of the FIFO saw at most 10 of its 11 frames
+held after the first reset in any of the twelve runs, with the fault and
+without it, and no write into a full FIFO. By the count, the fault costs a
+frame only when the beat that it lets in is a cycle's last beat that owes a
+flush frame while every other slot it counts brings a frame, and the FIFO is
+then one frame over.
+
+``flow_control`` now ends with eight trials. In each, one slice changes four
+words on beat 0 and all eight on every later beat, so each beat from beat 1 on
+gives one full frame and keeps four words back, and beat 127 gives two frames
+(its full frame and the flush of the four). ``tx_ready`` falls once the block
+has taken beat 118 in the first trial, one beat later in each following trial,
+and rises 60 clocks later. The trials take the slices in turn and the far end
+does not loop their frames back. In a trial whose beat 127 was taken before
+``tx_ready`` rose, the data frames that leave after the stall are what the
+block held for that slice, and the largest of those counts must be 13: the
+group FIFO's 11 frames and the two entries of the transmit output stage. That
+shows that one trial filled the FIFO to its last entry with beat 127's two
+frames, and the reference model checks every frame that leaves. On this RTL,
+trials 0 to 4 (stall after beats 118 to 122) leave beat 127 waiting at the
+pins, and trials 5 to 7 (123 to 125) hold 13, 12 and 11 frames; the run prints
+``FIGURE fill_held_frames 13``.
+
+Both failures were seen on scratch copies, outside the repository:
+
+- With the fault in a scratch copy of the group FIFO, trial 4 (slice 0, stall
+  after beat 122) lets beat 127 in one clock early. The FIFO is one frame over,
+  and at the ``tx`` pins the next frame of slice 0 carries the slots of a later
+  beat (``slot 0 index fe4, expected ea4``) and a marker leaves while slice 0
+  still owes 84 words, so the run fails at the ports of ``denc``.
+- With the trials starting at beat 124 and only two of them, the largest count
+  is 12 and the run fails on the bench's own check.
+
+The fault is not among the mutants that sign-off draws, so the mutant figures
+above do not count it. The survivor ``stage_pending[0]`` stuck at 1 (below)
+still survives: on a scratch copy with it, all eight trials give the same
+counts as on the RTL, and no trial that it fails has been found.
 
 Coverage
 --------

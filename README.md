@@ -145,6 +145,7 @@ limits' die-area goals give.
 | Full rate, one slice, eight words a beat | at least 97 | 99.2 | bench run `fullrate` |
 | Latency, group completion to transmit | at most 11 clocks | 9 for a full group; 10 for the last partial frame from its `cap_last` and for a full group queued behind the previous snapshot's marker | bench run `latency` (`latency_full_group_clocks`, `latency_clocks`) |
 | Receive, same two lanes every beat | (measured) | 7.42 slots a clock | bench run `rx_conflicts` |
+| Group FIFO, every beat in flight finds room | no frame lost | with `tx_ready` at 0, a cycle's last beat and its flush frame fill the 11 entries: 13 frames held (11 in the group FIFO, 2 in the output stage), every frame as the reference model expects | bench run `flow_control` (`fill_held_frames`, runs/bench.rst) |
 | Mutants caught, top / slice | 26 of 30, 14 of 20 control | top 29 of 30 and 18 of 20, slice 27 of 30 and 18 of 20 (`make bench` on the RTL of design review row 88) | runs/bench.rst |
 | RTL coverage, lines and branches | 90% | 100% and 100% at both levels | `make bench` (runs/bench.rst) |
 | Slice cells (synthesis) | 78,000 (1.5 x 52,000 planned) | 30,053 (27,711 logic) | runs/denc_slice_synth.rst |
