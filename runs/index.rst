@@ -520,7 +520,7 @@ slack with ideal clocks until a clock tree exists. Areas include macros.
      - denc_route.rst (Run 29)
    * - top 30, run 29's placement with clock wires priced at the kit's correlation and S0 branches in the tree (8 threads for the tree and global route, 14 for the detailed route)
      - ``denc``
-     - tree, global route; detailed route running when this row was written
+     - tree, global route; detailed route stopped in pass 2 by the end of a session (50,243 violations after pass 0), and its databases lost with a change of machine
      - +2.3 (func, tree); -48.7 (func, global route after two repairs, ``u_mirror/bank_write_enable[0]`` into ``u_rx_buffer/queued[3]``)
      - -0.48 (route estimates)
      - -39.2 (FF, tree, capture inputs left to the route); +10.0 (route estimates)

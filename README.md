@@ -76,9 +76,10 @@ project's sign-off, and only SIGNOFF PASS counts.
   hold cells (run 28: 1,297), and its global route 985 delay cells beside
   the port registers (run 29: 3,510) and reads func setup -48.7 ps at SS
   after the repairs (-127.5 ps), with no capture input among the violating
-  endpoints, and 891 tracks of overflow (897). Its detailed route had not
-  ended when this was written; no final stage, ECO or sign-off run has
-  been run on it (runs/denc_route.rst, Run 30).
+  endpoints, and 891 tracks of overflow (897). Its detailed route stopped
+  in its third pass when a session ended, and its databases were lost with
+  a change of machine, so it has no final stage, ECO or sign-off run
+  (runs/denc_route.rst, Run 30).
 - Run 22 (the RTL before row 88), the top before run 28 with a sign-off run:
   **SIGNOFF FAIL**, 18 checks pass; ir 2.92% VDD and 2.95% VSS against
   2.0%, setup -178.4 ps at SS, hold -71.2 ps on capture inputs, 5,564
