@@ -221,5 +221,5 @@ CI on commit 7a237f5
 ``.ci/run`` on a clean clone of commit 7a237f5 (the group FIFO fill
 trials in the bench and their records), with an empty HOME and nothing
 else running on the machine, exited 0 in 1,152 s (19 min 12 s), ending at
-about 06:06 UTC. The commits after it change only the README and the
+05:51:42 UTC. The commits after it change only the README and the
 records of run 30 and of this CI run.
